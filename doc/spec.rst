@@ -1,0 +1,572 @@
+=============================================
+Checkpoint and alias unit: specification
+=============================================
+
+The checkpoint and alias unit holds the speculative state of one in-order
+VLIW core that runs guest code through a dynamic translator. Translated
+regions run speculatively and end in a commit or a rollback, as the article
+"Transmeta Breaks x86 Low-Power Barrier" describes in its sections
+"x86-Flavored VLIW" and "Decoding x86 Binaries in Software". The unit keeps
+the core's working registers and their shadow copies, an alias table that
+catches reordered loads and stores that touch the same bytes, and a gated
+store buffer that holds a region's stores until the region commits. The
+application processor has four such cores, so the chip places four copies of
+this block.
+
+The block is one flat hardened level, ``checkpoint_alias``, on ASAP7 under
+the approved cell list. It runs on clk_core at 900 MHz (1.111 ns, at SS,
+0.63 V and 100 C) and has an APB slave on pclk at 100 MHz, asynchronous to
+clk_core. It is planned at about 48,000 instances with 12 SRAM macros. What
+you can see at its ports and registers, with every latency and every
+outcome of colliding requests, is stated in ``doc/interface.rst``. This
+document describes how the block meets that contract, and how it is laid
+out, clocked, powered and verified.
+
+Units
+=====
+
+Each unit is one SystemVerilog module in its own file. SRAMs, clock gates
+and synchronizers are instantiated only through wrappers, so that the macro
+models, the gate cell and the synchronizer flops can be exchanged in one
+place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 44 26
+
+   * - Module
+     - Instance
+     - Function
+     - Storage
+   * - ``regfile``
+     - ``u_regfile``
+     - Working and shadow registers, four read and two write ports, bypass
+       of both writes, commit copy and rollback restore
+     - 2 x ``NUM_REGS`` x 64 flops, one clock gate per register and per
+       copy
+   * - ``alias_table``
+     - ``u_alias``
+     - Set hash, read and compare of eight ways, conflict and forwarding
+       decision, logging
+     - 8 x ``sram_32x46`` (``u_way``), with the valid, committed and kind
+       bits of all 256 entries in flops
+   * - ``store_buffer``
+     - ``u_store``
+     - Slot allocation, store write, forwarding read and byte alignment,
+       drain
+     - 4 x ``sram_128x64`` (``u_data_lo``, ``u_data_hi``, ``u_addr_lo``,
+       ``u_addr_hi``), head, commit and tail pointers
+   * - ``region_ctrl``
+     - ``u_region``
+     - Commit and rollback sequencing, trap arbitration, ``fe_ready``,
+       configuration apply and the region-order assertion
+     - flops
+   * - ``apb_regs``
+     - ``u_apb``
+     - APB slave, enables, hash seed, trap record, every clock crossing
+     - about 300 flops on pclk
+   * - ``reset_sync``
+     - ``u_core_reset``, ``u_apb_reset``
+     - Reset synchronizer of each domain
+     - two flops each
+
+The wrappers are ``sram_32x46`` and ``sram_128x64`` around the kit's
+``fakeregfile_32x46`` and ``fakeregfile_128x64`` (the macro cell is named
+``u_macro`` in each), ``clock_gate`` around an LVT or RVT integrated clock
+gate, and ``sync_cell`` with two flops and no reset. Slots 0 to 127 live in
+the ``_lo`` macros and slots 128 to 255 in the ``_hi`` macros. The kit's
+behavioural models of both macros cannot be used (one ORs its writes and does
+not compile, the other is single-port while its views are 1R1W), so the
+project has its own models with the pins of the LEF, writing under the bit
+mask.
+
+Register file
+=============
+
+A read takes three cycles inside the block. In the cycle in which it is
+presented, the address is decoded into a one-hot select of ``NUM_REGS``
+lines, which is captured at the edge. In the next cycle the select drives an
+AND-OR tree over the working array, and the bypass replaces the array value
+with the captured write of either port when its register matches, port 1
+before port 0. In the third cycle an output flop drives ``ex_rd_data``.
+Writes are captured at the pins, and the captured write is written into the
+array at the end of the following cycle, which is why the bypass compares
+against the captured writes.
+
+Every register and every shadow has its own 64-bit clock gate. A commit sets
+one registered enable in the cycle after it is presented, and that enable
+opens the gates of all shadows, which then load the array in one cycle. A
+rollback sets a registered select in the cycle after it is presented, which
+switches the write multiplexer of every working register to its shadow and
+opens every working gate. The select drives 64 x ``NUM_REGS`` multiplexers
+(3,072 at 48 registers), so it is buffered as a balanced tree from the flop
+in the notch corner. Both enables are qualified before they are registered,
+so a rollback wins over a commit and nothing is taken while ``fe_ready`` is
+0.
+
+Memory pipeline
+===============
+
+One memory operation enters per cycle and passes six stages. Stage M0 is the
+cycle in which it is presented, so the stage number counts cycles from
+presentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - M0
+     - The request is captured in flops at the south edge.
+   * - M1
+     - The doubleword address is hashed with the seed into a 5-bit set, the
+       read address of the eight way macros is driven, and a store is given
+       the slot at the tail.
+   * - M2
+     - The eight ways and their valid bits give hit vectors (tag equal, masks
+       overlap, kind). The operations in M3 and M4 are compared as two more
+       ways, because their entries cannot be read from the macros yet, and
+       the ways that they write are masked out of the macro hits, because
+       the macro returned the old contents of those ways. Head and tail are
+       sampled as the base of the age order.
+   * - M3
+     - Conflict, coverage and overflow are decided. Hits on slots outside the
+       sampled head and tail are dropped, and the youngest hit store is
+       picked by its age from the sampled head. A free way is picked or an
+       entry is taken over and written. A store's data, address and mask are
+       written into its slot. The slot address for forwarding is driven.
+   * - M4
+     - Data and address of the forwarding slot are read, the full address is
+       compared, and the bytes are aligned to byte 0.
+   * - M5
+     - ``fwd_valid``, ``fwd_hit``, ``fwd_mask`` and ``fwd_data`` leave from
+       their output flops.
+
+An alias entry is 46 bits wide, exactly one word of a 32x46 macro: a 29-bit
+partial tag, the 8-bit mask, the kind and the 8-bit slot. The valid,
+committed and kind bits of all 256 entries are also held in flops, so a
+commit or a rollback changes them in one cycle without touching the macros.
+The word of an address macro holds the 45-bit address, the mask, the 5-bit
+set, the 3-bit way and a logged flag (62 of its 64 bits), so that a drain
+can find and clear the entry of its slot.
+
+A store that covers an uncommitted store entry with the same tag takes that
+entry over, and a protected load covered by a logged load of the same tag
+logs nothing new. Without these rules, repeated stores of one doubleword fill
+a set after eight, and a region of 128 stores to distinct addresses traps
+about half the time. One owner bit per slot says whether the slot still holds
+its entry, so that a drain clears only an entry that its slot owns.
+
+The youngest matching store supplies the bytes that it covers. A load traps
+as PARTIAL only when another buffered store matches a byte that the youngest
+one leaves out, so a byte store followed by a doubleword load forwards one
+byte and the load unit takes the rest from the L1.
+
+Commit, rollback and drain
+==========================
+
+A commit moves the commit pointer to the tail, clears the load entries and
+marks the store entries committed. A committed store keeps its entry until
+it drains, so loads of the next region still forward from it. A rollback sets
+the tail back to the commit pointer, clears every uncommitted entry and
+cancels the operations still in the pipeline. The front end may commit only
+after the region's last memory operation has returned, and the RTL asserts
+this order in simulation. Without it, a commit would also commit stores of
+the next region that were already in the pipeline.
+
+The drain reads the head slot from the data and address macros into a
+three-entry output buffer, so ``drain_ready`` loads only flops. A buffer
+read started in one cycle lands at the end of the next, so with two entries
+the drain would stall in every third cycle. The drain skips its read in a
+cycle in which a forwarding load reads the buffer. Each buffer entry carries
+its store's set and way. A store's entry is cleared and its slot freed a fixed
+number of cycles after the L1 has accepted it, long enough that a load
+presented before the L1 can return the new bytes still finds the entry. The
+number and the L1 visibility that it assumes are part of the interface.
+
+Configuration and trap record
+=============================
+
+The seed and the enables cross to clk_core as held data qualified by a
+toggle. The core applies them only when the table holds no valid entry and
+no operation is in flight, because a changed hash would lose the entries
+already logged. A waiting change makes every memory operation after the next
+region boundary trap as QUIESCE, so the table empties as the committed stores
+drain, and the change then applies even under steady traffic.
+
+The trap record is frozen in clk_core until pclk acknowledges it, because
+traps can follow each other by 6.7 ns while pclk needs 10 to 30 ns to sample
+a toggle. An overrun bit counts a trap that found the record full.
+
+.. list-table:: Clock crossings, all in ``apb_regs``
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - ``CTRL`` and ``SEED``
+     - pclk to clk_core
+     - held data, toggle through ``sync_cell``
+   * - configuration applied
+     - clk_core to pclk
+     - toggle through ``sync_cell``
+   * - configuration request after a clk_core reset
+     - clk_core to pclk
+     - toggle through ``sync_cell``
+   * - trap record
+     - clk_core to pclk
+     - held data, toggle through ``sync_cell``
+   * - trap release
+     - pclk to clk_core
+     - toggle through ``sync_cell``
+   * - ``CORE_READY``
+     - clk_core to pclk
+     - level through ``sync_cell``
+
+Clocks, resets and test
+=======================
+
+clk_core clocks the register file, the memory pipeline, the region control
+and all 12 macros. pclk clocks only the APB side of ``apb_regs``. The block's
+clock enters at the inner corner of the notch, between the register file
+and the memory side, and the tree is built from there.
+
+Each reset is synchronized in its own domain by ``reset_sync`` and used as a
+synchronous reset, because no scan flop of the kit has an asynchronous
+reset. A clk_core reset alone empties the table and the buffer and clears the
+registers, and the core then requests its configuration again, with
+``fe_ready`` low until it arrives. A pclk reset alone restores the APB
+registers, whose values reach the core by the same handshake. With
+``test_mode`` at 1 each synchronizer passes its pin, so that a tester
+controls the resets directly.
+
+Every flop is a scan flop, in 16 chains. Chain 15 holds the pclk flops and
+chains 0 to 14 the clk_core flops. No chain mixes clocks, so no lockup latch
+is needed. With the flop count estimated under Floorplan, a clk_core chain holds
+about 600 flops, and one load takes about 6 us at the 100 MHz shift clock.
+In shift mode (``scan_en`` at 1) both clocks run at 10 ns.
+
+Every clock gate takes ``scan_en`` on its test enable. The flow's SDC leaves
+``scan_en`` and ``test_mode`` free, so that the shift paths behind the
+clock gates are timed and get hold repair in the flow. Only the sign-off
+shift SDC holds ``scan_en`` at 1. The timer passes no clock edge through a
+gate whose test enable is held at 1, so holding it in the flow would leave
+the 6,144 register-file flops untimed in shift, while sign-off times them.
+
+Timing budget
+=============
+
+The clk_core period is 1,111 ps. Setup uncertainty takes 33 ps and hold
+uncertainty 8 ps, and a 5% derate applies to the paths inside the block.
+Every port is registered at the pin, so each interface gives its flop and
+wire the cycle less the external delay and the uncertainty. The derate then
+leaves the window divided by 1.05 for the delay of cells and wires.
+
+.. list-table:: Window per interface
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - Interface
+     - External delay (ps)
+     - Window (ps)
+     - Path delay before derate (ps)
+   * - ``ex_`` inputs
+     - 445
+     - 633
+     - 603
+   * - ``ex_rd_data``
+     - 500
+     - 578
+     - 550
+   * - ``mem_`` inputs
+     - 555
+     - 523
+     - 498
+   * - ``fwd_`` outputs
+     - 500
+     - 578
+     - 550
+   * - ``drain_`` inputs and outputs
+     - 445
+     - 633
+     - 603
+   * - ``fe_`` inputs
+     - 500
+     - 578
+     - 550
+   * - ``fe_`` outputs
+     - 390
+     - 688
+     - 655
+   * - APB inputs and outputs
+     - 4,000 (40% of 10 ns)
+     - 5,967
+     - 5,683
+
+For an input, the insertion delay of the capturing flop's clock adds to its
+window. For an output, the insertion delay of the launching flop's clock is
+spent from it, so the output flops are placed at the pins on short clock
+branches. The ``ex_`` input window also holds the read address decoder, and
+the ``fe_rollback`` input window holds the clear of the trap flops, which
+act in the rollback's own cycle. The ``mem_`` inputs have the narrowest
+window and go straight into their capture flops.
+
+The macro inputs need 50 ps of hold at every corner, and hold uncertainty
+adds 8 ps. The macros are clocked 60 ps earlier than the flops that launch
+into them, so that hold is met with no data delay at any corner and no hold
+buffer sits on a macro input. The same 60 ps lengthen every path that starts
+at a macro, and shorten those that end at one.
+
+.. list-table:: Internal paths (estimates at SS with the derate)
+   :header-rows: 1
+   :widths: 40 16 16 14 14
+
+   * - Path
+     - Estimate (ps)
+     - Available (ps)
+     - Margin (ps)
+     - Starts
+   * - alias lookup: macro read, eight compares, hit detect
+     - 600
+     - 1,138
+     - 538
+     - at a macro
+   * - forwarding: macro read, full-address compare, byte align
+     - 550
+     - 1,138
+     - 588
+     - at a macro
+   * - register read: one-hot select, 48-to-1 AND-OR, bypass
+     - 450
+     - 1,078
+     - 628
+     - at a flop
+   * - commit and rollback: one flop to about 3,100 loads
+     - 450
+     - 1,078
+     - 628
+     - at a flop
+
+The estimates for the two macro paths include a macro read of 218 ps with a
+further 10% for the macro's timing model, which is typical-only (0.7 V,
+25 C). They stay estimates until the macros have slow and fast views. The
+paths into the macros (the hash and read address in M1, the way and slot
+writes in M3) have 1,078 ps less the 60 ps of the early clock and the
+macro's 50 ps setup, 968 ps in all, and the M3 writes are the longest of
+them.
+
+Floorplan
+=========
+
+The outline is a square of side S with its north-east quarter notched for
+the front end's decode block, so the core is an L of area 0.75 S\ :sup:`2`.
+The side is set by a starting utilization of 46%:
+
+  S = sqrt(A / (0.75 x 0.46))
+
+where A is the area of the synthesized cells, scan flops included, plus the
+area of the macros. The macros take 1,941 um\ :sup:`2` by their LEF outlines
+(eight of 6.08 x 16.8 um and four of 8.36 x 33.6 um). S is fixed at RTL
+freeze and then joins the specification's limits.
+
+The plan's content gives the current estimate. About 9,200 scan flops
+(6,144 in the registers, about 430 at the execution-lane pins, about 2,200
+on the memory side and about 400 in APB and control) at 0.3645 um\ :sup:`2`
+each, the area of the kit's smallest scan flop, take
+3,350 um\ :sup:`2`, and the other 21,800 to 26,800 cells at about
+0.10 um\ :sup:`2` each take 2,200 to 2,700 um\ :sup:`2`. A is then 7,500 to
+8,000 um\ :sup:`2`, and S is 147 to 152 um. At 56 registers A grows by about
+570 um\ :sup:`2` and S is 153 to 157 um. The measured cell area, and the side
+that follows from it, are entered here from the first synthesis, which has
+not yet run.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Region
+     - Contents
+     - Pins
+   * - west half
+     - Register file. The working and shadow bits of one register sit side
+       by side with the read trees between them, and the read output and
+       write input flops run along the west edge.
+     - ``ex_`` on the west edge
+   * - south-east quarter
+     - North half: the eight alias macros in two groups. South half: the
+       four store-buffer macros, with the forwarding and drain logic between
+       them.
+     - ``mem_``, ``fwd_`` and ``drain_`` on the south edge
+   * - inner corner of the notch
+     - Commit and rollback flops, trap flops, the clock entry
+     - ``fe_``, ``clk_core`` and ``core_rst_n`` on the notch edges
+   * - north-west corner
+     - ``apb_regs`` and the synchronizers
+     - ``apb_``, ``pclk``, ``presetn`` and the test pins on the north edge
+
+Every macro has its signal pins on M4 along one edge, the west edge in R0.
+An alias group is two columns of two macros that face each other, the west
+column mirrored so that both pin edges look into a channel of at least 18 um
+with rows, where the compare logic is placed. A group is 33.6 um tall and
+30.2 um wide plus its halos. The store buffer is two facing pairs, the data
+and address macros of one half across a channel of at least 14 um, each pair
+30.7 um wide plus its halos. Macros abut within a column, halos are 2 um or
+less, and a channel with rows is at least 14 um wide, because shorter rows
+beside a macro get no taps.
+
+The quarter is S/2 wide. Both rows of groups fit its width with 2 um halos
+(68.3 and 69.4 um). In height, the two rows take 67.2 um, their halos 8 um,
+and the flops of the 313 south-edge pins about 1.6 um of rows, so the
+quarter needs about 77 um, which is S of at least 154 um. At the current
+estimate the quarter is too short, and the store-buffer groups then move
+into the south strip of the west half, beside the quarter, with the same
+orientation and channel. The first floorplan decides which of the two holds.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Edge
+     - Groups
+     - Pins
+   * - west
+     - ``ex_``
+     - 426
+   * - south
+     - ``mem_``, ``fwd_``, ``drain_``
+     - 313
+   * - notch edges
+     - ``fe_``, ``clk_core``, ``core_rst_n``
+     - 9
+   * - north
+     - ``apb_``, ``pclk``, ``presetn``, test
+     - 117
+
+The die is drawn as the L polygon. If a stage is seen to fail on that
+polygon, the square die with placement and routing blockages over the notch
+stands in, and the LEF abstract still carries the notch.
+
+Power
+=====
+
+The standard cells take their supply from rails on M1 and M2. A mesh on M5
+and M6 feeds the rails and is denser over the macros, whose supply pins are
+M4 stripes across their whole width. The block's supply pins are straps on
+M8, where the chip's core grid can meet them. Signals route on M1 to M7.
+
+Static IR drop must stay within 3% on each rail. The drop is checked at the
+typical corner with its 0.7 V supply, so the limit is 21 mV on VDD and
+21 mV on VSS. The specification assumes 1.5 mW for each 32x46 macro and
+3 mW for each 128x64 macro, 24 mW in all, or 34 mA at 0.7 V. A 32x46 macro
+draws 2.1 mA and a 128x64 macro 4.3 mA, all of it in the south-east quarter
+or, with the fallback, at the south edge, which is why the mesh is densest
+there. The logic's current adds to this and is taken from the activity of
+the workload run. The block is one level, so the 3% is its own, measured
+from its M8 straps.
+
+Cell list and budgets
+=====================
+
+A script builds the approved cell list at the start of the flow from the
+installed RVT, LVT and SLVT libraries, and only removes cells from them:
+
+* every cell with a drive below x1, fillers excepted,
+* every AND-OR and OR-AND cell with a three-input group,
+* every SLVT flop, latch and clock gate.
+
+Synthesis, repair, the clock tree, ties and fill use only the list. The
+kit's hold buffers are all below x1, so hold is repaired with chains of
+BUFx2. At most 28% of the instances may be SLVT, which is 8,680 to 10,080
+cells at the planned count and 13,440 at 48,000. SLVT flops are banned, so
+the SLVT share goes first to the register read trees and the alias
+compares. LVT is not limited. The hand-off's cell-usage report shows zero
+instances outside the list, counting clock-tree, hold, tie and filler cells,
+and gives the SLVT share.
+
+Size
+====
+
+The size is the number of instances of the routed netlist, physical-only
+cells aside, plus the 12 macros. Counted from the content of the plan, 48
+registers give about 31,000 to 36,000 instances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part
+     - Instances
+   * - register file
+     - about 20,500 (6,144 flops, 9,000 read-tree cells, 3,072 write and
+       restore multiplexers, port flops, decoders)
+   * - memory side
+     - about 6,700
+   * - APB and control
+     - about 1,100
+   * - clock tree, repair and ties
+     - 3,000 to 4,000
+
+Each register adds about 380 instances, so the accepted range of
+``NUM_REGS`` moves the count by about 3,000 either way. The count is taken at
+the first synthesis and the first placement, and ``NUM_REGS`` is then set
+within 40 to 56 to come nearest to 48,000. By this count the rule is expected
+to give 56 registers and still fall short, and the remaining gap is then
+recorded as a corrected planned size. Nothing is added or cut to close it.
+
+Verification
+============
+
+This specification and a transaction-level reference model in
+SystemVerilog come before the RTL. The self-checking top-level testbench is
+written from the interface specification by an author other than the RTL's,
+and checks every output against the model.
+
+The store-buffer and alias protocol is model-checked in Murphi before its
+RTL is written, at 2 sets, 2 ways, 4 slots and 2 addresses, the smallest
+size at which requests collide. The message model covers operations, commit,
+rollback, drain and ready, with the L1 as a state of its own, and treats a
+message that a state does not expect as an error. The pipeline model steps
+M1 to M5 cycle by cycle with the tables, the bypasses, the two in-flight
+ways, the takeover and owner rules, the drain buffer and the L1's visibility
+delay. Both check ownership, data, order and deadlock, and every
+counterexample becomes a test case. ``make model`` runs them outside CI.
+Their findings, and what their writer had to decide, are added here when
+they have run. None has run yet.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Sustained traffic. Prints the three throughput figures and gives the
+       activity for power.
+   * - ``regfile``
+     - Read and write distances on both ports, commit and rollback timing
+   * - ``forward``
+     - Forwarding, alignment, PARTIAL and FALSE_MATCH
+   * - ``alias``
+     - ALIAS, SET_FULL, takeover, covered loads, way reuse
+   * - ``drain``
+     - Drain order and rate, ``drain_ready`` held low, release timing
+   * - ``region``
+     - Commit and rollback with operations in every stage, traps at the
+       boundary, the trap record
+   * - ``config``
+     - Seed and enable changes, QUIESCE
+   * - ``core_reset``
+     - clk_core reset alone in mid-traffic, access while ``fe_ready`` is low
+       and in its first cycle
+   * - ``apb_reset``
+     - pclk reset alone in mid-traffic, first APB transfer after it
+   * - ``random``, seeds 1 and 2
+     - Random traffic against the reference model, with the SET_FULL rate
+
+Every run also passes on the synthesized and the final netlist. Short
+scripts of the project add a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, and
+the targets that the sign-off command does not measure (the SLVT share, the
+cell list and the floorplan and scan targets).
