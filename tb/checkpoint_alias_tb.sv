@@ -1,0 +1,2211 @@
+// Checkpoint and alias unit testbench
+
+`timescale 1ns/1ps
+
+module checkpoint_alias_tb;
+  import cau_model_pkg::*;
+
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_SEED = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_TRAP_CAUSE = 12'h00C;
+  localparam logic [11:0] REG_TRAP_ADDR_LO = 12'h010;
+  localparam logic [11:0] REG_TRAP_ADDR_HI = 12'h014;
+  localparam logic [11:0] REG_TRAP_CLEAR = 12'h018;
+
+  localparam int DRAIN_HIGH = 0;
+  localparam int DRAIN_LOW = 1;
+  localparam int DRAIN_RANDOM = 2;
+  localparam int DRAIN_HOLD = 3;
+
+  localparam int WINDOW = 160;
+
+  // clocks and resets
+  real    period_ns;
+  logic   clk_core;
+  logic   pclk;
+  logic   core_rst_n;
+  logic   presetn;
+
+  // design ports
+  logic [255:0] ex_rd_data;
+  logic         fwd_valid;
+  logic         fwd_hit;
+  logic [7:0]   fwd_mask;
+  logic [63:0]  fwd_data;
+  logic         drain_valid;
+  logic [47:3]  drain_addr;
+  logic [7:0]   drain_mask;
+  logic [63:0]  drain_data;
+  logic         fe_ready;
+  logic         fe_trap;
+  logic [2:0]   fe_trap_cause;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  core_in_t  cin;
+  core_out_t cout;
+
+  checkpoint_alias dut (
+    .clk_core     (clk_core),
+    .core_rst_n   (core_rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .ex_rd_valid  (cin.rd_valid),
+    .ex_rd_addr   (cin.rd_addr),
+    .ex_rd_data   (ex_rd_data),
+    .ex_wr_valid  (cin.wr_valid),
+    .ex_wr_addr   (cin.wr_addr),
+    .ex_wr_data   (cin.wr_data),
+    .mem_valid    (cin.mem_valid),
+    .mem_store    (cin.mem_store),
+    .mem_protect  (cin.mem_protect),
+    .mem_addr     (cin.mem_addr),
+    .mem_mask     (cin.mem_mask),
+    .mem_wdata    (cin.mem_wdata),
+    .fwd_valid    (fwd_valid),
+    .fwd_hit      (fwd_hit),
+    .fwd_mask     (fwd_mask),
+    .fwd_data     (fwd_data),
+    .drain_valid  (drain_valid),
+    .drain_addr   (drain_addr),
+    .drain_mask   (drain_mask),
+    .drain_data   (drain_data),
+    .drain_ready  (cin.drain_ready),
+    .fe_commit    (cin.commit),
+    .fe_rollback  (cin.rollback),
+    .fe_ready     (fe_ready),
+    .fe_trap      (fe_trap),
+    .fe_trap_cause(fe_trap_cause),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  cau_model model;
+
+  // run state
+  string  test_name;
+  int     run_seed;
+  longint cycle;
+  event   cycle_done;
+  bit     checking;
+  bit     core_reset_wait;
+  bit     core_in_reset;
+  longint reset_pin_cycle;
+  longint release_cycle;
+  bit     ready_late_reported;
+  int     bench_errors;
+  longint last_mem;
+  bit     trap_seen;
+  longint random_stop;
+  bit     allow_rule_break;
+
+  // traffic generators
+  bit     bg_regs;
+  bit     bg_random;
+  int     drain_mode;
+  int     drain_low_pct;
+  int     mem_pct;
+  logic [47:3] pool [$];
+  int     gen_state;
+  longint gen_rollback_at;
+  int     set_full_seen;
+
+  // observed outputs by cycle
+  bit          obs_fwd_valid [longint];
+  bit          obs_fwd_hit [longint];
+  logic [7:0]  obs_fwd_mask [longint];
+  logic [63:0] obs_fwd_data [longint];
+  int          obs_trap [longint];
+  bit          obs_drain [longint];
+  logic [63:0] obs_rd [longint][4];
+
+  // workload window
+  bit     window_active;
+  longint window_start;
+  bit     window_regs [longint];
+  bit     window_load [longint];
+  bit     window_store [longint];
+  int     bundles_ok;
+  int     memops_ok;
+  int     drains_in_window;
+  int     register_errors_before [longint];
+
+  // address generation
+  int     address_counter;
+  logic [63:0] rng_state;
+
+  // Draw a pseudo-random number from the run's own generator
+  function automatic logic [31:0] rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[31:0];
+  endfunction
+
+  function automatic logic [63:0] rand64();
+    return {rand32(), rand32()};
+  endfunction
+
+  function automatic int chance(int percent);
+    return (rand32() % 100) < percent;
+  endfunction
+
+  function automatic void bench_fail(string text);
+    bench_errors++;
+    $error("cycle %0d: %s", cycle, text);
+  endfunction
+
+  // clocks
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    pclk = 0;
+    forever #5 pclk = ~pclk;
+  end
+
+  // Find a fresh doubleword address, in a given set when set >= 0
+  function automatic logic [47:3] fresh_addr(int set = -1, logic [31:0] seed_value = model.seed);
+    logic [47:3] addr;
+    forever begin
+      address_counter++;
+      addr = 45'h0000_2400_0000 + 45'(address_counter) * 45'h0000_0000_0137;
+      addr[47:32] = 16'h00A5;
+      if (set < 0 || int'(set_hash(addr, seed_value)) == set)
+        return addr;
+    end
+  endfunction
+
+  // Find an address with the same partial tag and set but another full address
+  function automatic logic [47:3] false_partner(logic [47:3] addr);
+    logic [47:3] other;
+    for (int high = 1; high < 65536; high++) begin
+      other = addr;
+      other[47:32] = addr[47:32] ^ 16'(high);
+      if (set_hash(other, model.seed) == set_hash(addr, model.seed))
+        return other;
+    end
+    bench_fail("no false-match partner found");
+    return addr;
+  endfunction
+
+  // Return a list of sets with no entry and distinct from those already listed
+  function automatic int free_set(int avoid [$]);
+    for (int s = 0; s < 32; s++) begin
+      bit used;
+      used = model.set_count(5'(s)) != 0;
+      foreach (avoid[i])
+        if (avoid[i] == s)
+          used = 1;
+      if (!used)
+        return s;
+    end
+    return int'(rand32() % 32);
+  endfunction
+
+  function automatic int unused_set();
+    int none [$];
+    return free_set(none);
+  endfunction
+
+  // Drive the inputs of the current cycle
+
+  function automatic void op_store(logic [47:3] addr, logic [7:0] mask, logic [63:0] data, bit protect = 1);
+    cin.mem_valid = 1;
+    cin.mem_store = 1;
+    cin.mem_protect = protect;
+    cin.mem_addr = addr;
+    cin.mem_mask = mask;
+    cin.mem_wdata = data;
+  endfunction
+
+  // Present a store only where its outcome is specified
+  function automatic void safe_store(logic [47:3] addr, logic [7:0] mask, logic [63:0] data, bit protect = 1);
+    if (model.op_safe(cycle, 1, protect, addr, mask))
+      op_store(addr, mask, data, protect);
+    else if (model.op_safe(cycle, 1, protect, addr, 8'hFF))
+      op_store(addr, 8'hFF, data, protect);
+  endfunction
+
+  function automatic void op_load(logic [47:3] addr, logic [7:0] mask, bit protect = 1);
+    cin.mem_valid = 1;
+    cin.mem_store = 0;
+    cin.mem_protect = protect;
+    cin.mem_addr = addr;
+    cin.mem_mask = mask;
+    cin.mem_wdata = rand64();
+  endfunction
+
+  function automatic void reg_write(int port, int addr, logic [63:0] data);
+    cin.wr_valid[port] = 1;
+    cin.wr_addr[6 * port +: 6] = 6'(addr);
+    cin.wr_data[64 * port +: 64] = data;
+  endfunction
+
+  function automatic void reg_read(int port, int addr);
+    cin.rd_valid[port] = 1;
+    cin.rd_addr[6 * port +: 6] = 6'(addr);
+  endfunction
+
+  function automatic void random_registers();
+    for (int i = 0; i < 4; i++)
+      if (chance(75))
+        reg_read(i, chance(80) ? int'(rand32() % 16) : int'(rand32() % 64));
+    for (int j = 0; j < 2; j++)
+      if (chance(60))
+        reg_write(j, chance(80) ? int'(rand32() % 16) : int'(rand32() % 64), rand64());
+  endfunction
+
+  function automatic logic [7:0] random_mask();
+    case (rand32() % 12)
+      0, 1, 2: return 8'hFF;
+      3: return 8'h0F;
+      4: return 8'hF0;
+      5: return 8'h01 << (rand32() % 8);
+      6: return 8'h03 << (2 * (rand32() % 4));
+      7: return 8'h3C;
+      8: return 8'hC0;
+      default: begin
+        logic [7:0] mask;
+        mask = 8'(rand32());
+        return mask == 0 ? 8'h10 : mask;
+      end
+    endcase
+  endfunction
+
+  // Present one legal random memory op, skipping ops whose outcome is left open
+  function automatic void random_memory_op();
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      logic [47:3] addr;
+      logic [7:0] mask;
+      bit is_store;
+      bit protect;
+      addr = pool[rand32() % pool.size()];
+      mask = random_mask();
+      is_store = chance(50);
+      protect = chance(60);
+      if (is_store && model.slots_in_use() > 200)
+        is_store = 0;
+      if (model.op_safe(cycle, is_store, protect, addr, mask)) begin
+        if (is_store)
+          op_store(addr, mask, rand64(), protect);
+        else
+          op_load(addr, mask, protect);
+        return;
+      end
+    end
+  endfunction
+
+  // Random legal traffic: regions of ops ended by commit or rollback
+  function automatic void random_traffic();
+    int roll;
+    random_registers();
+    if (!model.ready)
+      return;
+    if (trap_seen && gen_rollback_at < 0)
+      gen_rollback_at = cycle + (rand32() % 6);
+    if (gen_rollback_at >= 0 && cycle >= gen_rollback_at) begin
+      cin.rollback = 1;
+      gen_rollback_at = -1;
+      trap_seen = 0;
+      gen_state = 0;
+      if (chance(30))
+        random_memory_op();
+      return;
+    end
+    if (random_stop >= 0 && cycle >= random_stop)
+      return;
+    roll = int'(rand32() % 1000);
+    if (gen_state == 0) begin
+      if (roll < 6) begin
+        cin.rollback = 1;
+        cin.commit = roll < 2;
+        trap_seen = 0;
+        if (chance(50))
+          random_memory_op();
+      end else if (roll < 40 || model.uncommitted_stores() > 120) begin
+        gen_state = 1;
+      end else if (chance(mem_pct)) begin
+        random_memory_op();
+      end
+    end else if (cycle - last_mem >= 6) begin
+      cin.commit = 1;
+      gen_state = 0;
+      trap_seen = 0;
+    end
+  endfunction
+
+  // Set the inputs of a new cycle to their defaults
+  function automatic void apply_defaults();
+    cin.rd_valid = '0;
+    cin.rd_addr = '0;
+    cin.wr_valid = '0;
+    cin.wr_addr = '0;
+    cin.wr_data = '0;
+    cin.mem_valid = 0;
+    cin.mem_store = 0;
+    cin.mem_protect = 0;
+    cin.mem_addr = '0;
+    cin.mem_mask = '0;
+    cin.mem_wdata = '0;
+    cin.commit = 0;
+    cin.rollback = 0;
+    case (drain_mode)
+      DRAIN_HIGH: cin.drain_ready = 1;
+      DRAIN_LOW: cin.drain_ready = 0;
+      DRAIN_RANDOM: begin
+        if (cin.drain_ready && chance(drain_low_pct / 4))
+          cin.drain_ready = 0;
+        else if (!cin.drain_ready && chance(25))
+          cin.drain_ready = 1;
+      end
+      default: ;
+    endcase
+    if (bg_random)
+      random_traffic();
+    else if (bg_regs)
+      random_registers();
+  endfunction
+
+  function automatic void sample_outputs();
+    cout.ready = fe_ready;
+    cout.rd_data = ex_rd_data;
+    cout.fwd_valid = fwd_valid;
+    cout.fwd_hit = fwd_hit;
+    cout.fwd_mask = fwd_mask;
+    cout.fwd_data = fwd_data;
+    cout.drain_valid = drain_valid;
+    cout.drain_addr = drain_addr;
+    cout.drain_mask = drain_mask;
+    cout.drain_data = drain_data;
+    cout.trap = fe_trap;
+    cout.trap_cause = fe_trap_cause;
+  endfunction
+
+  // Keep the records of what the outputs showed
+  function automatic void log_outputs();
+    obs_fwd_valid[cycle] = fwd_valid;
+    obs_fwd_hit[cycle] = fwd_hit;
+    obs_fwd_mask[cycle] = fwd_mask;
+    obs_fwd_data[cycle] = fwd_data;
+    obs_trap[cycle] = fe_trap ? int'(fe_trap_cause) : 0;
+    obs_drain[cycle] = drain_valid;
+    for (int i = 0; i < 4; i++)
+      obs_rd[cycle][i] = ex_rd_data[64 * i +: 64];
+    if (fe_trap) begin
+      trap_seen = 1;
+      if (fe_trap_cause == 3'(CAUSE_SET_FULL))
+        set_full_seen++;
+    end
+  endfunction
+
+  // Count the workload figures as results come back
+  function automatic void count_window();
+    if (window_regs.exists(cycle - 2) && window_regs[cycle - 2] &&
+        model.register_errors == register_errors_before[cycle - 2])
+      bundles_ok++;
+    if (window_store.exists(cycle - 4) && obs_trap[cycle] == 0)
+      memops_ok++;
+    if (window_load.exists(cycle - 5) && fwd_valid && obs_trap[cycle] == 0 && obs_trap[cycle - 1] == 0)
+      memops_ok++;
+  endfunction
+
+  // Check the bench's own obligations on the inputs of the ending cycle
+  function automatic void check_front_end();
+    if (!model.ready || core_reset_wait)
+      return;
+    if (cin.commit && !cin.rollback && cycle - last_mem <= 5 && !allow_rule_break)
+      bench_fail($sformatf("bench presented a commit %0d cycles after a memory op", cycle - last_mem));
+    if (cin.mem_valid)
+      last_mem = cycle;
+  endfunction
+
+  // Core-clock loop: step the model with each cycle's inputs and check the outputs
+  initial begin
+    cycle = 0;
+    forever begin
+      @(posedge clk_core);
+      if (checking && !core_reset_wait) begin
+        check_front_end();
+        if (window_active) begin
+          if (cout.drain_valid && cin.drain_ready)
+            drains_in_window++;
+          else
+            $display("[%0t] window cycle %0d without a drain transfer", $time, cycle);
+          window_regs[cycle] = cin.rd_valid != 0 || cin.wr_valid != 0;
+          register_errors_before[cycle] = model.register_errors;
+          if (cin.mem_valid && cin.mem_store)
+            window_store[cycle] = 1;
+          if (cin.mem_valid && !cin.mem_store)
+            window_load[cycle] = 1;
+        end
+        model.step(cycle, cin);
+      end
+      cycle++;
+      @(negedge clk_core);
+      sample_outputs();
+      if (core_reset_wait) begin
+        if (!fe_ready) begin
+          core_reset_wait = 0;
+          model.core_reset();
+        end else if (cycle - reset_pin_cycle > 4) begin
+          bench_fail("fe_ready still high 4 cycles after core_rst_n fell");
+          core_reset_wait = 0;
+          model.core_reset();
+        end
+      end
+      if (checking && !core_reset_wait) begin
+        model.check(cycle, cout, core_in_reset);
+        if (!model.ready && !core_in_reset && release_cycle >= 0 && cycle - release_cycle > 64 &&
+            !ready_late_reported) begin
+          bench_fail("fe_ready did not rise within 64 cycles of the reset release");
+          ready_late_reported = 1;
+        end
+        if (model.ready)
+          release_cycle = -1;
+      end
+      log_outputs();
+      count_window();
+      apply_defaults();
+      -> cycle_done;
+    end
+  end
+
+  // APB: read data must be 0 outside a read access phase
+  initial begin
+    forever begin
+      @(negedge pclk);
+      #4;
+      if (presetn && !(apb_psel && apb_penable && !apb_pwrite) && apb_prdata !== 32'h0)
+        bench_fail($sformatf("apb_prdata %h outside a read access phase", apb_prdata));
+    end
+  end
+
+  task automatic next(int count = 1);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target)
+      next();
+  endtask
+
+  // Present a commit as soon as the region rule allows
+  task automatic commit_region();
+    while (cycle - last_mem < 6 || (cin.mem_valid && !cin.mem_store) || cin.mem_valid)
+      next();
+    cin.commit = 1;
+    next();
+  endtask
+
+  task automatic rollback_region();
+    cin.rollback = 1;
+    next();
+  endtask
+
+  // Wait until every committed store has drained and been released
+  task automatic drain_all(int limit = 2000);
+    int saved;
+    saved = drain_mode;
+    drain_mode = DRAIN_HIGH;
+    cin.drain_ready = 1;
+    for (int i = 0; i < limit && (model.slots_in_use() != 0 || model.uncommitted_stores() != 0); i++) begin
+      if (model.committed_waiting() == 0 && model.uncommitted_stores() != 0)
+        break;
+      next();
+    end
+    next(8);
+    drain_mode = saved;
+  endtask
+
+  // Check the observed load result of a load presented in cycle t
+  task automatic expect_forward(string name, longint t, bit hit, logic [7:0] mask, logic [63:0] data);
+    wait_cycle(t + 6);
+    if (!obs_fwd_valid[t + 5])
+      bench_fail($sformatf("%s: no fwd_valid in cycle t+5 for the load of cycle %0d", name, t));
+    else if (obs_fwd_hit[t + 5] != hit || obs_fwd_mask[t + 5] != mask || obs_fwd_data[t + 5] != data)
+      bench_fail($sformatf("%s: load of cycle %0d got hit %b mask %h data %h, expected hit %b mask %h data %h",
+                           name, t, obs_fwd_hit[t + 5], obs_fwd_mask[t + 5], obs_fwd_data[t + 5], hit, mask, data));
+  endtask
+
+  task automatic expect_no_forward(string name, longint t);
+    wait_cycle(t + 7);
+    for (longint k = t + 1; k <= t + 6; k++)
+      if (obs_fwd_valid[k])
+        bench_fail($sformatf("%s: fwd_valid in cycle %0d for a cancelled load of cycle %0d", name, k, t));
+  endtask
+
+  task automatic expect_trap(string name, longint k, int cause);
+    wait_cycle(k + 1);
+    if (obs_trap[k] != cause)
+      bench_fail($sformatf("%s: fe_trap cause %0d in cycle %0d, expected %0d", name, obs_trap[k], k, cause));
+  endtask
+
+  task automatic expect_quiet(string name, longint first, longint last);
+    wait_cycle(last + 1);
+    for (longint k = first; k <= last; k++)
+      if (obs_trap[k] != 0)
+        bench_fail($sformatf("%s: unexpected fe_trap cause %0d in cycle %0d", name, obs_trap[k], k));
+  endtask
+
+  task automatic start_case(string name);
+    $display("[%0t] case %s (cycle %0d)", $time, name, cycle);
+  endtask
+
+  // APB transfers
+
+  task automatic apb_transfer(bit write, logic [11:0] addr, logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic slverr, output logic ready);
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    #4;
+    ready = apb_pready;
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+
+    // Return on a core cycle boundary, because a pclk edge can coincide with a clk_core edge
+    @(cycle_done);
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] rdata;
+    logic slverr;
+    logic ready;
+    apb_transfer(1, addr, data, rdata, slverr, ready);
+    if (ready !== 1)
+      bench_fail($sformatf("APB write to %h: pready %b in the access phase", addr, ready));
+    if (slverr !== expect_error)
+      bench_fail($sformatf("APB write to %h: pslverr %b, expected %b", addr, slverr, expect_error));
+    if (ready === 1) begin
+      if (addr == REG_CTRL)
+        model.apb_write_ctrl(data);
+      if (addr == REG_SEED)
+        model.apb_write_seed(data);
+      if (addr == REG_TRAP_CLEAR && data[0])
+        model.record_clear_start();
+    end
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+    logic slverr;
+    logic ready;
+    apb_transfer(0, addr, 32'h0, data, slverr, ready);
+    if (ready !== 1)
+      bench_fail($sformatf("APB read of %h: pready %b in the access phase", addr, ready));
+    if (slverr !== (addr > REG_TRAP_CLEAR))
+      bench_fail($sformatf("APB read of %h: pslverr %b", addr, slverr));
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] care = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & care) !== (expected & care))
+      bench_fail($sformatf("APB read of %h gave %h, expected %h (mask %h)", addr, data, expected, care));
+  endtask
+
+  // Poll STATUS until the bits under care match, allowing for the crossing
+  task automatic apb_expect_status(logic [31:0] expected, logic [31:0] care, string name = "STATUS");
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls++;
+    end while ((data & care) !== (expected & care) && polls < 8);
+    if ((data & care) !== (expected & care))
+      bench_fail($sformatf("%s: STATUS %h, expected %h (mask %h) after %0d polls", name, data, expected, care, polls));
+  endtask
+
+  // Wait until STATUS shows no pending configuration, then apply it in the model
+  task automatic apb_wait_config(string name);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 100);
+    if (status[0])
+      bench_fail($sformatf("%s: CFG_PENDING still set after %0d polls", name, polls));
+    model.config_applied();
+    next();
+  endtask
+
+  // Release the trap record and give the release time to reach the core
+  task automatic apb_release_record();
+    apb_write(REG_TRAP_CLEAR, 32'h1);
+    next(40);
+    model.record_release();
+    apb_expect_status(32'h0, 32'h6);
+  endtask
+
+  // Compare the trap record with the model once it has crossed to pclk
+  task automatic apb_check_record(string name);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    next(20);
+    if (!model.record_known) begin
+      $display("[%0t] %s: trap record not predicted, not compared", $time, name);
+      return;
+    end
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while ((status[1] != model.record_valid || status[2] != model.record_overrun) && polls < 10);
+    if (status[1] != model.record_valid || status[2] != model.record_overrun)
+      bench_fail($sformatf("%s: STATUS trap valid %b overrun %b, expected %b %b", name,
+                           status[1], status[2], model.record_valid, model.record_overrun));
+    if (model.record_valid) begin
+      logic [47:0] byte_addr;
+      byte_addr = {model.record_addr, 3'b000};
+      apb_expect(REG_TRAP_CAUSE, 32'(model.record_cause));
+      apb_expect(REG_TRAP_ADDR_LO, byte_addr[31:0]);
+      apb_expect(REG_TRAP_ADDR_HI, {16'h0, byte_addr[47:32]});
+    end else begin
+      apb_expect(REG_TRAP_CAUSE, 32'h0, 32'h7);
+    end
+  endtask
+
+  // Resets
+
+  task automatic core_reset_assert();
+    core_rst_n = 0;
+    core_in_reset = 1;
+    core_reset_wait = 1;
+    reset_pin_cycle = cycle;
+    release_cycle = -1;
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n = 1;
+    core_in_reset = 0;
+    release_cycle = cycle;
+    ready_late_reported = 0;
+  endtask
+
+  task automatic wait_ready();
+    int count;
+    count = 0;
+    while (!model.ready && count < 200) begin
+      next();
+      count++;
+    end
+    if (!model.ready)
+      bench_fail("fe_ready never rose");
+  endtask
+
+  // Start-up: both resets, then the configuration round trip
+  task automatic start_up();
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    core_rst_n = 0;
+    presetn = 0;
+    core_in_reset = 1;
+    cin = '{default: '0};
+    drain_mode = DRAIN_HIGH;
+    repeat (8) @(posedge clk_core);
+    checking = 1;
+    repeat (3) @(posedge pclk);
+    #3;
+    presetn = 1;
+    next(10);
+    core_reset_release();
+    wait_ready();
+    $display("[%0t] fe_ready high at cycle %0d", $time, cycle);
+  endtask
+
+  // Directed cases: register file
+
+  task automatic test_regfile();
+    logic [63:0] values [64];
+    start_case("reg_fill");
+    for (int r = 0; r < 64; r += 2) begin
+      values[r] = rand64();
+      values[r + 1] = rand64();
+      reg_write(0, r, values[r]);
+      reg_write(1, r + 1, values[r + 1]);
+      next();
+    end
+    for (int r = 0; r < 64; r += 4) begin
+      for (int i = 0; i < 4; i++)
+        reg_read(i, r + i);
+      next();
+    end
+    next(3);
+
+    // read and write of one register at distances 0, 1 and 2
+    for (int port = 0; port < 2; port++)
+      for (int distance = 0; distance <= 2; distance++)
+        for (int read_port = 0; read_port < 4; read_port++) begin
+          longint t;
+          logic [63:0] old_value;
+          logic [63:0] new_value;
+          int r;
+          r = 5 + read_port + 4 * distance;
+          start_case($sformatf("r8_write_then_read port %0d distance %0d read port %0d", port, distance, read_port));
+          new_value = rand64();
+          reg_write(port, r, new_value);
+          t = cycle;
+          next(distance);
+          reg_read(read_port, r);
+          next();
+          wait_cycle(t + distance + 3);
+          if (obs_rd[t + distance + 2][read_port] != new_value)
+            bench_fail($sformatf("read %0d cycles after a write returned %h, expected %h",
+                                 distance, obs_rd[t + distance + 2][read_port], new_value));
+          start_case($sformatf("r8_read_then_write port %0d distance %0d read port %0d", port, distance, read_port));
+          old_value = model.work[r];
+          reg_read(read_port, r);
+          t = cycle;
+          next(distance);
+          reg_write(port, r, rand64());
+          next();
+          wait_cycle(t + 3);
+          if (distance > 0 && obs_rd[t + 2][read_port] != old_value)
+            bench_fail($sformatf("read before a write at distance %0d returned %h, expected the old %h",
+                                 distance, obs_rd[t + 2][read_port], old_value));
+        end
+
+    start_case("both_ports_one_register");
+    for (int r = 0; r < 8; r++) begin
+      longint t;
+      logic [63:0] second;
+      second = rand64();
+      reg_write(0, r, rand64());
+      reg_write(1, r, second);
+      reg_read(r % 4, r);
+      t = cycle;
+      next();
+      reg_read((r + 1) % 4, r);
+      next();
+      wait_cycle(t + 4);
+      if (obs_rd[t + 2][r % 4] != second || obs_rd[t + 3][(r + 1) % 4] != second)
+        bench_fail("port 1 did not win a write of both ports to one register");
+    end
+
+    start_case("register_above_num_regs");
+    for (int r = NUM_REGS; r < 64; r++) begin
+      reg_write(r % 2, r, rand64());
+      reg_read(r % 4, r);
+      next();
+    end
+    next(3);
+
+    start_case("commit_with_writes");
+    begin
+      logic [63:0] earlier_value;
+      logic [63:0] commit_cycle_value;
+      longint read_cycle;
+      earlier_value = rand64();
+      commit_cycle_value = rand64();
+      reg_write(0, 20, earlier_value);
+      next();
+      reg_write(1, 21, commit_cycle_value);
+      cin.commit = 1;
+      next();
+      reg_write(0, 22, rand64());
+      next(3);
+      cin.rollback = 1;
+      next();
+      for (int i = 0; i < 3; i++)
+        reg_read(i, 20 + i);
+      read_cycle = cycle;
+      next(4);
+      if (obs_rd[read_cycle + 2][0] != earlier_value)
+        bench_fail("commit lost a write presented the cycle before");
+    end
+
+    start_case("commit_and_rollback_together");
+    reg_write(0, 23, rand64());
+    next();
+    cin.commit = 1;
+    cin.rollback = 1;
+    reg_write(1, 24, rand64());
+    next();
+    for (int i = 0; i < 4; i++)
+      reg_read(i, 21 + i);
+    next();
+    cin.rollback = 1;
+    next();
+    for (int i = 0; i < 4; i++)
+      reg_read(i, 21 + i);
+    next(4);
+
+    start_case("rollback_distances");
+    for (int distance = -2; distance <= 2; distance++) begin
+      longint r;
+      for (int i = 0; i < 2; i++)
+        reg_write(i, 30 + i, rand64());
+      cin.commit = 1;
+      next();
+      next(3);
+      for (int step = -2; step <= 3; step++) begin
+        if (step == 0)
+          cin.rollback = 1;
+        if (step == distance || step == distance + 1)
+          reg_write(step & 1, 30 + (step & 1), rand64());
+        for (int i = 0; i < 4; i++)
+          reg_read(i, 30 + (i & 1));
+        next();
+      end
+      next(3);
+    end
+
+    start_case("commit_after_rollback");
+    reg_write(0, 33, rand64());
+    next();
+    cin.rollback = 1;
+    reg_write(1, 34, rand64());
+    next();
+    cin.commit = 1;
+    reg_write(0, 35, rand64());
+    next();
+    reg_write(1, 33, rand64());
+    next();
+    cin.rollback = 1;
+    next();
+    for (int i = 0; i < 4; i++)
+      reg_read(i, 32 + i);
+    next(4);
+
+    start_case("random_registers");
+    bg_regs = 1;
+    for (int i = 0; i < 1500; i++) begin
+      if (chance(4))
+        cin.commit = 1;
+      if (chance(3))
+        cin.rollback = 1;
+      next();
+    end
+    bg_regs = 0;
+    next(4);
+  endtask
+
+  // Directed cases: forwarding
+
+  task automatic test_forward();
+    logic [47:3] a;
+    logic [47:3] b;
+    logic [63:0] value;
+    drain_mode = DRAIN_LOW;
+    bg_regs = 1;
+
+    start_case("store_load_distance");
+    for (int distance = 1; distance <= 6; distance++)
+      for (int shape = 0; shape < 4; shape++) begin
+        logic [7:0] store_mask;
+        logic [7:0] load_mask;
+        longint t;
+        logic [7:0] expected_mask;
+        int offset;
+        a = fresh_addr();
+        value = rand64();
+        store_mask = (shape == 0) ? 8'hFF : (shape == 1) ? 8'h30 : (shape == 2) ? 8'h0F : 8'hC3;
+        load_mask = (shape == 0) ? 8'hFF : (shape == 1) ? 8'hF0 : (shape == 2) ? 8'h3C : 8'h81;
+        op_store(a, store_mask, value, shape[0]);
+        next(distance);
+        op_load(a, load_mask, shape[1]);
+        t = cycle;
+        next();
+        offset = lowest_bit(load_mask);
+        expected_mask = (store_mask & load_mask) >> offset;
+        expect_forward($sformatf("distance %0d shape %0d", distance, shape), t, 1, expected_mask,
+                       align_bytes(value, expected_mask, offset));
+        rollback_region();
+      end
+
+    start_case("youngest_of_several");
+    a = fresh_addr();
+    for (int i = 0; i < 5; i++) begin
+      op_store(a, 8'hFF >> i, rand64(), 1);
+      next();
+    end
+    for (int i = 0; i < 6; i++) begin
+      op_load(a, 8'h01 << i, 0);
+      next();
+    end
+    next(6);
+    rollback_region();
+
+    start_case("disjoint_masks");
+    a = fresh_addr();
+    op_store(a, 8'h0F, rand64());
+    next();
+    op_load(a, 8'hF0);
+    begin
+      longint t;
+      t = cycle;
+      next();
+      expect_forward("disjoint", t, 0, 8'h00, 64'h0);
+    end
+    rollback_region();
+
+    start_case("forward_from_committed_store");
+    a = fresh_addr();
+    value = rand64();
+    op_store(a, 8'hFF, value);
+    next();
+    commit_region();
+    op_load(a, 8'hFF);
+    begin
+      longint t;
+      t = cycle;
+      next();
+      expect_forward("committed", t, 1, 8'hFF, value);
+    end
+    commit_region();
+    drain_all();
+
+    start_case("r1_drain_in_m2");
+    for (int offset = -1; offset <= 4; offset++) begin
+      logic [63:0] older;
+      logic [63:0] younger;
+      longint t;
+      a = fresh_addr();
+      older = rand64();
+      younger = rand64();
+      drain_mode = DRAIN_HOLD;
+      cin.drain_ready = 0;
+      op_store(a, 8'hFF, older);
+      next();
+      op_store(a, 8'hFF, younger);
+      next();
+      commit_region();
+      while (!drain_valid)
+        next();
+      next(4);
+      t = cycle + 2;
+      for (int i = 0; i < 10; i++) begin
+        if (cycle == t)
+          op_load(a, 8'hFF);
+        cin.drain_ready = (cycle == t + offset);
+        next();
+      end
+      expect_forward($sformatf("r1 drain at load+%0d", offset), t, 1, 8'hFF, younger);
+      commit_region();
+      drain_mode = DRAIN_HIGH;
+      drain_all();
+      drain_mode = DRAIN_LOW;
+    end
+
+    start_case("r2_drain_ready_low");
+    begin
+      longint accept;
+      logic [63:0] data_value;
+      a = fresh_addr();
+      data_value = rand64();
+      drain_mode = DRAIN_HOLD;
+      cin.drain_ready = 0;
+      op_store(a, 8'hFF, data_value);
+      next();
+      commit_region();
+      for (int i = 0; i < 20; i++) begin
+        if (i % 3 == 0)
+          op_load(a, 8'hFF, i[0]);
+        next();
+      end
+      cin.drain_ready = 1;
+      accept = cycle;
+      if (!drain_valid)
+        bench_fail("r2: drain_valid low after 20 cycles");
+      next();
+      cin.drain_ready = 0;
+      for (int i = 1; i <= 7; i++) begin
+        op_load(a, 8'hFF);
+        next();
+      end
+      for (int i = 1; i <= 2; i++)
+        expect_forward($sformatf("r2 load at h+%0d", i), accept + i, 1, 8'hFF, data_value);
+      for (int i = 4; i <= 7; i++)
+        expect_forward($sformatf("r2 load at h+%0d", i), accept + i, 0, 8'h00, 64'h0);
+      drain_mode = DRAIN_LOW;
+      commit_region();
+    end
+
+    start_case("drain_and_forward_together");
+    drain_mode = DRAIN_LOW;
+    a = fresh_addr();
+    b = fresh_addr();
+    for (int i = 0; i < 24; i++) begin
+      op_store(i % 2 ? a : b, 8'hFF, rand64(), 0);
+      next();
+    end
+    commit_region();
+    drain_mode = DRAIN_HIGH;
+    for (int i = 0; i < 30; i++) begin
+      if (i % 2 == 0)
+        op_load(i % 4 == 0 ? a : b, 8'hFF, 0);
+      next();
+    end
+    commit_region();
+    drain_all();
+
+    start_case("false_match");
+    begin
+      logic [47:3] partner;
+      longint t;
+      a = fresh_addr();
+      partner = false_partner(a);
+      value = rand64();
+      op_store(partner, 8'hFF, value);
+      next();
+      op_load(a, 8'hFF, 0);
+      t = cycle;
+      next();
+      expect_forward("false match", t, 0, 8'h00, 64'h0);
+      expect_trap("false match", t + 5, CAUSE_FALSE_MATCH);
+      rollback_region();
+      op_store(a, 8'hFF, value);
+      next();
+      op_store(partner, 8'h0F, rand64());
+      next();
+      op_load(a, 8'h0F, 0);
+      t = cycle;
+      next();
+      expect_trap("false match younger", t + 5, CAUSE_FALSE_MATCH);
+      rollback_region();
+      op_store(partner, 8'h0F, rand64());
+      next();
+      op_store(a, 8'hFF, value);
+      next();
+      op_load(a, 8'h0F, 0);
+      t = cycle;
+      next();
+      expect_forward("true match younger", t, 1, 8'h0F, value & 64'hFFFF_FFFF);
+      expect_quiet("true match younger", t + 4, t + 5);
+      rollback_region();
+    end
+
+    start_case("rollback_with_loads_in_m0_to_m5");
+    for (int depth = 0; depth <= 6; depth++) begin
+      longint r;
+      a = fresh_addr();
+      value = rand64();
+      op_store(a, 8'hFF, value);
+      next();
+      commit_region();
+      for (int i = 6; i >= 0; i--) begin
+        op_load(a, 8'hFF, 1);
+        if (i == 0)
+          cin.rollback = 1;
+        next();
+      end
+      r = cycle - 1;
+      next(8);
+      if (!obs_fwd_valid[r] || obs_fwd_data[r] != value)
+        bench_fail("the load presented 5 cycles before a rollback lost its result");
+      for (longint k = r + 1; k <= r + 6; k++)
+        if (obs_fwd_valid[k])
+          bench_fail($sformatf("fwd_valid in cycle %0d after the rollback of cycle %0d", k, r));
+      commit_region();
+      drain_all();
+    end
+
+    bg_regs = 0;
+    drain_all();
+  endtask
+
+  // Directed cases: alias table
+
+  task automatic test_alias();
+    logic [47:3] a;
+    bg_regs = 1;
+    drain_mode = DRAIN_HIGH;
+
+    start_case("alias_distance");
+    for (int distance = 1; distance <= 6; distance++) begin
+      longint t;
+      a = fresh_addr();
+      op_load(a, 8'h0F, 1);
+      next(distance);
+      op_store(a, 8'h18, rand64(), 1);
+      t = cycle;
+      next();
+      expect_trap($sformatf("alias at distance %0d", distance), t + 4, CAUSE_ALIAS);
+      rollback_region();
+    end
+
+    start_case("alias_negative");
+    a = fresh_addr();
+    begin
+      longint t;
+      op_load(a, 8'h0F, 1);
+      next();
+      op_store(a, 8'hF0, rand64(), 1);
+      next();
+      op_store(a, 8'h0F, rand64(), 0);
+      next();
+      op_load(fresh_addr(), 8'hFF, 0);
+      next();
+      t = cycle;
+      expect_quiet("no alias", t, t + 6);
+      commit_region();
+      op_store(a, 8'hFF, rand64(), 1);
+      t = cycle;
+      next();
+      expect_quiet("load entries cleared by commit", t + 4, t + 5);
+      rollback_region();
+    end
+
+    start_case("alias_false_match");
+    begin
+      longint t;
+      logic [47:3] partner;
+      a = fresh_addr();
+      partner = false_partner(a);
+      op_load(a, 8'hFF, 1);
+      next(2);
+      op_store(partner, 8'h01, rand64(), 1);
+      t = cycle;
+      next();
+      expect_trap("alias on a false match", t + 4, CAUSE_ALIAS);
+      rollback_region();
+    end
+
+    start_case("alias_store_not_buffered");
+    begin
+      longint t;
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      next();
+      op_load(a, 8'hFF, 0);
+      t = cycle;
+      next();
+      expect_forward("trapped store", t, 0, 8'h00, 64'h0);
+      rollback_region();
+    end
+
+    start_case("covered_load_logs_nothing");
+    begin
+      int set;
+      logic [47:3] others [$];
+      longint t;
+      set = unused_set();
+      a = fresh_addr(set);
+      op_load(a, 8'hFF, 1);
+      next();
+      for (int i = 0; i < 4; i++) begin
+        op_load(a, 8'h01 << i, 1);
+        next();
+      end
+      for (int i = 0; i < 7; i++) begin
+        others.push_back(fresh_addr(set));
+        op_load(others[i], 8'hFF, 1);
+        next();
+      end
+      op_load(a, 8'h0F, 1);
+      t = cycle;
+      next();
+      expect_quiet("covered load in a full set", t + 4, t + 5);
+      op_load(fresh_addr(set), 8'hFF, 1);
+      t = cycle;
+      next();
+      expect_trap("ninth load entry", t + 4, CAUSE_SET_FULL);
+      rollback_region();
+    end
+
+    start_case("r3_reused_way");
+    for (int gap = 1; gap <= 3; gap++) begin
+      int set;
+      logic [47:3] old_addr;
+      logic [47:3] fillers [$];
+      logic [47:3] newcomer;
+      longint accept;
+      longint t;
+      set = unused_set();
+      old_addr = fresh_addr(set);
+      drain_mode = DRAIN_HOLD;
+      cin.drain_ready = 0;
+      op_store(old_addr, 8'hFF, rand64(), 0);
+      next();
+      commit_region();
+      for (int i = 0; i < 7; i++) begin
+        fillers.push_back(fresh_addr(set));
+        op_load(fillers[i], 8'hFF, 1);
+        next();
+      end
+      while (!drain_valid)
+        next();
+      cin.drain_ready = 1;
+      accept = cycle;
+      next();
+      cin.drain_ready = 0;
+      wait_cycle(accept + 6);
+      newcomer = fresh_addr(set);
+      op_store(newcomer, 8'hFF, rand64(), 1);
+      t = cycle;
+      next(gap);
+      op_load(old_addr, 8'hFF, 0);
+      next();
+      expect_forward($sformatf("r3 load %0d cycles after the reuse", gap), t + gap, 0, 8'h00, 64'h0);
+      expect_quiet("r3", t + 4, t + gap + 5);
+      rollback_region();
+      drain_mode = DRAIN_HIGH;
+      drain_all();
+    end
+
+    bg_regs = 0;
+  endtask
+
+  // Directed cases: drain
+
+  task automatic test_drain();
+    logic [47:3] addresses [8];
+    bg_regs = 1;
+    foreach (addresses[i])
+      addresses[i] = fresh_addr();
+
+    start_case("drain_order_random_ready");
+    drain_mode = DRAIN_RANDOM;
+    drain_low_pct = 60;
+    for (int region = 0; region < 6; region++) begin
+      for (int i = 0; i < 40; i++) begin
+        if (chance(80))
+          safe_store(addresses[rand32() % 8], chance(50) ? 8'hFF : random_mask(), rand64(), chance(50));
+        next();
+      end
+      if (region == 2) begin
+        rollback_region();
+      end else begin
+        commit_region();
+      end
+    end
+
+    start_case("slot_reuse");
+    drain_mode = DRAIN_RANDOM;
+    drain_low_pct = 20;
+    for (int region = 0; region < 4; region++) begin
+      for (int i = 0; i < 110; i++) begin
+        op_store(addresses[i % 8], 8'hFF, rand64(), 0);
+        next();
+      end
+      commit_region();
+    end
+    drain_all();
+
+    start_case("drain_valid_after_idle_commit");
+    drain_mode = DRAIN_HIGH;
+    for (int i = 0; i < 4; i++) begin
+      op_store(addresses[i], 8'hFF, rand64());
+      next();
+      commit_region();
+      next(3 + i);
+    end
+    drain_all();
+
+    start_case("buffer_full");
+    drain_mode = DRAIN_LOW;
+    begin
+      longint t;
+      for (int i = 0; i < SLOTS; i++) begin
+        op_store(addresses[i % 4], 8'hFF, rand64(), 0);
+        next();
+      end
+      op_store(addresses[5], 8'hFF, rand64(), 0);
+      t = cycle;
+      next();
+      expect_trap("257th store", t + 4, CAUSE_BUFFER_FULL);
+      op_load(addresses[5], 8'hFF, 0);
+      t = cycle;
+      next();
+      expect_forward("store refused by a full buffer", t, 0, 8'h00, 64'h0);
+      rollback_region();
+      for (int i = 0; i < 4; i++) begin
+        op_store(addresses[i], 8'hFF, rand64());
+        next();
+      end
+      commit_region();
+      drain_all();
+    end
+
+    start_case("rollback_keeps_committed_drain");
+    drain_mode = DRAIN_RANDOM;
+    drain_low_pct = 50;
+    for (int i = 0; i < 30; i++) begin
+      safe_store(addresses[i % 8], random_mask(), rand64(), 0);
+      next();
+    end
+    commit_region();
+    for (int i = 0; i < 20; i++) begin
+      op_store(addresses[i % 8], 8'hFF, rand64(), 0);
+      next();
+    end
+    rollback_region();
+    drain_all();
+    bg_regs = 0;
+  endtask
+
+  // Directed cases: regions and traps
+
+  task automatic test_region();
+    logic [47:3] a;
+    logic [63:0] value;
+    bg_regs = 1;
+    drain_mode = DRAIN_HIGH;
+
+    start_case("set_full");
+    begin
+      int set;
+      longint t;
+      logic [47:3] ninth;
+      set = unused_set();
+      for (int i = 0; i < 8; i++) begin
+        op_store(fresh_addr(set), 8'hFF, rand64(), 0);
+        next();
+      end
+      ninth = fresh_addr(set);
+      op_store(ninth, 8'hFF, rand64(), 0);
+      t = cycle;
+      next();
+      expect_trap("ninth store in a set", t + 4, CAUSE_SET_FULL);
+      op_load(ninth, 8'hFF, 0);
+      t = cycle;
+      next();
+      expect_forward("store refused by a full set", t, 0, 8'h00, 64'h0);
+      rollback_region();
+    end
+
+    start_case("r9_repeated_stores_one_doubleword");
+    begin
+      longint t;
+      int set;
+      set = unused_set();
+      a = fresh_addr(set);
+      for (int i = 0; i < 40; i++) begin
+        value = rand64();
+        op_store(a, 8'hFF, value, i[0]);
+        next();
+      end
+      op_load(a, 8'hFF, 0);
+      t = cycle;
+      next();
+      expect_forward("r9 last of 40", t, 1, 8'hFF, value);
+      for (int i = 0; i < 7; i++) begin
+        op_store(fresh_addr(set), 8'hFF, rand64(), 0);
+        next();
+      end
+      op_store(a, 8'hFF, rand64(), 0);
+      t = cycle;
+      next();
+      expect_quiet("r9 takeover in a full set", t, t + 6);
+      commit_region();
+      op_store(a, 8'hFF, rand64(), 0);
+      t = cycle;
+      next();
+      expect_trap("committed entry is not taken over", t + 4, CAUSE_SET_FULL);
+      rollback_region();
+      drain_all();
+    end
+
+    start_case("r10_partial");
+    begin
+      longint t;
+      logic [63:0] older;
+      a = fresh_addr();
+      value = rand64();
+      op_store(a, 8'h01, value);
+      next();
+      op_load(a, 8'hFF, 0);
+      t = cycle;
+      next();
+      expect_forward("r10 byte store, doubleword load", t, 1, 8'h01, value & 64'hFF);
+      expect_quiet("r10 no partial", t + 4, t + 5);
+      rollback_region();
+      older = rand64();
+      op_store(a, 8'h01, older);
+      next();
+      op_store(a, 8'h02, value);
+      next();
+      op_load(a, 8'hFF, 0);
+      t = cycle;
+      next();
+      expect_trap("r10 partial", t + 4, CAUSE_PARTIAL);
+      expect_forward("r10 partial forwards the youngest", t, 1, 8'h02, value & 64'hFF00);
+      rollback_region();
+      op_store(a, 8'h01, older);
+      next();
+      op_store(a, 8'h03, value);
+      next();
+      op_load(a, 8'hFF, 0);
+      t = cycle;
+      next();
+      expect_quiet("r10 older store covered", t + 4, t + 5);
+      rollback_region();
+      op_store(a, 8'h0C, older);
+      next();
+      op_store(a, 8'h03, value);
+      next();
+      op_load(a, 8'h03, 0);
+      t = cycle;
+      next();
+      expect_quiet("r10 older store outside the load", t + 4, t + 5);
+      rollback_region();
+    end
+
+    start_case("first_trap_only");
+    begin
+      longint t;
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      t = cycle;
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      next(8);
+      expect_trap("first", t + 4, CAUSE_ALIAS);
+      expect_quiet("second suppressed", t + 5, t + 8);
+      rollback_region();
+    end
+
+    start_case("trap_priority");
+    begin
+      int set;
+      longint t;
+      set = unused_set();
+      a = fresh_addr(set);
+      op_load(a, 8'hFF, 1);
+      next();
+      for (int i = 0; i < 7; i++) begin
+        op_store(fresh_addr(set), 8'hFF, rand64(), 0);
+        next();
+      end
+      op_store(a, 8'hFF, rand64(), 1);
+      t = cycle;
+      next();
+      expect_trap("set full earlier_value alias", t + 4, CAUSE_SET_FULL);
+      rollback_region();
+    end
+
+    start_case("r6_commit_at_minimum_gap");
+    begin
+      longint c;
+      logic [47:3] next_region;
+      a = fresh_addr();
+      next_region = fresh_addr();
+      drain_mode = DRAIN_LOW;
+      op_store(a, 8'hFF, rand64(), 1);
+      next(6);
+      cin.commit = 1;
+      op_store(next_region, 8'hFF, rand64(), 1);
+      c = cycle;
+      next();
+      op_load(next_region, 8'hFF, 1);
+      next(3);
+      rollback_region();
+      drain_mode = DRAIN_HIGH;
+      drain_all();
+      if (model.slots_in_use() != 0)
+        bench_fail("r6: stores left in the buffer");
+    end
+
+    start_case("r11_trap_at_rollback");
+    for (int distance = 2; distance <= 6; distance++) begin
+      longint t;
+      longint r;
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      t = cycle;
+      next(distance);
+      cin.rollback = 1;
+      r = cycle;
+      next(8);
+      if (t + 4 <= r)
+        expect_trap("r11 trap earlier_value the rollback", t + 4, CAUSE_ALIAS);
+      else
+        expect_quiet("r11 trap cancelled", r + 1, t + 6);
+    end
+    for (int distance = 3; distance <= 7; distance++) begin
+      longint t;
+      longint r;
+      logic [47:3] partner;
+      a = fresh_addr();
+      partner = false_partner(a);
+      op_store(partner, 8'hFF, rand64(), 0);
+      next();
+      op_load(a, 8'hFF, 0);
+      t = cycle;
+      next(distance);
+      cin.rollback = 1;
+      r = cycle;
+      next(8);
+      if (t + 5 <= r)
+        expect_trap("r11 false match earlier_value the rollback", t + 5, CAUSE_FALSE_MATCH);
+      else
+        expect_quiet("r11 false match cancelled", r + 1, t + 7);
+    end
+
+    start_case("r12_trap_record");
+    apb_check_record("record earlier_value r12");
+    apb_release_record();
+    begin
+      longint first;
+      logic [47:3] first_addr;
+      first_addr = fresh_addr();
+      op_load(first_addr, 8'hFF, 1);
+      next();
+      op_store(first_addr, 8'hFF, rand64(), 1);
+      first = cycle;
+      next(4);
+      cin.rollback = 1;
+      next();
+      a = fresh_addr();
+      op_load(a, 8'h0F, 1);
+      next(2);
+      op_store(a, 8'h01, rand64(), 1);
+      if (cycle + 4 != first + 11)
+        bench_fail("r12: second trap not seven cycles after the first");
+      next(8);
+      expect_trap("r12 first", first + 4, CAUSE_ALIAS);
+      expect_trap("r12 second", first + 11, CAUSE_ALIAS);
+      rollback_region();
+      apb_check_record("r12 record holds the first trap");
+      apb_release_record();
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      next(6);
+      rollback_region();
+      apb_check_record("r12 record after release");
+      apb_release_record();
+    end
+
+    start_case("r12_trap_gap_sweep");
+    for (int gap = 7; gap <= 30; gap += 1) begin
+      longint first;
+      logic [47:3] first_addr;
+      first_addr = fresh_addr();
+      op_load(first_addr, 8'hFF, 1);
+      next();
+      op_store(first_addr, 8'hFF, rand64(), 1);
+      first = cycle;
+      next(4);
+      cin.rollback = 1;
+      next();
+      a = fresh_addr();
+      op_load(a, 8'h0F, 1);
+      wait_cycle(first + gap);
+      op_store(a, 8'h01, rand64(), 1);
+      next(8);
+      expect_trap("r12 sweep first", first + 4, CAUSE_ALIAS);
+      expect_trap($sformatf("r12 sweep second trap %0d cycles later", gap), first + gap + 4, CAUSE_ALIAS);
+      rollback_region();
+      apb_check_record($sformatf("r12 record, traps %0d cycles apart", gap));
+      apb_release_record();
+    end
+
+    start_case("random_regions");
+    random_run(1500);
+    bg_regs = 0;
+  endtask
+
+  // Directed cases: configuration
+
+  task automatic test_config();
+    logic [31:0] data;
+    logic [47:3] a;
+
+    start_case("apb_register_map");
+    apb_expect(REG_CTRL, 32'h1);
+    apb_expect(REG_SEED, 32'h0);
+    apb_expect_status(32'h8, 32'hF);
+    apb_expect(REG_TRAP_CAUSE, 32'h0);
+    apb_expect(REG_TRAP_ADDR_LO, 32'h0);
+    apb_expect(REG_TRAP_ADDR_HI, 32'h0);
+    apb_expect(REG_TRAP_CLEAR, 32'h0);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_TRAP_CAUSE, 32'hFFFF_FFFF);
+    apb_write(REG_TRAP_ADDR_LO, 32'hFFFF_FFFF);
+    apb_write(REG_TRAP_ADDR_HI, 32'hFFFF_FFFF);
+    apb_expect(REG_TRAP_ADDR_LO, 32'h0);
+    apb_write(12'h01C, 32'h1234_5678, 1);
+    apb_write(12'hFFC, 32'h1234_5678, 1);
+    apb_expect(12'h01C, 32'h0);
+    apb_expect(12'h100, 32'h0);
+    apb_expect(12'hFFC, 32'h0);
+    apb_write(REG_SEED, 32'hDEAD_BEEF);
+    apb_expect(REG_SEED, 32'hDEAD_BEEF);
+    apb_wait_config("seed write");
+    apb_write(REG_CTRL, 32'hFFFF_FFFE);
+    apb_expect(REG_CTRL, 32'h0);
+    apb_wait_config("ctrl write");
+    apb_expect_status(32'h8, 32'hF);
+
+    start_case("alias_disabled");
+    begin
+      longint t;
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      t = cycle;
+      next();
+      expect_quiet("alias disabled", t + 4, t + 5);
+      rollback_region();
+      apb_write(REG_CTRL, 32'h1);
+      apb_wait_config("alias enabled");
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      t = cycle;
+      next();
+      expect_trap("alias enabled", t + 4, CAUSE_ALIAS);
+      rollback_region();
+    end
+
+    start_case("seed_sets");
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] seed_value;
+      int set;
+      longint t;
+      seed_value = (n == 0) ? 32'h0 : rand32();
+      apb_write(REG_SEED, seed_value);
+      apb_wait_config($sformatf("seed %h", seed_value));
+      set = int'(rand32() % 32);
+      for (int i = 0; i < 8; i++) begin
+        op_store(fresh_addr(set), 8'hFF, rand64(), 0);
+        next();
+      end
+      op_store(fresh_addr(set), 8'hFF, rand64(), 0);
+      t = cycle;
+      next();
+      expect_trap($sformatf("ninth store in set %0d with seed %h", set, seed_value), t + 4, CAUSE_SET_FULL);
+      rollback_region();
+    end
+    apb_check_record("record after seed cases");
+    apb_release_record();
+
+    start_case("r4_quiesce_under_traffic");
+    begin
+      logic [47:3] addresses [4];
+      longint first;
+      foreach (addresses[i])
+        addresses[i] = fresh_addr();
+      bg_regs = 1;
+      drain_mode = DRAIN_RANDOM;
+      drain_low_pct = 40;
+      for (int region = 0; region < 3; region++) begin
+        for (int i = 0; i < 30; i++) begin
+          op_store(addresses[i % 4], 8'hFF, rand64(), 0);
+          next();
+        end
+        commit_region();
+      end
+      for (int i = 0; i < 10; i++) begin
+        op_store(addresses[i % 4], 8'hFF, rand64(), 0);
+        next();
+      end
+      fork
+        begin
+          apb_write(REG_SEED, 32'h1357_9BDF);
+          apb_write(REG_CTRL, 32'h1);
+        end
+      join_none
+      for (int i = 0; i < 90; i++) begin
+        if (i % 2 == 0)
+          op_store(addresses[i % 4], 8'hFF, rand64(), 0);
+        else
+          op_load(addresses[i % 4], 8'hFF, 1);
+        next();
+      end
+      model.config_arrived();
+      commit_region();
+      first = cycle;
+      while (model.committed_waiting() > 2) begin
+        if ((cycle - first) % 3 != 2)
+          op_store(addresses[cycle % 4], 8'hFF, rand64(), 0);
+        else
+          op_load(addresses[cycle % 4], 8'hFF, 1);
+        if (cycle == first + 12)
+          cin.rollback = 1;
+        next();
+      end
+      expect_trap("r4 first op after the commit", first + 4, CAUSE_QUIESCE);
+      drain_mode = DRAIN_HIGH;
+      next(20);
+      apb_wait_config("r4 configuration applied");
+      rollback_region();
+      for (int i = 0; i < 40; i++) begin
+        if (i % 2 == 0)
+          op_store(addresses[i % 4], 8'hFF, rand64(), 0);
+        else
+          op_load(addresses[i % 4], 8'hFF, 0);
+        next();
+      end
+      commit_region();
+      drain_all();
+      apb_check_record("r4 record");
+      apb_release_record();
+      bg_regs = 0;
+    end
+  endtask
+
+  // Resets
+
+  task automatic test_core_reset();
+    logic [47:3] a;
+    logic [63:0] value;
+    logic [31:0] data;
+
+    start_case("core_reset_mid_traffic");
+    bg_random = 1;
+    drain_mode = DRAIN_RANDOM;
+    drain_low_pct = 50;
+    pool.delete();
+    for (int i = 0; i < 10; i++)
+      pool.push_back(fresh_addr());
+    next(300);
+    core_reset_assert();
+    next(40);
+    fork
+      begin
+        apb_expect(REG_CTRL, 32'h1);
+        apb_expect(REG_SEED, 32'h0);
+        apb_expect_status(32'h1, 32'h9);
+      end
+    join
+    bg_random = 0;
+    bg_regs = 1;
+    core_reset_release();
+    start_case("core_reset_ignored_inputs");
+    while (!fe_ready) begin
+      reg_write(0, 7, 64'hBAD0_BAD0_BAD0_BAD0);
+      op_store(pool[0], 8'hFF, 64'hBAD1_BAD1_BAD1_BAD1, 0);
+      cin.commit = cycle[0];
+      cin.drain_ready = 1;
+      next();
+      if (cycle - release_cycle > 80)
+        break;
+    end
+
+    start_case("r5_first_cycle_store");
+    a = fresh_addr();
+    value = rand64();
+    bg_regs = 0;
+    op_store(a, 8'hFF, value, 1);
+    reg_write(1, 3, value);
+    reg_read(0, 3);
+    reg_read(1, 7);
+    next();
+    begin
+      longint t;
+      op_load(a, 8'hFF, 0);
+      t = cycle;
+      reg_read(2, 3);
+      next();
+      expect_forward("first cycle store seen by the next load", t, 1, 8'hFF, value);
+      if (obs_rd[t + 1][0] != value || obs_rd[t + 2][2] != value || obs_rd[t + 1][1] != 0)
+        bench_fail("register access in the first ready cycle");
+    end
+    rollback_region();
+    next(10);
+    apb_expect_status(32'h8, 32'h9);
+
+    start_case("core_reset_with_apb_write");
+    bg_random = 1;
+    next(200);
+    core_reset_assert();
+    next(10);
+    apb_write(REG_SEED, 32'h0BAD_5EED);
+    apb_expect(REG_SEED, 32'h0BAD_5EED);
+    apb_expect_status(32'h1, 32'h9);
+    core_reset_release();
+    bg_random = 0;
+    bg_regs = 1;
+    wait_ready();
+    apb_wait_config("seed written commit_cycle_value the core reset");
+    apb_expect_status(32'h8, 32'h9);
+    bg_regs = 0;
+
+    start_case("r5_first_cycle_load");
+    bg_random = 1;
+    next(200);
+    bg_random = 0;
+    core_reset_assert();
+    next(20);
+    core_reset_release();
+    while (!fe_ready) begin
+      op_load(pool[1], 8'hFF, 1);
+      next();
+      if (cycle - release_cycle > 80)
+        break;
+    end
+    begin
+      longint t;
+      op_load(pool[2], 8'hFF, 1);
+      t = cycle;
+      next();
+      op_store(pool[2], 8'h0F, rand64(), 1);
+      next();
+      expect_forward("first cycle load", t, 0, 8'h00, 64'h0);
+      expect_trap("first cycle protected load logged", t + 5, CAUSE_ALIAS);
+    end
+    rollback_region();
+    for (int r = 0; r < NUM_REGS; r += 4) begin
+      for (int i = 0; i < 4; i++)
+        reg_read(i, r + i);
+      next();
+    end
+    next(4);
+    apb_check_record("record after core resets");
+    apb_release_record();
+    bg_random = 1;
+    next(400);
+    random_stop = cycle;
+    next(40);
+    bg_random = 0;
+  endtask
+
+  task automatic test_apb_reset();
+    logic [47:3] addresses [4];
+    logic [31:0] data;
+    logic slverr;
+    logic ready;
+
+    start_case("apb_reset_setup");
+    apb_write(REG_SEED, 32'h2468_ACE1);
+    apb_wait_config("nondefault seed");
+    foreach (addresses[i])
+      addresses[i] = fresh_addr();
+    bg_regs = 1;
+    drain_mode = DRAIN_RANDOM;
+    drain_low_pct = 50;
+    for (int i = 0; i < 40; i++) begin
+      if (i % 2 == 0)
+        op_store(addresses[i % 4], 8'hFF, rand64(), 0);
+      next();
+    end
+    commit_region();
+
+    start_case("apb_reset_mid_traffic");
+    fork
+      begin
+        @(negedge pclk);
+        #2;
+        presetn = 0;
+        repeat (3) @(negedge pclk);
+        apb_psel = 1;
+        apb_pwrite = 1;
+        apb_paddr = REG_SEED;
+        apb_pwdata = 32'h1111_1111;
+        @(negedge pclk);
+        apb_penable = 1;
+        repeat (3) begin
+          #4;
+          if (apb_pready !== 0)
+            bench_fail("apb_pready high commit_cycle_value the pclk reset");
+          @(negedge pclk);
+        end
+        apb_psel = 0;
+        apb_penable = 0;
+        apb_pwrite = 0;
+        @(negedge pclk);
+        apb_psel = 1;
+        apb_paddr = REG_CTRL;
+        @(negedge pclk);
+        apb_penable = 1;
+        #4;
+        if (apb_pready !== 0)
+          bench_fail("apb_pready high commit_cycle_value the pclk reset");
+        @(negedge pclk);
+        apb_psel = 0;
+        apb_penable = 0;
+        @(negedge pclk);
+        presetn = 1;
+        model.apb_reset();
+        repeat (2) @(posedge pclk);
+        start_case("apb_first_access_after_reset");
+        apb_transfer(0, REG_SEED, 32'h0, data, slverr, ready);
+        if (ready !== 1 || data !== 32'h0 || slverr !== 0)
+          bench_fail($sformatf("first APB read after the reset: ready %b data %h", ready, data));
+        apb_expect(REG_CTRL, 32'h1);
+        apb_expect_status(32'h9, 32'h9);
+      end
+      begin
+        for (int i = 0; i < 200; i++) begin
+          if (i % 2 == 0)
+            op_store(addresses[i % 4], 8'hFF, rand64(), 0);
+          else
+            op_load(addresses[i % 4], 8'hFF, 1);
+          if (!fe_ready)
+            bench_fail("fe_ready fell commit_cycle_value the pclk reset");
+          next();
+        end
+      end
+    join
+    for (int i = 0; i < 60; i++) begin
+      op_load(addresses[i % 4], 8'hFF, 1);
+      next();
+    end
+    model.config_arrived();
+
+    start_case("apb_reset_quiesce");
+    commit_region();
+    begin
+      longint first;
+      first = cycle;
+      while (model.committed_waiting() > 2) begin
+        if (cycle % 2 == 0)
+          op_store(addresses[cycle % 4], 8'hFF, rand64(), 0);
+        else
+          op_load(addresses[cycle % 4], 8'hFF, 0);
+        next();
+      end
+      expect_trap("quiesce after the pclk reset", first + 4, CAUSE_QUIESCE);
+    end
+    drain_mode = DRAIN_HIGH;
+    next(20);
+    apb_wait_config("reset values applied");
+    rollback_region();
+    apb_expect_status(32'h8, 32'h9);
+
+    start_case("apb_reset_random_after");
+    random_run(1200);
+    apb_check_record("record after the pclk reset");
+    apb_release_record();
+  endtask
+
+  // Sustained workload and throughput window
+  task automatic test_workload();
+    logic [47:3] committed_addr [8];
+    logic [47:3] store_addr [8];
+    logic [47:3] load_addr [8];
+    int used_sets [$];
+
+    foreach (committed_addr[i]) begin
+      int set;
+      set = free_set(used_sets);
+      used_sets.push_back(set);
+      committed_addr[i] = fresh_addr(set);
+    end
+    foreach (store_addr[i]) begin
+      int set;
+      set = free_set(used_sets);
+      used_sets.push_back(set);
+      store_addr[i] = fresh_addr(set);
+    end
+    foreach (load_addr[i]) begin
+      int set;
+      set = free_set(used_sets);
+      used_sets.push_back(set);
+      load_addr[i] = fresh_addr(set);
+    end
+
+    start_case("workload_fill");
+    bg_regs = 1;
+    drain_mode = DRAIN_LOW;
+    for (int i = 0; i < 220; i++) begin
+      op_store(committed_addr[i % 8], 8'hFF, rand64(), i[0]);
+      next();
+    end
+    commit_region();
+    next(10);
+
+    start_case("workload_window");
+    drain_mode = DRAIN_HIGH;
+    cin.drain_ready = 1;
+    window_active = 1;
+    window_start = cycle;
+    for (int i = 0; i < WINDOW; i++) begin
+      for (int port = 0; port < 4; port++)
+        reg_read(port, int'(rand32() % NUM_REGS));
+      reg_write(0, int'(rand32() % NUM_REGS), rand64());
+      reg_write(1, int'(rand32() % NUM_REGS), rand64());
+      if (i % 2 == 0)
+        op_store(store_addr[(i / 2) % 8], 8'hFF, rand64(), 1);
+      else
+        op_load(load_addr[(i / 2) % 8], (i % 6 == 1) ? 8'hFF : 8'h0F, (i % 4) == 1);
+      next();
+    end
+    window_active = 0;
+    next(8);
+    $display("FIGURE bundles_per_kcycle %0d", bundles_ok * 1000 / WINDOW);
+    $display("FIGURE memops_per_kcycle %0d", memops_ok * 1000 / WINDOW);
+    $display("FIGURE drains_per_kcycle %0d", drains_in_window * 1000 / WINDOW);
+    if (bundles_ok < WINDOW || memops_ok < WINDOW || drains_in_window < WINDOW)
+      bench_fail($sformatf("workload window below one per cycle: bundles %0d memops %0d drains %0d of %0d",
+                           bundles_ok, memops_ok, drains_in_window, WINDOW));
+    commit_region();
+
+    start_case("workload_mixed");
+    random_run(2400);
+    bg_regs = 0;
+    drain_all();
+  endtask
+
+  // Random legal traffic for a number of cycles, then a clean end
+  task automatic random_run(int cycles);
+    pool.delete();
+    for (int group = 0; group < 3; group++) begin
+      int set;
+      set = int'(rand32() % 32);
+      for (int i = 0; i < 3; i++)
+        pool.push_back(fresh_addr(set));
+    end
+    for (int i = 0; i < 7; i++)
+      pool.push_back(fresh_addr());
+    drain_mode = DRAIN_RANDOM;
+    drain_low_pct = 30;
+    mem_pct = 70;
+    gen_state = 0;
+    gen_rollback_at = -1;
+    trap_seen = 0;
+    random_stop = -1;
+    bg_random = 1;
+    next(cycles);
+    random_stop = cycle;
+    next(10);
+    bg_random = 0;
+    next();
+    cin.rollback = 1;
+    next();
+    drain_all();
+  endtask
+
+  task automatic test_random();
+    start_case($sformatf("random seed %0d", run_seed));
+    apb_write(REG_SEED, rand32());
+    apb_wait_config("random seed");
+    for (int part = 0; part < 4; part++) begin
+      random_run(2500);
+      $display("[%0t] random part %0d: %0d loads, %0d stores buffered, %0d drains, %0d traps reported, %0d set-full seen",
+               $time, part, model.loads_done, model.stores_buffered, model.drains_done,
+               model.reported_traps, set_full_seen);
+    end
+    apb_check_record("record after random traffic");
+    apb_release_record();
+  endtask
+
+  // Break the region rule on purpose; the design's own assertion should fail this run
+  task automatic test_rule_break();
+    start_case("commit_three_cycles_after_a_store");
+    allow_rule_break = 1;
+    op_store(fresh_addr(), 8'hFF, rand64(), 1);
+    next(3);
+    cin.commit = 1;
+    next(10);
+    allow_rule_break = 0;
+  endtask
+
+  // Watchdog
+  initial begin
+    #400us;
+    $error("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Run selection
+  initial begin
+    bench_errors = 0;
+    checking = 0;
+    core_reset_wait = 0;
+    core_in_reset = 1;
+    release_cycle = -1;
+    ready_late_reported = 0;
+    last_mem = -100;
+    bg_regs = 0;
+    bg_random = 0;
+    drain_mode = DRAIN_HIGH;
+    drain_low_pct = 30;
+    mem_pct = 70;
+    gen_state = 0;
+    gen_rollback_at = -1;
+    random_stop = -1;
+    allow_rule_break = 0;
+    set_full_seen = 0;
+    window_active = 0;
+    bundles_ok = 0;
+    memops_ok = 0;
+    drains_in_window = 0;
+    address_counter = 0;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", run_seed))
+      run_seed = 1;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(run_seed) * 64'h0000_0001_0000_01B3);
+    $display("[%0t] run %s seed %0d, clk_core period %0.3f ns", $time, test_name, run_seed, period_ns);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "regfile": test_regfile();
+      "forward": test_forward();
+      "alias": test_alias();
+      "drain": test_drain();
+      "region": test_region();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "random": test_random();
+      "rule_break": test_rule_break();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    next(20);
+    $display("[%0t] %0d cycles, %0d loads, %0d stores buffered, %0d drains, %0d forwarded, %0d traps reported",
+             $time, cycle, model.loads_done, model.stores_buffered, model.drains_done, model.fwd_hits,
+             model.reported_traps);
+    $display("[%0t] traps by cause (1 to 6): %0d %0d %0d %0d %0d %0d, loads in the free drain window: %0d",
+             $time, model.cause_count[1], model.cause_count[2], model.cause_count[3], model.cause_count[4],
+             model.cause_count[5], model.cause_count[6], model.ambiguous_fwd);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0 && bench_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d model mismatches, %0d bench errors", model.errors, bench_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
