@@ -1,0 +1,72 @@
+# Checkpoint and alias unit
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+-include tools/tools.mk
+include tools/pnr.mk
+-include model/model.mk
+
+SYNTH_NETLIST ?= build/synth/checkpoint_alias.v
+CELL_LIST ?= $(or $(CELLS_APPROVED),build/cells/approved.txt)
+FLOW_SDC ?= constraints/checkpoint_alias.sdc
+FLOW_SDC_FILES ?= $(FLOW_SDC) constraints/ports.sdc
+FLOW_DIR ?= build/flow
+THREADS ?= 4
+
+export FLOW_NETLIST = $(SYNTH_NETLIST)
+export FLOW_SDC
+export FLOW_CELLS = $(CELL_LIST)
+export FLOW_RESULTS = $(FLOW_DIR)
+export THREADS
+
+# Layout stages: each stage's inputs, its script and settings included
+STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail
+floorplan_inputs := $(SYNTH_NETLIST) $(FLOW_SDC_FILES)
+floorplan_result := 1_floorplan
+scan_swap_inputs := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC_FILES)
+scan_swap_result := 1_scan
+pdn_inputs := $(FLOW_DIR)/1_scan.odb $(FLOW_SDC_FILES)
+pdn_result := 2_pdn
+place_global_inputs := $(FLOW_DIR)/2_pdn.odb $(FLOW_SDC_FILES) $(CELL_LIST)
+place_global_result := 2_place_global
+scan_stitch_inputs := $(FLOW_DIR)/2_place_global.odb $(FLOW_SDC_FILES)
+scan_stitch_result := 2_scan_stitch
+place_detail_inputs := $(FLOW_DIR)/2_scan_stitch.odb $(FLOW_SDC_FILES) $(CELL_LIST)
+place_detail_result := 3_place
+
+# Rewrite a stage's hash stamp only when the content of its inputs changed
+.SECONDEXPANSION:
+$(FLOW_DIR)/%.hash: $$($$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/$*.tcl flow/settings.tcl $($*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define stage_rule
+$(FLOW_DIR)/$($(1)_result).odb: $(FLOW_DIR)/$(1).hash
+	@echo "layout stage $(1)"
+	/usr/bin/time -f "$(1): wall %e s, peak %M kB" -o $(FLOW_DIR)/$(1).time $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/$(1).log
+	@cat $(FLOW_DIR)/$(1).time
+$(1): $(FLOW_DIR)/$($(1)_result).odb
+.PHONY: $(1)
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+
+# Run the placement and its checks
+place: place_detail
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl --chains $(FLOW_DIR)/chains.txt
+
+ci-flow: place_global place_detail check-floorplan
+
+layout-picture: $(FLOW_DIR)/3_place.png
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/layout_picture.tcl
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+.PHONY: place check-floorplan ci-flow layout-picture flow-clean FORCE
+FORCE:
