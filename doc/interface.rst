@@ -29,8 +29,9 @@ Vectors are packed. Lane i of a group of lanes of width W occupies bits
 [W*i+W-1 : W*i] (``ex_rd_addr`` lane 2 is bits [17:12]). Byte i of a
 doubleword is bits [8i+7 : 8i], and bit i of a byte mask selects byte i.
 
-The parameter ``NUM_REGS`` sets the number of registers. It defaults to 48
-and may be set from 40 to 56.
+The parameter ``NUM_REGS`` sets the number of registers. It may be set from
+40 to 56, and the block is built with 56 (see the specification, section
+Size).
 
 Ports
 =====
@@ -477,12 +478,12 @@ entry is cleared if it still owns the entry, and its slot is freed.
      - Either sees it or not. The order is free.
    * - h+4 or later
      - Does not see it.
-   * - a store, h+3 or earlier
+   * - a store, h+2 or earlier
      - Counts the slot as in use for BUFFER_FULL.
-   * - a store, h+4 or h+5
-     - Either counts the slot as in use or not. The order is free.
-   * - a store, h+6 or later
-     - Counts the slot as free.
+   * - a store, h+3 or later
+     - Counts the slot as free. It writes the slot at the end of its cycle
+       t+3, after the last load that can still forward from the old store
+       has read it.
 
 The release delay assumes that the L1 returns the drained bytes to every
 load presented in cycle h+3 or later. For a load presented in h+3 both

@@ -515,6 +515,25 @@ within 40 to 56 to come nearest to 48,000. By this count the rule is expected
 to give 56 registers and still fall short, and the remaining gap is then
 recorded as a corrected planned size. Nothing is added or cut to close it.
 
+.. list-table:: Measured size (run records 01 and 02)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``NUM_REGS``
+     - Synthesis, instances with macros
+     - Placement, instances with macros
+   * - 48
+     - 35,369
+     - 39,123
+   * - 56
+     - 39,675
+     - 44,150
+
+At 48 registers the placed block has about 40,000 instances, so
+``NUM_REGS`` is set to 56, the top of the accepted range. The clock trees
+and hold repair will add to the placed count. The corrected planned size is
+the routed count at 56 registers, recorded when the block is routed.
+
 Verification
 ============
 
@@ -565,7 +584,7 @@ they have run. None has run yet.
    * - ``random``, seeds 1 and 2
      - Random traffic against the reference model, with the SET_FULL rate
 
-Every run also passes on the synthesized and the final netlist. Short
+Every run must also pass on the synthesized and the final netlist. Short
 scripts of the project add a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, and
 the targets that the sign-off command does not measure (the SLVT share, the

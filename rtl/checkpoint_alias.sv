@@ -3,7 +3,7 @@
 module checkpoint_alias
   import cau_pkg::*;
 #(
-  parameter int NUM_REGS = 48
+  parameter int NUM_REGS = 56
 ) (
   input  logic           clk_core,
   input  logic           core_rst_n,
