@@ -2,7 +2,7 @@
 
 package cau_model_pkg;
 
-  localparam int NUM_REGS = 48;
+  localparam int NUM_REGS = 56;
   localparam int SLOTS = 256;
   localparam int WAYS = 8;
 
@@ -291,6 +291,16 @@ package cau_model_pkg;
       return stores.size();
     endfunction
 
+    // Slots still held for a store presented in cycle t; a drained slot is free from h+3 on
+    function int slots_held(longint t);
+      int count;
+      count = 0;
+      foreach (stores[i])
+        if (!(stores[i].accepted && t - stores[i].accept_cycle >= 3))
+          count++;
+      return count;
+    endfunction
+
     function int committed_waiting();
       int count;
       count = 0;
@@ -309,11 +319,12 @@ package cau_model_pkg;
       return count;
     endfunction
 
-    function int set_count(logic [4:0] set);
+    // Count the entries of a set that an op of cycle t sees
+    function int set_count(logic [4:0] set, longint t = -1);
       int count;
       count = 0;
       foreach (entries[i])
-        if (entries[i].set == set)
+        if (entries[i].set == set && (t < 0 || entry_state(i, t) < 2))
           count++;
       return count;
     endfunction
@@ -333,7 +344,7 @@ package cau_model_pkg;
     endfunction
 
     // Give 0 for an entry that holds its way for an op of cycle t, 1 when its
-    // owner drained two to five cycles before (either is allowed), 2 when released
+    // owner drained three cycles before (either is allowed), 2 when no longer seen
     function int entry_state(int index, longint t);
       int position;
       int age;
@@ -343,9 +354,9 @@ package cau_model_pkg;
       if (position < 0)
         return 0;
       age = store_age(position, t);
-      if (age >= 6)
+      if (age >= 4)
         return 2;
-      return (age >= 2) ? 1 : 0;
+      return (age == 3) ? 1 : 0;
     endfunction
 
     function int takeover_count(logic [4:0] set, logic [28:0] tag, logic [7:0] mask);
@@ -385,8 +396,6 @@ package cau_model_pkg;
       int slots_min;
       set = set_hash(addr, seed);
       tag = addr[31:3];
-      if (quiesce && t == quiesce_commit)
-        return 0;
       if (is_store) begin
         int takers;
         takers = takeover_count(set, tag, mask);
@@ -399,15 +408,15 @@ package cau_model_pkg;
         foreach (stores[i]) begin
           int age;
           age = store_age(i, t);
-          if (age < 6)
+          if (age < 3)
             slots_max++;
-          if (age < 2)
+          if (age < 3)
             slots_min++;
         end
         if ((slots_max >= SLOTS) != (slots_min >= SLOTS))
           return 0;
       end else begin
-        need_way = protect && !load_covered(set, tag, mask);
+        need_way = protect && alias_en && !load_covered(set, tag, mask);
       end
       if (need_way) begin
         count_max = 0;
@@ -482,7 +491,7 @@ package cau_model_pkg;
       bit quiesced;
       set = set_hash(in.mem_addr, seed);
       tag = in.mem_addr[31:3];
-      quiesced = quiesce && t > quiesce_commit;
+      quiesced = quiesce && t >= quiesce_commit;
       op.t = t;
       op.is_store = in.mem_store;
       op.addr = in.mem_addr;
@@ -511,8 +520,8 @@ package cau_model_pkg;
           if (take < 0 && entries[i].set == set && entries[i].tag == tag && entries[i].is_store &&
               !entries[i].committed && (entries[i].mask & ~in.mem_mask) == 0)
             take = i;
-        buffer_full = stores.size() >= SLOTS;
-        set_full = take < 0 && set_count(set) >= WAYS;
+        buffer_full = slots_held(t) >= SLOTS;
+        set_full = take < 0 && set_count(set, t) >= WAYS;
         alias_hit = in.mem_protect && alias_en && load_overlap(set, tag, in.mem_mask);
         cause = quiesced ? CAUSE_QUIESCE : buffer_full ? CAUSE_BUFFER_FULL :
                 set_full ? CAUSE_SET_FULL : alias_hit ? CAUSE_ALIAS : CAUSE_NONE;
@@ -555,8 +564,8 @@ package cau_model_pkg;
         bit false_b;
         int base_cause;
         covered = load_covered(set, tag, in.mem_mask);
-        need_way = in.mem_protect && !covered;
-        set_full = need_way && set_count(set) >= WAYS;
+        need_way = in.mem_protect && alias_en && !covered;
+        set_full = need_way && set_count(set, t) >= WAYS;
         forward_result(t, in.mem_addr, set, in.mem_mask, 1, op.hit_a, op.mask_a, op.data_a, partial_a, false_a);
         forward_result(t, in.mem_addr, set, in.mem_mask, 0, op.hit_b, op.mask_b, op.data_b, partial_b, false_b);
         if (edge_store(t, in.mem_addr, set))
@@ -617,6 +626,10 @@ package cau_model_pkg;
           ops[k].cancel4 = 1;
       end
       armed = 1;
+      if (cfg_pending && !quiesce) begin
+        quiesce = 1;
+        quiesce_commit = t;
+      end
     endfunction
 
     // Drop stores released by the drain before an op of cycle t looks at them
@@ -725,6 +738,7 @@ package cau_model_pkg;
       int possible [$];
       bit zero_allowed;
       bit matched;
+      bit older_sure;
       if (out.trap == 0 && out.trap_cause != 0)
         fail(k, $sformatf("fe_trap_cause %0d while fe_trap is 0", out.trap_cause));
       if (!ready) begin
@@ -733,12 +747,12 @@ package cau_model_pkg;
         return;
       end
 
-      // gather the ops whose trap can show in this cycle
+      // Gather the ops whose trap can show in this cycle, the older load's FALSE_MATCH first
       zero_allowed = 1;
-      if (ops.exists(k - 4) && !ops[k - 4].cancel4)
-        candidates.push_back(k - 4);
       if (ops.exists(k - 5) && !ops[k - 5].cancel5)
         candidates.push_back(k - 5);
+      if (ops.exists(k - 4) && !ops[k - 4].cancel4)
+        candidates.push_back(k - 4);
       foreach (candidates[n]) begin
         longint t;
         int cause_a;
@@ -780,6 +794,18 @@ package cau_model_pkg;
         return;
       end
 
+      older_sure = 0;
+      if (candidates.size() > 0 && candidates[0] == k - 5) begin
+        int cause_a;
+        int cause_b;
+        cause_a = ops[k - 5].cause5_a;
+        cause_b = ops[k - 5].cause5_b;
+        if (ops[k - 5].resolved == 1)
+          cause_b = cause_a;
+        if (ops[k - 5].resolved == 2)
+          cause_a = cause_b;
+        older_sure = cause_a != 0 && cause_b != 0;
+      end
       matched = 0;
       foreach (candidates[n]) begin
         longint t;
@@ -788,6 +814,10 @@ package cau_model_pkg;
         if (matched)
           break;
         t = candidates[n];
+
+        // Let a FALSE_MATCH that surely stands hide the next op's trap
+        if (n > 0 && older_sure)
+          break;
         cause_a = (t == k - 4) ? ops[t].cause4_a : ops[t].cause5_a;
         cause_b = (t == k - 4) ? ops[t].cause4_b : ops[t].cause5_b;
         if (ops[t].resolved == 1)

@@ -18,7 +18,7 @@ module checkpoint_alias_tb;
   localparam int DRAIN_RANDOM = 2;
   localparam int DRAIN_HOLD = 3;
 
-  localparam int WINDOW = 160;
+  localparam int WINDOW = 128;
 
   // clocks and resets
   real    period_ns;
@@ -116,6 +116,7 @@ module checkpoint_alias_tb;
   bit     ready_late_reported;
   int     bench_errors;
   longint last_mem;
+  longint last_rollback;
   bit     trap_seen;
   longint random_stop;
   bit     allow_rule_break;
@@ -150,6 +151,13 @@ module checkpoint_alias_tb;
   int     memops_ok;
   int     drains_in_window;
   int     register_errors_before [longint];
+
+  // load results checked at the end of a region
+  string       pending_name [$];
+  longint      pending_time [$];
+  bit          pending_hit [$];
+  logic [7:0]  pending_mask [$];
+  logic [63:0] pending_data [$];
 
   // address generation
   int     address_counter;
@@ -439,10 +447,12 @@ module checkpoint_alias_tb;
   function automatic void check_front_end();
     if (!model.ready || core_reset_wait)
       return;
-    if (cin.commit && !cin.rollback && cycle - last_mem <= 5 && !allow_rule_break)
+    if (cin.commit && !cin.rollback && cycle - last_mem <= 5 && last_rollback <= last_mem && !allow_rule_break)
       bench_fail($sformatf("bench presented a commit %0d cycles after a memory op", cycle - last_mem));
     if (cin.mem_valid)
       last_mem = cycle;
+    if (cin.rollback)
+      last_rollback = cycle;
   endfunction
 
   // Core-clock loop: step the model with each cycle's inputs and check the outputs
@@ -553,6 +563,31 @@ module checkpoint_alias_tb;
                            name, t, obs_fwd_hit[t + 5], obs_fwd_mask[t + 5], obs_fwd_data[t + 5], hit, mask, data));
   endtask
 
+  // Present an unprotected load and note the result that a given youngest store must give
+  function automatic void load_from(string name, logic [47:3] addr, logic [7:0] load_mask,
+                                    logic [7:0] source_mask, logic [63:0] source_data);
+    int offset;
+    logic [7:0] expected_mask;
+    op_load(addr, load_mask, 0);
+    offset = lowest_bit(load_mask);
+    expected_mask = (source_mask & load_mask) >> offset;
+    pending_name.push_back(name);
+    pending_time.push_back(cycle);
+    pending_hit.push_back(expected_mask != 0);
+    pending_mask.push_back(expected_mask);
+    pending_data.push_back(align_bytes(source_data, expected_mask, offset));
+  endfunction
+
+  task automatic check_pending_loads();
+    foreach (pending_time[i])
+      expect_forward(pending_name[i], pending_time[i], pending_hit[i], pending_mask[i], pending_data[i]);
+    pending_name.delete();
+    pending_time.delete();
+    pending_hit.delete();
+    pending_mask.delete();
+    pending_data.delete();
+  endtask
+
   task automatic expect_no_forward(string name, longint t);
     wait_cycle(t + 7);
     for (longint k = t + 1; k <= t + 6; k++)
@@ -629,7 +664,7 @@ module checkpoint_alias_tb;
     apb_transfer(0, addr, 32'h0, data, slverr, ready);
     if (ready !== 1)
       bench_fail($sformatf("APB read of %h: pready %b in the access phase", addr, ready));
-    if (slverr !== (addr > REG_TRAP_CLEAR))
+    if (slverr !== (addr > REG_TRAP_CLEAR || addr[1:0] != 2'b00))
       bench_fail($sformatf("APB read of %h: pslverr %b", addr, slverr));
   endtask
 
@@ -700,7 +735,9 @@ module checkpoint_alias_tb;
       apb_expect(REG_TRAP_ADDR_LO, byte_addr[31:0]);
       apb_expect(REG_TRAP_ADDR_HI, {16'h0, byte_addr[47:32]});
     end else begin
-      apb_expect(REG_TRAP_CAUSE, 32'h0, 32'h7);
+      apb_expect(REG_TRAP_CAUSE, 32'h0);
+      apb_expect(REG_TRAP_ADDR_LO, 32'h0);
+      apb_expect(REG_TRAP_ADDR_HI, 32'h0);
     end
   endtask
 
@@ -835,6 +872,31 @@ module checkpoint_alias_tb;
     end
     next(3);
 
+    start_case("register_boundary");
+    for (int r = NUM_REGS - 2; r < 64; r++)
+      for (int distance = 0; distance <= 2; distance++) begin
+        longint t;
+        logic [63:0] expected;
+        expected = (r < NUM_REGS) ? rand64() : 64'h0;
+        reg_write((r + distance) % 2, r, (r < NUM_REGS) ? expected : rand64());
+        t = cycle;
+        next(distance);
+        reg_read((r + distance) % 4, r);
+        next();
+        wait_cycle(t + distance + 3);
+        if (obs_rd[t + distance + 2][(r + distance) % 4] != expected)
+          bench_fail($sformatf("register %0d read %0d cycles after a write returned %h, expected %h",
+                               r, distance, obs_rd[t + distance + 2][(r + distance) % 4], expected));
+      end
+
+    // Read back every register, so a write above the top that lands elsewhere shows
+    for (int r = 0; r < 64; r += 4) begin
+      for (int i = 0; i < 4; i++)
+        reg_read(i, r + i);
+      next();
+    end
+    next(3);
+
     start_case("commit_with_writes");
     begin
       logic [63:0] earlier_value;
@@ -893,6 +955,25 @@ module checkpoint_alias_tb;
         next();
       end
       next(3);
+    end
+
+    start_case("rollback_after_commit_next_cycle");
+    begin
+      logic [63:0] committed_value;
+      longint t;
+      committed_value = rand64();
+      reg_write(0, 36, committed_value);
+      next();
+      cin.commit = 1;
+      reg_write(1, 36, rand64());
+      next();
+      cin.rollback = 1;
+      next();
+      reg_read(3, 36);
+      t = cycle;
+      next(3);
+      if (obs_rd[t + 2][3] != committed_value)
+        bench_fail($sformatf("rollback one cycle after a commit gave %h, expected %h", obs_rd[t + 2][3], committed_value));
     end
 
     start_case("commit_after_rollback");
@@ -957,6 +1038,19 @@ module checkpoint_alias_tb;
                        align_bytes(value, expected_mask, offset));
         rollback_region();
       end
+
+    start_case("load_then_store");
+    for (int distance = 1; distance <= 4; distance++) begin
+      longint t;
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      t = cycle;
+      next(distance);
+      op_store(a, 8'hFF, rand64(), 0);
+      next();
+      expect_forward($sformatf("store %0d cycles after the load", distance), t, 0, 8'h00, 64'h0);
+      rollback_region();
+    end
 
     start_case("youngest_of_several");
     a = fresh_addr();
@@ -1120,6 +1214,31 @@ module checkpoint_alias_tb;
       rollback_region();
     end
 
+    start_case("false_match_meets_trap");
+    begin
+      logic [47:3] partner;
+      logic [47:3] logged;
+      longint t;
+      a = fresh_addr();
+      partner = false_partner(a);
+      logged = fresh_addr();
+      op_load(logged, 8'hFF, 1);
+      next();
+      op_store(partner, 8'hFF, rand64(), 0);
+      next();
+      op_load(a, 8'hFF, 0);
+      t = cycle;
+      next();
+      op_store(logged, 8'h0F, rand64(), 1);
+      next();
+      expect_forward("false match beside an alias", t, 0, 8'h00, 64'h0);
+      expect_trap("older load's false match reported", t + 5, CAUSE_FALSE_MATCH);
+      expect_quiet("alias of the next op suppressed", t + 6, t + 8);
+      rollback_region();
+    end
+
+    test_way_bytes();
+
     start_case("rollback_with_loads_in_m0_to_m5");
     for (int depth = 0; depth <= 6; depth++) begin
       longint r;
@@ -1147,6 +1266,123 @@ module checkpoint_alias_tb;
 
     bg_regs = 0;
     drain_all();
+  endtask
+
+  // Two stores of one doubleword in every pair of way positions, swept over every byte
+  task automatic test_way_bytes();
+    start_case("way_byte_sweep");
+    for (int fillers = 0; fillers <= 6; fillers++)
+      for (int b = 0; b < 8; b++) begin
+        int set;
+        int c;
+        int d;
+        logic [47:3] a;
+        logic [7:0] older_mask;
+        logic [7:0] younger_mask;
+        logic [63:0] older_data;
+        logic [63:0] younger_data;
+        longint first;
+        longint t;
+
+        // Fill the lower ways, then the older store and the younger one take the next two
+        set = unused_set();
+        for (int i = 0; i < fillers; i++) begin
+          op_store(fresh_addr(set), 8'hFF, rand64(), 0);
+          next();
+        end
+        c = (b + 1) % 8;
+        d = (b + 2) % 8;
+        older_mask = 8'(1 << c) | 8'(1 << d);
+        younger_mask = ~(8'(1 << b) | 8'(1 << d));
+        older_data = rand64();
+        younger_data = rand64();
+        a = fresh_addr(set);
+        op_store(a, older_mask, older_data, 0);
+        next();
+        op_store(a, younger_mask, younger_data, 0);
+        next();
+
+        // Look both stores up in flight, then from the ways
+        load_from($sformatf("ways %0d byte %0d, younger at distance 1", fillers, b), a,
+                  8'(1 << b) | 8'(1 << c), younger_mask, younger_data);
+        first = cycle;
+        next();
+        load_from($sformatf("ways %0d byte %0d, younger at distance 2", fillers, b), a,
+                  ~8'(1 << d), younger_mask, younger_data);
+        next(3);
+        load_from($sformatf("ways %0d byte %0d, bytes b and c", fillers, b), a,
+                  8'(1 << b) | 8'(1 << c), younger_mask, younger_data);
+        next();
+        load_from($sformatf("ways %0d byte %0d, older store alone", fillers, b), a,
+                  8'(1 << d), older_mask, older_data);
+        next();
+        load_from($sformatf("ways %0d byte %0d, all but byte d", fillers, b), a,
+                  ~8'(1 << d), younger_mask, younger_data);
+        next();
+        expect_quiet($sformatf("ways %0d byte %0d, no partial", fillers, b), first + 4, cycle + 4);
+
+        // Leave the older store's byte d uncovered, so the load traps PARTIAL
+        load_from($sformatf("ways %0d byte %0d, partial", fillers, b), a, 8'hFF, younger_mask, younger_data);
+        t = cycle;
+        next();
+        expect_trap($sformatf("ways %0d byte %0d, partial", fillers, b), t + 4, CAUSE_PARTIAL);
+        check_pending_loads();
+        rollback_region();
+      end
+
+    start_case("way_byte_full_set");
+    for (int b = 0; b < 8; b++) begin
+      int set;
+      int c;
+      int d;
+      logic [47:3] addresses [4];
+      logic [63:0] older_data [4];
+      logic [63:0] younger_data [4];
+      logic [7:0] older_mask;
+      logic [7:0] younger_mask;
+      longint first;
+      longint t;
+
+      // Fill all eight ways with four pairs, so every way holds a store under test
+      set = unused_set();
+      c = (b + 1) % 8;
+      d = (b + 2) % 8;
+      older_mask = 8'(1 << c) | 8'(1 << d);
+      younger_mask = ~(8'(1 << b) | 8'(1 << d));
+      foreach (addresses[i]) begin
+        addresses[i] = fresh_addr(set);
+        older_data[i] = rand64();
+        younger_data[i] = rand64();
+      end
+      for (int n = 0; n < 8; n++) begin
+        int pair;
+        bit younger;
+        pair = b[0] ? n % 4 : n / 2;
+        younger = b[0] ? n >= 4 : n[0];
+        op_store(addresses[pair], younger ? younger_mask : older_mask,
+                 younger ? younger_data[pair] : older_data[pair], 0);
+        next();
+      end
+      first = cycle;
+      foreach (addresses[i]) begin
+        load_from($sformatf("full set byte %0d pair %0d, bytes b and c", b, i), addresses[i],
+                  8'(1 << b) | 8'(1 << c), younger_mask, younger_data[i]);
+        next();
+        load_from($sformatf("full set byte %0d pair %0d, older store alone", b, i), addresses[i],
+                  8'(1 << d), older_mask, older_data[i]);
+        next();
+        load_from($sformatf("full set byte %0d pair %0d, all but byte d", b, i), addresses[i],
+                  ~8'(1 << d), younger_mask, younger_data[i]);
+        next();
+      end
+      expect_quiet($sformatf("full set byte %0d, no partial", b), first + 4, cycle + 4);
+      load_from($sformatf("full set byte %0d, partial", b), addresses[3], 8'hFF, younger_mask, younger_data[3]);
+      t = cycle;
+      next();
+      expect_trap($sformatf("full set byte %0d, partial", b), t + 4, CAUSE_PARTIAL);
+      check_pending_loads();
+      rollback_region();
+    end
   endtask
 
   // Directed cases: alias table
@@ -1276,7 +1512,7 @@ module checkpoint_alias_tb;
       accept = cycle;
       next();
       cin.drain_ready = 0;
-      wait_cycle(accept + 6);
+      wait_cycle(accept + 3 + gap);
       newcomer = fresh_addr(set);
       op_store(newcomer, 8'hFF, rand64(), 1);
       t = cycle;
@@ -1361,6 +1597,45 @@ module checkpoint_alias_tb;
         next();
       end
       commit_region();
+      drain_all();
+    end
+
+    start_case("buffer_full_after_release");
+    begin
+      longint accept;
+      longint t;
+      drain_mode = DRAIN_HOLD;
+      cin.drain_ready = 0;
+      for (int i = 0; i < SLOTS; i++) begin
+        op_store(addresses[i % 4], 8'hFF, rand64(), 0);
+        next();
+      end
+      commit_region();
+      while (!drain_valid)
+        next();
+      cin.drain_ready = 1;
+      accept = cycle;
+      next();
+      cin.drain_ready = 0;
+
+      // Store in h+2, while the slot still counts as used, then in h+4, when it is free
+      $display("[%0t] drain transfer in cycle %0d, %0d slots in use", $time, accept, model.slots_in_use());
+      wait_cycle(accept + 2);
+      op_store(addresses[5], 8'hFF, rand64(), 0);
+      t = cycle;
+      next();
+      expect_trap("store two cycles after the release's transfer", t + 4, CAUSE_BUFFER_FULL);
+      cin.rollback = 1;
+      next();
+      op_store(addresses[5], 8'hFF, rand64(), 0);
+      t = cycle;
+      next();
+      op_store(addresses[6], 8'hFF, rand64(), 0);
+      next();
+      expect_quiet("store in the freed slot", t + 4, t + 4);
+      expect_trap("next store finds the buffer full again", t + 5, CAUSE_BUFFER_FULL);
+      rollback_region();
+      drain_mode = DRAIN_HIGH;
       drain_all();
     end
 
@@ -1523,6 +1798,24 @@ module checkpoint_alias_tb;
       rollback_region();
     end
 
+    start_case("commit_and_rollback_together_memory");
+    begin
+      longint t;
+      drain_mode = DRAIN_HIGH;
+      a = fresh_addr();
+      op_store(a, 8'hFF, rand64(), 0);
+      next(6);
+      cin.commit = 1;
+      cin.rollback = 1;
+      next();
+      op_load(a, 8'hFF, 0);
+      t = cycle;
+      next(12);
+      expect_forward("store discarded by the rollback that beat a commit", t, 0, 8'h00, 64'h0);
+      if (model.slots_in_use() != 0)
+        bench_fail("a store survived a commit and rollback in one cycle");
+    end
+
     start_case("r6_commit_at_minimum_gap");
     begin
       longint c;
@@ -1672,6 +1965,13 @@ module checkpoint_alias_tb;
     apb_expect(12'h01C, 32'h0);
     apb_expect(12'h100, 32'h0);
     apb_expect(12'hFFC, 32'h0);
+
+    // Check that unaligned offsets give an error and change nothing
+    apb_write(12'h006, 32'h5555_5555, 1);
+    apb_write(12'h001, 32'h0000_0000, 1);
+    apb_expect(12'h005, 32'h0);
+    apb_expect(REG_SEED, 32'h0);
+    apb_expect(REG_CTRL, 32'h1);
     apb_write(REG_SEED, 32'hDEAD_BEEF);
     apb_expect(REG_SEED, 32'hDEAD_BEEF);
     apb_wait_config("seed write");
@@ -1724,6 +2024,35 @@ module checkpoint_alias_tb;
     end
     apb_check_record("record after seed cases");
     apb_release_record();
+
+    test_hash_sets();
+
+    start_case("quiesce_boundary_op");
+    begin
+      longint c;
+      a = fresh_addr();
+      drain_mode = DRAIN_HOLD;
+      cin.drain_ready = 0;
+      op_store(a, 8'hFF, rand64(), 0);
+      next();
+      commit_region();
+      apb_write(REG_SEED, 32'h2C3A_5E71);
+      next(150);
+      model.config_arrived();
+
+      // Present a load with the commit, so it belongs to the next region and traps
+      cin.commit = 1;
+      op_load(a, 8'hFF, 0);
+      c = cycle;
+      next();
+      expect_trap("op in the commit cycle of a waiting change", c + 4, CAUSE_QUIESCE);
+      drain_mode = DRAIN_HIGH;
+      next(20);
+      apb_wait_config("boundary change applied");
+      rollback_region();
+      apb_check_record("record after the boundary case");
+      apb_release_record();
+    end
 
     start_case("r4_quiesce_under_traffic");
     begin
@@ -1787,6 +2116,71 @@ module checkpoint_alias_tb;
       apb_check_record("r4 record");
       apb_release_record();
       bg_regs = 0;
+    end
+  endtask
+
+  // Nine addresses of one set under seeds that use every rotation in every group
+  task automatic test_hash_sets();
+    start_case("hash_sets");
+    drain_all();
+    for (int n = 0; n < 16; n++) begin
+      logic [31:0] seed_value;
+      logic [47:3] buckets [32][$];
+      bit tag_used [logic [28:0]];
+      logic [47:3] others [$];
+      int target;
+      longint first;
+      longint t;
+
+      foreach (buckets[s])
+        buckets[s].delete();
+      tag_used.delete();
+      others.delete();
+
+      // Give field k the rotation (n + k) mod 8, then a second order of the eight values
+      for (int k = 0; k < 9; k++)
+        seed_value[5 + 3 * k +: 3] = 3'((n < 8) ? (n + k) % 8 : (3 * (n - 8) + 5 * k + 1) % 8);
+      seed_value[4:0] = 5'(n * 7 + 3);
+      apb_write(REG_SEED, seed_value);
+      apb_wait_config($sformatf("hash seed %h", seed_value));
+
+      // Draw addresses over all 45 bits until one set holds nine distinct tags
+      target = -1;
+      while (target < 0) begin
+        logic [47:3] addr;
+        int set;
+        addr = 45'(rand64());
+        if (!tag_used.exists(addr[31:3])) begin
+          tag_used[addr[31:3]] = 1;
+          set = int'(set_hash(addr, seed_value));
+          buckets[set].push_back(addr);
+          if (buckets[set].size() == 9)
+            target = set;
+        end
+      end
+      for (int s = 0; s < 32; s++)
+        if (s != target)
+          for (int i = 0; i < buckets[s].size() && i < 2; i++)
+            others.push_back(buckets[s][i]);
+      $display("[%0t] seed %h: set %0d, %0d stores to other sets", $time, seed_value, target, others.size());
+
+      // Fill the set with eight stores, keep other sets' stores out of it, and expect the ninth to trap
+      first = cycle;
+      for (int i = 0; i < 8; i++) begin
+        op_store(buckets[target][i], 8'hFF, rand64(), 0);
+        next();
+      end
+      foreach (others[i]) begin
+        op_store(others[i], 8'hFF, rand64(), 0);
+        next();
+      end
+      op_store(buckets[target][8], 8'hFF, rand64(), 0);
+      t = cycle;
+      next();
+      expect_quiet($sformatf("seed %h, eight per set", seed_value), first + 4, t + 3);
+      expect_trap($sformatf("seed %h, ninth store in set %0d", seed_value, target), t + 4, CAUSE_SET_FULL);
+      rollback_region();
+      next(4);
     end
   endtask
 
@@ -2154,6 +2548,7 @@ module checkpoint_alias_tb;
     release_cycle = -1;
     ready_late_reported = 0;
     last_mem = -100;
+    last_rollback = -200;
     bg_regs = 0;
     bg_random = 0;
     drain_mode = DRAIN_HIGH;
