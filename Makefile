@@ -70,3 +70,32 @@ flow-clean:
 
 .PHONY: place check-floorplan ci-flow layout-picture flow-clean FORCE
 FORCE:
+
+# Sign-off checks that need only the sources
+SIGNOFF_CONFIG ?= signoff/checkpoint_alias.toml
+SIGNOFF_JOBS ?= 8
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function -j $(SIGNOFF_JOBS)
+
+# Constraints and taps of the placed design
+ci-early: $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
+
+ci-equiv: $(FLOW_DIR)/3_place.odb
+	$(MAKE) --no-print-directory equiv-place PLACED_NETLIST=$(FLOW_DIR)/3_place.v
+
+# Every landing: function, flow through placement, equivalence, early sign-off
+CI_STEPS := ci-function ci-flow ci-equiv ci-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: bench ci ci-function ci-early ci-equiv

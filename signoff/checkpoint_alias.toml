@@ -21,6 +21,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# Scan ports in func, where scan_en holds them idle: 40% of the chain's clock period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
 # Scan ports in shift, 40% of the 10 ns shift period each way
 [[timing.port]]
 name = "scan_*"
