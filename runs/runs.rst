@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derate and 33 ps setup uncertainty, scan flops and
+clock gates in. Before the clock tree, clocks are ideal and hold is not
+judged. Area is the placed cell area with macros, as the placer reports it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 10 10 10 10 8 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `01 <01_sizing.rst>`_
+     - 726c969, ``NUM_REGS=48``
+     - placement
+     - 0 (+69.5)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 8,561
+   * - `02 <02_placement_56.rst>`_
+     - 726c969
+     - placement
+     - 0 (+99.2)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 9,322
+
+The figure in parentheses is the worst setup slack where it is positive.
