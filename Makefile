@@ -99,3 +99,19 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: bench ci ci-function ci-early ci-equiv
+
+# Cell usage and the layout targets that sign-off does not measure
+USAGE_SOURCE = $(if $(DEF),--def $(DEF),--netlist $(or $(NETLIST),$(FLOW_DIR)/3_place.v))
+TARGETS_DEF = $(or $(DEF),$(FLOW_DIR)/3_place.def)
+
+cell-usage: $(CELL_LIST)
+	python3 scripts/cell_usage.py $(USAGE_SOURCE) --approved $(CELL_LIST)
+
+check-targets:
+	@status=0; \
+	python3 scripts/check_floorplan.py --def $(TARGETS_DEF) --settings flow/settings.tcl \
+	    --chains $(or $(SCAN_CHAINS),$(FLOW_DIR)/chains.txt) || status=1; \
+	python3 scripts/check_targets.py --def $(TARGETS_DEF) --settings flow/settings.tcl || status=1; \
+	exit $$status
+
+.PHONY: cell-usage check-targets
