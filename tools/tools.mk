@@ -110,3 +110,66 @@ $(EQUIV_DIR)/$(1)/pass: $(EQUIV_DIR)/$(1)/inputs.sha
 endef
 $(eval $(call equiv_rules,synth,$(SYNTH_NETLIST)))
 $(eval $(call equiv_rules,place,$(PLACED_NETLIST)))
+
+# Project checks in the simulator: bench run, scan shift, unknown outputs after reset
+CHECKS_DIR ?= build/checks
+NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(dir $(NETLIST))chains.txt
+SIM_TEST ?= workload
+SIM_PERIOD_NS ?= 1.111
+KIT_CELL_MODELS = $(sort $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+KIT_EMPTY_MODELS = $(ASAP7_DIR)/verilog/stdcell/empty.v
+MACRO_MODELS = rtl/models/fakeregfile_32x46.sv rtl/models/fakeregfile_128x64.sv
+BENCH_FILES = tb/cau_model.sv tb/checkpoint_alias_tb.sv
+NETLIST_CHECKS = $(CHECKS_DIR)/$(basename $(notdir $(NETLIST)))
+GATE_SIM = $(SIM) sim -nospecify --threads $(TOOL_THREADS) $(KIT_CELL_MODELS) $(KIT_EMPTY_MODELS) \
+	$(NETLIST_CHECKS)/cell_flavours.v $(MACRO_MODELS) $(NETLIST)
+
+.PHONY: sim scan-sim x-check x-check-rtl x-check-netlist gate-models
+
+# One bench run on the RTL
+sim:
+	@mkdir -p $(CHECKS_DIR)/sim
+	@echo "sim: bench run $(SIM_TEST) on the RTL"
+	$(SIM) sim --threads $(TOOL_THREADS) $(KIT_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
+	    $(BENCH_FILES) --top checkpoint_alias_tb +test=$(SIM_TEST) +period_ns=$(SIM_PERIOD_NS) 2>&1 \
+	    | tee $(CHECKS_DIR)/sim/$(SIM_TEST).log
+	@tail -n 1 $(CHECKS_DIR)/sim/$(SIM_TEST).log | grep -qx "BENCH PASS" || { echo "sim: $(SIM_TEST) did not end in BENCH PASS"; exit 1; }
+
+# Wrap the kit's RVT models for the LVT and SLVT masters of the netlist
+gate-models:
+	@mkdir -p $(NETLIST_CHECKS)
+	$(PYTHON) scripts/cell_models.py --netlist $(NETLIST) --models $(KIT_CELL_MODELS) $(KIT_EMPTY_MODELS) \
+	    --macro-models $(MACRO_MODELS) --out $(NETLIST_CHECKS)/cell_flavours.v
+
+# Shift through every chain; a broken trace still runs the simulation, so both verdicts show
+scan-sim: gate-models
+	@echo "scan-sim: $(NETLIST) with the chains of $(SCAN_CHAINS)"
+	@status=0; \
+	$(PYTHON) scripts/scan_chains.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --models $(KIT_CELL_MODELS) $(MACRO_MODELS) \
+	    --out $(NETLIST_CHECKS)/scan_chains.svh || status=1; \
+	$(GATE_SIM) +incdir+$(NETLIST_CHECKS) tests/scan/scan_shift_tb.sv --top scan_shift_tb 2>&1 \
+	    | tee $(NETLIST_CHECKS)/scan_shift.log || status=1; \
+	grep -qx "SCAN PASS" $(NETLIST_CHECKS)/scan_shift.log || status=1; \
+	if [ $$status -eq 0 ]; then echo "scan-sim: PASS"; else echo "scan-sim: FAIL"; fi; exit $$status
+
+# Four-state run from X after both resets, on the RTL and on the netlist
+x-check: x-check-rtl x-check-netlist
+
+x-check-rtl:
+	@mkdir -p $(CHECKS_DIR)/rtl
+	@echo "x-check: RTL"
+	$(SIM) sim --threads $(TOOL_THREADS) $(KIT_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
+	    tests/reset/x_after_reset_tb.sv --top x_after_reset_tb 2>&1 | tee $(CHECKS_DIR)/rtl/x_after_reset.log
+	@grep -qx "XCHECK PASS" $(CHECKS_DIR)/rtl/x_after_reset.log
+
+x-check-netlist: gate-models
+	@echo "x-check: $(NETLIST)"
+	@status=0; \
+	$(GATE_SIM) -vcd $(NETLIST_CHECKS)/x_after_reset.vcd tests/reset/x_after_reset_tb.sv --top x_after_reset_tb 2>&1 \
+	    | tee $(NETLIST_CHECKS)/x_after_reset.log || status=1; \
+	grep -qx "XCHECK PASS" $(NETLIST_CHECKS)/x_after_reset.log || status=1; \
+	$(PYTHON) scripts/unknown_flops.py --netlist $(NETLIST) --vcd $(NETLIST_CHECKS)/x_after_reset.vcd \
+	    --models $(KIT_CELL_MODELS) $(MACRO_MODELS) --log $(NETLIST_CHECKS)/x_after_reset.log || status=1; \
+	rm -f $(NETLIST_CHECKS)/x_after_reset.vcd; \
+	if [ $$status -eq 0 ]; then echo "x-check: PASS"; else echo "x-check: FAIL"; fi; exit $$status
