@@ -117,3 +117,12 @@ reason = "the configuration is held on pclk while its request toggle crosses, an
 
 [power]
 workload = "test=workload"
+
+# Latency bounds of the requirements, from the bench's attributed traps and loads
+[[goal]]
+figure = "bench_trap_latency_max_cycles"
+max = 4
+
+[[goal]]
+figure = "bench_fwd_latency_max_cycles"
+max = 5

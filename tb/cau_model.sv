@@ -170,6 +170,9 @@ package cau_model_pkg;
     int          errors;
     int          register_errors;
     int          forward_errors;
+    int          trap_latency_max;
+    int          false_match_latency_max;
+    int          fwd_latency_max;
     int          reported_traps;
     int          cause_count [8];
     int          loads_done;
@@ -191,6 +194,9 @@ package cau_model_pkg;
       errors = 0;
       register_errors = 0;
       forward_errors = 0;
+      trap_latency_max = 0;
+      false_match_latency_max = 0;
+      fwd_latency_max = 0;
       reported_traps = 0;
       foreach (cause_count[i])
         cause_count[i] = 0;
@@ -835,6 +841,12 @@ package cau_model_pkg;
         if (matched) begin
           armed = 0;
           push_record(k, int'(out.trap_cause), ops[t].addr);
+
+          // Record the latency of each trap from its op's address
+          if (int'(out.trap_cause) == CAUSE_FALSE_MATCH)
+            false_match_latency_max = int'(k - t) > false_match_latency_max ? int'(k - t) : false_match_latency_max;
+          else
+            trap_latency_max = int'(k - t) > trap_latency_max ? int'(k - t) : trap_latency_max;
         end
       end
       if (!matched) begin
@@ -874,6 +886,8 @@ package cau_model_pkg;
           match_a = 0;
         if (!match_a && !match_b)
           forward_errors++;
+        else
+          fwd_latency_max = int'(k - t) > fwd_latency_max ? int'(k - t) : fwd_latency_max;
         if (!match_a && !match_b)
           fail(k, $sformatf("load of cycle %0d addr %h: saw fwd_valid %b hit %b mask %h data %h, expected hit %b mask %h data %h%s",
                             t, ops[t].addr, out.fwd_valid, out.fwd_hit, out.fwd_mask, out.fwd_data,

@@ -2594,6 +2594,14 @@ module checkpoint_alias_tb;
              $time, model.cause_count[1], model.cause_count[2], model.cause_count[3], model.cause_count[4],
              model.cause_count[5], model.cause_count[6], model.ambiguous_fwd);
     $display("FIGURE cycles %0d", cycle);
+
+    // Print the latencies only from runs that saw traps and loads
+    if (model.trap_latency_max > 0)
+      $display("FIGURE trap_latency_max_cycles %0d", model.trap_latency_max);
+    if (model.false_match_latency_max > 0)
+      $display("FIGURE false_match_latency_max_cycles %0d", model.false_match_latency_max);
+    if (model.fwd_latency_max > 0)
+      $display("FIGURE fwd_latency_max_cycles %0d", model.fwd_latency_max);
     if (model.errors == 0 && bench_errors == 0) begin
       $display("BENCH PASS");
     end else begin
