@@ -4,7 +4,7 @@ Checkpoint and alias unit: design review
 
 The plan's review worked concrete cases through the plan and found the
 sixteen faults below, each shown by its failing case. Every fix is now part
-of the specification (``doc/spec.rst`` and ``doc/interface.rst``), and the
+of the specification (the specification and its port interface), and the
 last column names the testbench case, model or run that covers it.
 
 .. list-table::
@@ -34,7 +34,7 @@ last column names the testbench case, model or run that covers it.
      - The drain buffer carries set and way. The entry is cleared and the
        slot freed a fixed delay after the handshake, stated with the L1
        visibility it assumes.
-     - ``r2_ready_low_loads`` in ``drain``, Murphi message model with the L1
+     - ``r2_drain_ready_low`` in ``forward``, Murphi message model with the L1
        as its own state
    * - R3
      - A drain frees way w of set S, operation A takes w and writes it at
@@ -54,7 +54,7 @@ last column names the testbench case, model or run that covers it.
      - ``fe_ready`` stays low until the configuration has arrived. A later
        change makes operations after the next region boundary trap QUIESCE
        until the buffer drains, and a pending bit shows it on APB.
-     - ``r4_seed_change_traffic`` in ``config``, ``core_reset``,
+     - ``r4_quiesce_under_traffic`` in ``config``, ``core_reset``,
        ``apb_reset``
    * - R5
      - The ``ex_``, ``mem_`` and ``fe_`` ports have no ready, and two
@@ -63,7 +63,7 @@ last column names the testbench case, model or run that covers it.
      - serious
      - The registered output ``fe_ready``. The block ignores its inputs
        while it is low.
-     - ``r5_first_access_after_reset`` in ``core_reset`` and ``apb_reset``
+     - ``r5_first_cycle_store``, ``r5_first_cycle_load`` and ``core_reset_ignored_inputs`` in ``core_reset`` and ``apb_reset``
    * - R6
      - The next region's store is presented before the previous region's
        commit, so moving the commit pointer to the tail makes it drainable
@@ -72,21 +72,21 @@ last column names the testbench case, model or run that covers it.
      - The front end commits only after the region's last operation has
        returned and starts the next region with the commit. The RTL asserts
        the order.
-     - ``r6_commit_order_assertion`` in ``region``
+     - ``r6_commit_at_minimum_gap`` in ``region``, and the design's region-order assertion
    * - R7
      - With a two-entry drain buffer and ``drain_ready`` always high, a read
        started in cycle d lands at the end of d+1, so the drain stalls in
        every third cycle.
      - moderate
      - Three entries.
-     - ``r7_drain_every_cycle`` in ``drain``, ``drains_per_kcycle`` in
+     - ``workload_window`` in ``workload``, ``drains_per_kcycle`` in
        ``workload``
    * - R8
      - A read in cycle 0 and a write of the same register in cycle 1. The
        plan promised the new value, and the pipeline returns the old one.
      - moderate
      - A read returns every write presented in its own cycle or earlier.
-     - ``r8_bypass_distances`` in ``regfile``
+     - ``r8_write_then_read`` and ``r8_read_then_write`` in ``regfile``
    * - R9
      - Nine stores to one doubleword always trap SET_FULL, and a region of
        128 stores to distinct addresses traps about half the time.
@@ -94,7 +94,7 @@ last column names the testbench case, model or run that covers it.
      - A covering store takes over an uncommitted store entry of the same
        tag, a covered protected load logs nothing, and an owner bit per slot
        guards the drain's clear.
-     - ``r9_repeated_stores`` in ``alias``, SET_FULL rate in ``random``
+     - ``r9_repeated_stores_one_doubleword`` in ``region``, SET_FULL rate in ``random``
    * - R10
      - A byte store followed by a doubleword load of the same address traps
        PARTIAL on every replay.
@@ -102,7 +102,7 @@ last column names the testbench case, model or run that covers it.
      - ``fwd_mask`` tells the load unit which bytes to take from the L1, and
        PARTIAL is raised only when another buffered store overlaps a byte
        that is not forwarded.
-     - ``r10_partial_outcomes`` in ``forward``
+     - ``r10_partial`` in ``region``
    * - R11
      - A rollback presented in the cycle in which an older operation decides
        a trap lets ``fe_trap`` rise a cycle later, charged to the new region.
@@ -114,7 +114,7 @@ last column names the testbench case, model or run that covers it.
        them, so the trap record is overwritten across the crossing.
      - moderate
      - The record is frozen until pclk releases it, with an overrun bit.
-     - ``r12_trap_record_overrun`` in ``region``
+     - ``r12_trap_record`` and ``r12_trap_gap_sweep`` in ``region``
    * - R13
      - The kit's 32x46 model ORs its writes and does not compile, and its
        128x64 model is single-port while its LEF and Liberty are 1R1W.

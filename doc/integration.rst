@@ -7,8 +7,8 @@ registers, the alias table and the gated store buffer of one VLIW core. You
 place four copies, one beside each core's front end. The outline is an L, a
 square with its north-east quarter notched, and the notch takes the front
 end's decode block. The ports, registers and every timing rule seen at them
-are in ``doc/interface.rst``, and the design, floorplan and budgets in
-``doc/spec.rst``.
+are in the port interface document, and the design, floorplan and budgets
+in the specification.
 
 Status
 ======
@@ -121,7 +121,7 @@ Front end and L1 obligations
 ============================
 
 The block relies on its neighbours for these rules, which
-``doc/interface.rst`` states exactly:
+the port interface document states exactly:
 
 * Nothing is presented on ``ex_``, ``mem_`` or ``fe_`` while ``fe_ready`` is
   low. The block ignores such requests.

@@ -18,7 +18,7 @@ the approved cell list. It runs on clk_core at 900 MHz (1.111 ns, at SS,
 0.63 V and 100 C) and has an APB slave on pclk at 100 MHz, asynchronous to
 clk_core. It is planned at about 48,000 instances with 12 SRAM macros. What
 you can see at its ports and registers, with every latency and every
-outcome of colliding requests, is stated in ``doc/interface.rst``. This
+outcome of colliding requests, is stated in the port interface document. This
 document describes how the block meets that contract, and how it is laid
 out, clocked, powered and verified.
 

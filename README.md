@@ -40,8 +40,8 @@ at commit 4337256, unless a row says otherwise.
 
 ## What is closed and open
 
-Closed: specification (`doc/spec.rst`, `doc/interface.rst`), review table
-(`doc/design_review.rst`), full RTL at 56 registers, reference model and
+Closed: the specification and its port interface, the review table (all in
+`doc/`), full RTL at 56 registers, reference model and
 self-checking testbench (11 runs pass in the simulator and in the sign-off
 bench check), mutants (27 of 30 and 20 of 20 in control logic in the last
 measurement), coverage (above 90% of lines and branches), synthesis and
@@ -57,7 +57,8 @@ four-state simulations, the cell-usage report, IR drop, and RTL freeze.
 
 You need the installed `signoff` command (the project's sign-off) and the
 four design tools for synthesis, place and route, simulation and equivalence
-that `tools/README.rst` names, with their versions. The ASAP7 kit is read from
+that the README of `tools/` names, with their versions and the step each
+runs. The ASAP7 kit is read from
 its installed platform folder.
 
 | Command | Does |
