@@ -22,7 +22,7 @@ export FLOW_RESULTS = $(FLOW_DIR)
 export THREADS
 
 # Layout stages: each stage's inputs, its script and settings included
-STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail
+STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global route_detail finish eco
 floorplan_inputs := $(SYNTH_NETLIST) $(FLOW_SDC_FILES)
 floorplan_result := 1_floorplan
 scan_swap_inputs := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC_FILES)
@@ -35,6 +35,17 @@ scan_stitch_inputs := $(FLOW_DIR)/2_place_global.odb $(FLOW_SDC_FILES)
 scan_stitch_result := 2_scan_stitch
 place_detail_inputs := $(FLOW_DIR)/2_scan_stitch.odb $(FLOW_SDC_FILES) $(CELL_LIST)
 place_detail_result := 3_place
+cts_inputs := $(FLOW_DIR)/3_place.odb $(FLOW_SDC_FILES) $(CELL_LIST)
+cts_result := 4_cts
+route_global_inputs := $(FLOW_DIR)/4_cts.odb $(FLOW_SDC_FILES) $(CELL_LIST)
+route_global_result := 5_route_global
+route_detail_inputs := $(FLOW_DIR)/5_route_global.odb $(FLOW_SDC_FILES) $(CELL_LIST)
+route_detail_result := 6_route
+finish_inputs := $(FLOW_DIR)/6_route.odb $(FLOW_SDC_FILES) $(CELL_LIST)
+finish_result := final
+# Sign-off's parasitics, when ECO_PARASITICS names their folder, are read in place of the flow's extraction
+eco_inputs := $(FLOW_DIR)/final.odb $(FLOW_SDC_FILES) $(CELL_LIST) $(wildcard $(ECO_PARASITICS)/*.spef)
+eco_result := eco
 
 # Rewrite a stage's hash stamp only when the content of its inputs changed
 .SECONDEXPANSION:
@@ -56,6 +67,24 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
 # Run the placement and its checks
 place: place_detail
 
+# Route and stream the final layout; the macros have no layout and stay empty cells in the GDS
+route: route_detail
+layout: gds
+gds: $(FLOW_DIR)/final.gds
+
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(KIT_DIR)/lef/fakeregfile_32x46.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+GDS_LIBRARIES = $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
+	@echo "layout stage gds"
+	/usr/bin/time -f "gds: wall %e s, peak %M kB" -o $(FLOW_DIR)/gds.time $(GDS_PYTHON) scripts/merge_gds.py \
+	    --def $(FLOW_DIR)/final.def --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(GDS_LIBRARIES)) --black-box 'fakeregfile_*' --out $@ 2>&1 | tee $(FLOW_DIR)/gds.log
+	@cat $(FLOW_DIR)/gds.time
+
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl --chains $(FLOW_DIR)/chains.txt
 
@@ -68,7 +97,7 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb scripts/layout_picture.tcl
 flow-clean:
 	rm -rf $(FLOW_DIR)
 
-.PHONY: place check-floorplan ci-flow layout-picture flow-clean FORCE
+.PHONY: place route layout gds check-floorplan ci-flow layout-picture flow-clean FORCE
 FORCE:
 
 # Sign-off checks that need only the sources

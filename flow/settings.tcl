@@ -247,3 +247,232 @@ set place_density 0.62
 set scan_chain_count 16
 set scan_pclk_chain 15
 set asynchronous_inputs {core_rst_n presetn}
+
+# Corners from the clock tree on: slow for setup, fast for hold, typical for the clock slew limit
+set corner_tags {slow SS fast FF typical TT}
+
+proc corner_libs {tag} {
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
+    }
+    lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  # The macros have a typical view only, which every corner reads
+  lappend libs $::platform_dir/lib/NLDM/fakeregfile_32x46.lib $::platform_dir/lib/NLDM/fakeregfile_128x64.lib
+  return $libs
+}
+
+# Read the views of every corner and a stage behind the clock tree
+proc load_corner_stage {stage {tree_built 1}} {
+  define_corners {*}[dict keys $::corner_tags]
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  dict for {corner tag} $::corner_tags {
+    foreach lib [corner_libs $tag] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::results_dir/$stage.odb
+  set ::clock_tree_built $tree_built
+  read_constraints
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Clock tree
+# M5 is priced for tree wires, since the platform's clock default of 51 ohm/um is far above what the trunks see
+set clock_wire_layer M5
+set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+# Skew and slew limits in ps at the slow corner; the typical corner's clock pin limit is 60 ps
+set clock_max_skew 25
+set clock_max_slew 45
+# The macros are clocked ahead of their launching flops to pay their 50 ps hold and 8 ps uncertainty at the fast corner
+set macro_clock_lead 65
+set macro_root_buffer BUFx24_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_pins {rclk wclk}
+# Stages put ahead of the register tree when the macro branch alone does not lead it by enough
+set register_root_buffer BUFx6f_ASAP7_75t_L
+set register_root_stages 4
+
+# Timing repair behind the tree, margins in ps
+set setup_margin 10
+set hold_margin 10
+# Hold is padded with BUFx2 alone, because the kit's delay cells are below x1 and not approved
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# Clock reports
+# Arrival of a clock's rising edge at a pin, midway between early and late, in ps
+proc clock_arrival {pin corner {clock clk_core}} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc pin_slew {pin corner} {
+  with_output_to_variable text [list report_slews -corner $corner -digits 3 $pin]
+  set worst 0.0
+  foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+
+proc is_macro_cell {cell} {
+  return [string match fakeregfile* [get_property $cell ref_name]]
+}
+
+# Mean clk_core arrival at the registers, clock gates and macros left out
+proc register_mean {corner} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_macro_cell $cell] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set time [clock_arrival $pin $corner]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# Registers that capture from an input port or launch to an output port
+proc port_registers {} {
+  set skipped {clk_core pclk core_rst_n presetn scan_en test_mode}
+  set found [dict create]
+  foreach port [get_ports *] {
+    set name [get_name $port]
+    if {[regsub {\[.*} $name {}] in $skipped || [string match scan_* $name]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      if {![is_macro_cell $cell]} {
+        dict set found [get_full_name $cell] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Print latency, skew, macro lead, port register spread and the clock pin slew at each corner
+proc report_clock_tree {} {
+  set core_period 1111.0
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name $::macro_clock_pins {
+        lappend macro_pins [get_pins [$inst getName]/$name]
+      }
+    }
+  }
+  set port_cells [port_registers]
+  set register_pins [all_registers -clock_pins -edge_triggered]
+  foreach corner [dict keys $::corner_tags] {
+    set times {}
+    foreach pin $register_pins {
+      set cell [get_cells -of_objects $pin]
+      if {[is_macro_cell $cell] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      set time [clock_arrival $pin $corner]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock %s: clk_core registers %d, latency %.1f to %.1f ps, mean %.1f, skew %.1f" $corner [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    set macro_times [lmap pin $macro_pins {clock_arrival $pin $corner}]
+    if {[llength $macro_times] > 0} {
+      puts [format "clock %s: macro clock pins %d, latency %.1f to %.1f ps, lead on the register mean %.1f to %.1f ps" $corner \
+        [llength $macro_times] [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times] \
+        [expr {$mean - [tcl::mathfunc::max {*}$macro_times]}] [expr {$mean - [tcl::mathfunc::min {*}$macro_times]}]]
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach cell $port_cells {
+      set pin [get_pins -quiet $cell/CLK]
+      if {$pin eq ""} {
+        continue
+      }
+      set time [clock_arrival $pin $corner]
+      if {$time ne "" && abs($time - $mean) > $worst} {
+        set worst [expr {abs($time - $mean)}]
+        set worst_pin $cell
+      }
+    }
+    puts [format "clock %s: port registers %d, farthest %.1f ps from the mean (%s), limit 30 ps or %.1f ps" $corner \
+      [llength $port_cells] $worst $worst_pin [expr {0.05 * $core_period}]]
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [concat $register_pins $macro_pins] {
+    set slew [pin_slew $pin typical]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "clock typical: largest clock pin slew %.1f ps at %s, limit 60 ps" $worst $worst_pin]
+}
+
+# Print slack, the worst paths of each corner and the electrical limits
+proc report_timing_summary {} {
+  report_design_area
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  foreach corner [dict keys $::corner_tags] {
+    puts "corner $corner"
+    report_checks -scenes $corner -path_delay max -group_path_count 3 -format end
+    report_checks -scenes $corner -path_delay min -group_path_count 3 -format end
+  }
+  report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+  report_checks -path_delay min -fields {slew capacitance fanout} -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -max_count 5
+}
+
+# Global route
+# Share of each layer's tracks held back from global routing, for the router's own detours
+set global_route_adjustment 0.25
+set global_route_iterations 100
+
+# Detailed route
+set detailed_route_iterations 64
+set detailed_route_seed 0
+set extraction_rules $platform_dir/rcx_patterns.rules
+# Strip along each macro's pin edge where M5 is barred: the router then leaves the pins along M4, since
+# a via dropped on an M4 pin lands its enclosure against the macro's own supply stripes
+set macro_pin_edge_keepout 0.06
+
+# Fill and final views
+# Plain fillers of each threshold voltage, whose implants must match their neighbours; decap cells put in
+# after routing break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the final layout
+# Parasitics from sign-off, one SPEF per corner, read in place of this flow's own extraction when present
+set eco_parasitics_dir [flow_env ECO_PARASITICS ""]
+set eco_spef_names {slow SS fast FF typical TT}
+# The ECO mends misses only: a margin here pads every near miss of a routed layout again
+set eco_setup_margin 0
+set eco_hold_margin 0

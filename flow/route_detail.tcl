@@ -1,0 +1,39 @@
+# Detailed route
+source flow/settings.tcl
+load_corner_stage 5_route_global
+apply_cell_list
+
+# Bar M5 over the pin edge of every macro
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr {round($macro_pin_edge_keepout * $dbu)}]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $keepout}] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $keepout}] [$box yMax]
+  }
+}
+
+# Route on the tracks
+detailed_route -output_drc $results_dir/6_route_drc.rpt -droute_end_iter $detailed_route_iterations \
+  -or_seed $detailed_route_seed -verbose 1
+
+# Count what the router left
+set drc_count [detailed_route -check_only -output_drc $results_dir/6_route_drc_check.rpt]
+puts "router violations: $drc_count"
+puts "antenna violations: [check_antennas -report_file $results_dir/6_antenna.rpt]"
+puts "wiring faults: [check_wiring]"
+
+# Save before extraction, which drops the router's patches
+save_stage 6_route
+
+# Report timing on extracted parasitics
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_clock_tree
+report_timing_summary
