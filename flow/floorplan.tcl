@@ -123,10 +123,12 @@ set quarter_top [expr {$half - $margin}]
 # Place the alias ways at the notch edge, flush east: two groups, each two facing columns of two
 set alias_bottom [snap_y_down [expr {$quarter_top - 2 * $way_height}]]
 set east_column [expr {$site_width * floor(($core_east - $way_width) / $site_width)}]
+# Abut the back-to-back columns exactly, since a step on the site grid leaves a sliver
+# narrower than the spacing that the macros' obstructions need
 set column_x [list \
   [snap_x [expr {$east_column - 3 * $way_step - 2 * $alias_channel}]] \
   [snap_x [expr {$east_column - 2 * $way_step - $alias_channel}]] \
-  [snap_x [expr {$east_column - $way_step - $alias_channel}]] \
+  [expr {[snap_x [expr {$east_column - 2 * $way_step - $alias_channel}]] + $way_width}] \
   $east_column]
 for {set way 0} {$way < 8} {incr way} {
   set column [expr {$way / 2}]
@@ -145,10 +147,11 @@ if {$store_gap >= 0} {
   puts [format "store buffer: west of the quarter, since the quarter leaves %.2f um between it and the alias ways with a %.2f um strip of south-edge flops" $store_gap $south_strip_min]
 }
 set store_x0 [expr {$site_width * floor(($store_east - $store_width) / $site_width)}]
+# Abut the data and address pair back to back, as the alias columns
 set store_x [list \
   [snap_x [expr {$store_x0 - 3 * $store_step - 2 * $store_channel}]] \
   [snap_x [expr {$store_x0 - 2 * $store_step - $store_channel}]] \
-  [snap_x [expr {$store_x0 - $store_step - $store_channel}]] \
+  [expr {[snap_x [expr {$store_x0 - 2 * $store_step - $store_channel}]] + $store_width}] \
   $store_x0]
 foreach inst $stores x $store_x orientation {MY R0 MY R0} {
   place $inst $x $store_bottom $orientation
@@ -219,16 +222,19 @@ proc on_track {value offset pitch} {
 }
 set notch_pitch 0.96
 set pin_depth 0.042
+# Keep the notch pins 0.1 um inside the die: the router treats the notch as an obstruction,
+# and a pin that touches it is a short and breaks the end-of-line spacing.
+set notch_inset 0.1
 set index 0
 foreach port [concat fe_commit fe_rollback fe_ready fe_trap [bits fe_trap_cause 0 2]] {
   set x [on_track [expr {$half + 2.0 + $index * $notch_pitch}] 0.012 0.048]
-  place_pin -pin_name $port -layer [lindex $pin_layers_vertical 0] -location [list $x [expr {$half - $pin_depth}]]
+  place_pin -pin_name $port -layer [lindex $pin_layers_vertical 0] -location [list $x [expr {$half - $pin_depth - $notch_inset}]]
   incr index
 }
 set index 0
 foreach port {clk_core core_rst_n} {
   set y [on_track [expr {$half + 2.0 + $index * $notch_pitch}] 0.012 0.048]
-  place_pin -pin_name $port -layer [lindex $pin_layers_horizontal 0] -location [list [expr {$half - $pin_depth}] $y]
+  place_pin -pin_name $port -layer [lindex $pin_layers_horizontal 0] -location [list [expr {$half - $pin_depth - $notch_inset}] $y]
   incr index
 }
 

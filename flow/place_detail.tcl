@@ -4,6 +4,9 @@ load_stage 2_scan_stitch
 apply_cell_list
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Buffer every port, so that each pin drives or loads exactly one cell placed beside it
+buffer_ports -inputs -outputs
+
 # Legalize and tidy the placement
 estimate_parasitics -placement
 repair_design
