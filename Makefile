@@ -136,11 +136,20 @@ TARGETS_DEF = $(or $(DEF),$(FLOW_DIR)/3_place.def)
 cell-usage: $(CELL_LIST)
 	python3 scripts/cell_usage.py $(USAGE_SOURCE) --approved $(CELL_LIST)
 
+# Clock arrivals at the port registers of that DEF, at the typical and slow corners
+PORT_CLOCK_DIR ?= build/portclock
+PORT_CLOCK_TABLE = $(PORT_CLOCK_DIR)/$(basename $(notdir $(TARGETS_DEF))).txt
+
 check-targets:
 	@status=0; \
 	python3 scripts/check_floorplan.py --def $(TARGETS_DEF) --settings flow/settings.tcl \
 	    --chains $(or $(SCAN_CHAINS),$(FLOW_DIR)/chains.txt) || status=1; \
-	python3 scripts/check_targets.py --def $(TARGETS_DEF) --settings flow/settings.tcl || status=1; \
+	mkdir -p $(PORT_CLOCK_DIR); rm -f $(PORT_CLOCK_TABLE); \
+	echo "port clock report of $(TARGETS_DEF), log in $(PORT_CLOCK_TABLE:.txt=.log)"; \
+	PORT_CLOCK_DEF=$(TARGETS_DEF) PORT_CLOCK_TABLE=$(PORT_CLOCK_TABLE) $(PNR_RUN) scripts/port_clock_report.tcl 2>&1 \
+	    | tee $(PORT_CLOCK_TABLE:.txt=.log) | grep -E "^port clock|ERROR" || status=1; \
+	python3 scripts/check_targets.py --def $(TARGETS_DEF) --settings flow/settings.tcl \
+	    --clock-table $(PORT_CLOCK_TABLE) || status=1; \
 	exit $$status
 
 .PHONY: cell-usage check-targets

@@ -13,6 +13,7 @@ from check_floorplan import read_lef_sizes, read_settings  # noqa: E402
 TOP_SIGNAL_LAYER = 7
 IDEAL_CLOCK_SINKS = 64
 CLOCK_PORTS = ("clk_core", "pclk")
+REPORT_CORNERS = ("typical", "slow")
 PHYSICAL_FILL = re.compile(r"^(FILLER|DECAP)")
 ROUTE_WORDS = {"RECT", "MASK", "VIRTUAL", "TAPER", "TAPERRULE", "STYLE", "SHAPE", "NEW", "ROUTED", "FIXED", "COVER", "USE"}
 
@@ -41,10 +42,44 @@ def read_via_layers(paths, def_text):
     return layers
 
 
+def read_clock_table(path, def_file):
+    """Rows of the port clock report by clock and corner, or a reason why there are none."""
+    if not path or not os.path.exists(path):
+        return {(clock, corner): f"no clock report {path or ''}".strip()
+                for clock in CLOCK_PORTS for corner in REPORT_CORNERS}
+    print(f"check_targets: reading {path}")
+    lines = open(path).read().splitlines()
+    if len(lines) < 3 or lines[0] != f"def {def_file}" or not lines[1].startswith("parasitics "):
+        reason = f"the clock report {path} is not of {def_file}"
+        return {(clock, corner): reason for clock in CLOCK_PORTS for corner in REPORT_CORNERS}
+    print(f"check_targets: clock arrivals with parasitics from {lines[1].split(maxsplit=1)[1]}")
+    header = lines[2].split()
+    rows = {}
+    for line in lines[3:]:
+        fields = line.split()
+        if len(fields) != len(header):
+            raise SystemExit(f"check_targets: FAIL unparsed line in {path}: {line}")
+        row = dict(zip(header, fields))
+        try:
+            for key in header:
+                if key.endswith("_ps"):
+                    row[key] = float(row[key])
+                elif key.endswith("flops"):
+                    row[key] = int(row[key])
+        except ValueError:
+            raise SystemExit(f"check_targets: FAIL unparsed line in {path}: {line}")
+        rows[(row["clock"], row["corner"])] = row
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--clock-table", help="port clock report that scripts/port_clock_report.tcl wrote for this DEF")
+    # Port registers lie within 5% of the period or 30 ps of the mean arrival, whichever is wider, on ASAP7
+    parser.add_argument("--port-skew-share", type=float, default=0.05)
+    parser.add_argument("--port-skew-floor-ps", type=float, default=30.0)
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
@@ -100,16 +135,28 @@ def main():
                f"signal routing on M1 to M7: top wire on M{wire_top}, top via reaches M{via_top}, "
                f"{len(routed)} route segments")
 
-    # Skew and insertion delay at the port registers need the tree and its parasitics
+    # Skew and insertion delay at the port registers, from the clock report of this DEF
+    rows = read_clock_table(arguments.clock_table, arguments.def_file)
     for clock in CLOCK_PORTS:
         match = re.search(r"^\s*-\s+" + clock + r"\b(.*?);", nets, re.S | re.M)
         sinks = len(re.findall(r"\(\s+\S+\s+CLK\s+\)", match.group(1))) if match else 0
         if sinks > IDEAL_CLOCK_SINKS or not match:
             expect(False, f"skew and insertion delay at the port registers of {clock}: needs a routed database "
                           f"(the net drives {sinks} clock pins directly, so no tree is built)")
-        else:
-            expect(False, f"skew and insertion delay at the port registers of {clock}: a tree is present, "
-                          "and this script does not time it yet")
+            continue
+        for corner in REPORT_CORNERS:
+            row = rows.get((clock, corner))
+            if isinstance(row, str) or row is None:
+                expect(False, f"skew and insertion delay at the port registers of {clock}, {corner}: "
+                              f"{row or 'no row in the clock report'}")
+                continue
+            limit = max(arguments.port_skew_share * row["period_ps"], arguments.port_skew_floor_ps)
+            expect(row["port_spread_ps"] <= limit,
+                   f"port registers of {clock} at {corner}: {row['port_flops']} of {row['flops']} flops, "
+                   f"arrival {row['port_min_ps']:.1f} to {row['port_max_ps']:.1f} ps, farthest "
+                   f"{row['port_spread_ps']:.1f} ps from the mean of {row['mean_ps']:.1f} ps "
+                   f"({row['farthest_flop']}), limit {limit:.1f} ps; all flops {row['min_ps']:.1f} to "
+                   f"{row['max_ps']:.1f} ps, skew {row['skew_ps']:.1f} ps")
 
     print(f"check_targets: {'PASS' if not failures else 'FAIL, ' + str(failures) + ' failed'}")
     return 1 if failures else 0
