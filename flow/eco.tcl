@@ -15,7 +15,7 @@ if {$eco_parasitics_dir ne ""} {
   }
 }
 if {$spef_found == 0} {
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  annotate_extraction $results_dir/eco_start.spef
 }
 puts "eco: parasitics from [expr {$spef_found > 0 ? "$spef_found sign-off files" : "extraction"}]"
 report_timing_summary
@@ -55,6 +55,6 @@ write_verilog -remove_cells $fill_cells $results_dir/eco.v
 puts "saved $results_dir/eco.odb, eco.def and eco.v"
 
 # Report timing on extracted parasitics
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+annotate_extraction $results_dir/eco.spef
 report_clock_tree
 report_timing_summary

@@ -20,6 +20,6 @@ write_verilog -remove_cells $fill_cells $results_dir/final.v
 puts "saved $results_dir/final.odb, final.def and final.v"
 
 # Report timing on extracted parasitics
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+annotate_extraction $results_dir/final.spef
 report_clock_tree
 report_timing_summary

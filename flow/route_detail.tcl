@@ -34,6 +34,6 @@ puts "wiring faults: [check_wiring]"
 save_stage 6_route
 
 # Report timing on extracted parasitics
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+annotate_extraction $results_dir/6_route.spef
 report_clock_tree
 report_timing_summary

@@ -264,6 +264,15 @@ proc corner_libs {tag} {
   return $libs
 }
 
+# Extract the routed wires and annotate them at every corner through a SPEF
+proc annotate_extraction {spef_file} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef_file
+  foreach corner [dict keys $::corner_tags] {
+    read_spef -corner $corner $spef_file
+  }
+}
+
 # Read the views of every corner and a stage behind the clock tree
 proc load_corner_stage {stage {tree_built 1}} {
   define_corners {*}[dict keys $::corner_tags]
