@@ -378,9 +378,39 @@ each, the area of the kit's smallest scan flop, take
 3,350 um\ :sup:`2`, and the other 21,800 to 26,800 cells at about
 0.10 um\ :sup:`2` each take 2,200 to 2,700 um\ :sup:`2`. A is then 7,500 to
 8,000 um\ :sup:`2`, and S is 147 to 152 um. At 56 registers A grows by about
-570 um\ :sup:`2` and S is 153 to 157 um. The measured cell area, and the side
-that follows from it, are entered here from the first synthesis, which has
-not yet run.
+570 um\ :sup:`2` and S is 153 to 157 um.
+
+The measured area at 56 registers is larger than the estimate: the
+synthesized netlist, with each of its 10,403 flops counted as its scan twin,
+gives A = 8,861 um\ :sup:`2` (6,920 um\ :sup:`2` of cells plus the
+macros). The core is the die inset by a margin
+of 1.08 um, and S is rounded up to a step of 1.08 um so that the notch corner
+lies on the row and site grid, which gives S = 164.16 um at 45.4% starting
+utilization.
+
+RTL freeze
+----------
+
+The RTL is frozen at the layout of run 03. From then on an RTL change needs a
+reason from a report, a review or a failing test, and CI measures coverage
+on every landing. The outline is fixed as follows.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - die side S
+     - 164.16 um
+   * - die polygon (um)
+     - (0, 0) (164.16, 0) (164.16, 82.08) (82.08, 82.08) (82.08, 164.16) (0, 164.16)
+   * - core polygon (um)
+     - (1.08, 1.08) (163.08, 1.08) (163.08, 81.00) (81.00, 81.00) (81.00, 163.08) (1.08, 163.08)
+   * - core area
+     - 19,507 um\ :sup:`2`
+   * - bounding square area (``die_area_um2``)
+     - 26,948.5 um\ :sup:`2`
 
 .. list-table:: Regions
    :header-rows: 1
@@ -531,8 +561,9 @@ recorded as a corrected planned size. Nothing is added or cut to close it.
 
 At 48 registers the placed block has about 40,000 instances, so
 ``NUM_REGS`` is set to 56, the top of the accepted range. The clock trees
-and hold repair will add to the placed count. The corrected planned size is
-the routed count at 56 registers, recorded when the block is routed.
+and hold repair add to the placed count. The corrected planned size is the
+routed count at 56 registers, 49,694 instances with the macros (run 03), of
+which 4,716 are hold buffers.
 
 Verification
 ============

@@ -53,6 +53,12 @@ while {$needed_area / [core_area_of $side] > $target_utilization} {
 while {$needed_area / [core_area_of [expr {$side - $die_step}]] <= $target_utilization} {
   set side [expr {$side - $die_step}]
 }
+
+# Keep the outline frozen at RTL freeze, and report what the netlist alone would ask for
+if {[info exists frozen_side]} {
+  puts [format "outline: the netlist asks for a side of %.2f um, frozen at %.2f um" $side $frozen_side]
+  set side $frozen_side
+}
 set half [expr {$side / 2.0}]
 set margin $core_margin
 set utilization [expr {$needed_area / [core_area_of $side]}]

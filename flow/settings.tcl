@@ -190,6 +190,8 @@ proc save_stage {stage} {
 
 # Floorplan
 set target_utilization 0.46
+# Die side fixed at RTL freeze, from 46% starting utilization of the L-shaped core (run 03)
+set frozen_side 164.16
 # Core margin on every edge, a whole number of rows and sites
 set core_margin 1.08
 # Die side snaps to this step so that the notch corner lies on the row and site grid
@@ -221,11 +223,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Power grid
-# Feed point pitch from the drop budget: 3% of 0.7 V is 21 mV for each rail. At
-# an assumed 5 W/mm2 (about 80 mW in 0.016 mm2) a 0.216 um M5 strap at 10.8 um
-# pitch, tapped by M6 every 10.8 um, drops J*R*p^2/8 = 7.5e-5 A/um * 1.9 ohm/um *
-# 117/8 = 2 mV. M6 to M7 and M7 to the M8 pins at 21.6 um add about the same,
-# and the rails between M5 straps under 1 mV, which leaves the rest for vias.
+# Sign-off loads each 32x46 macro with 6.5 mW and each 128x64 macro with 8.0 mW
+# (its Liberty's 5 mW plus the specification's 1.5 and 3 mW), so an alias macro
+# draws 9.3 mA from 6.1 x 16.8 um. Its own grid of M5 every 1.2 um, M6 every
+# 2.4 um and M7 every 5.4 um takes that to an M8 supply pin no more than 2.7 um
+# away, for about 6 mV of the 21 mV that 3% of 0.7 V allows. The core M5 to M7
+# mesh serves the cells, which draw about 16 mA in all.
 set pdn_rail_width 0.018
 set pdn_m5_width 0.216
 set pdn_m5_pitch 10.8
@@ -234,11 +237,15 @@ set pdn_m6_pitch 10.8
 set pdn_m7_width 0.544
 set pdn_m7_pitch 21.6
 set pdn_m8_width 1.6
-set pdn_m8_pitch 21.6
-# Over macros the M4 supply stripes get M5 straps every 2.4 um
+set pdn_m8_pitch 5.4
 set pdn_macro_m5_width 0.12
-set pdn_macro_m5_pitch 2.4
-set pdn_cut_pitch_m6_m7 {0.34 0.08}
+set pdn_macro_m5_pitch 1.2
+set pdn_macro_m6_width 0.288
+set pdn_macro_m6_pitch 2.4
+set pdn_macro_m7_width 0.544
+set pdn_macro_m7_pitch 5.4
+# Cut pitch of the V6 and V7 arrays, since the deck wants 45 nm between cuts
+set pdn_cut_pitch {0.078 0.078}
 
 # Global placement
 set place_density 0.62
