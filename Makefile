@@ -107,7 +107,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j $(SIGNOFF_JOBS)
 
 # Constraints and taps of the placed design
 ci-early: $(FLOW_DIR)/3_place.def
@@ -116,7 +116,7 @@ ci-early: $(FLOW_DIR)/3_place.def
 ci-equiv: $(FLOW_DIR)/3_place.odb
 	$(MAKE) --no-print-directory equiv-place PLACED_NETLIST=$(FLOW_DIR)/3_place.v
 
-# Every landing: function, flow through placement, equivalence, early sign-off
+# Every landing: function with coverage since RTL freeze, flow through placement, equivalence, early sign-off
 CI_STEPS := ci-function ci-flow ci-equiv ci-early
 ci:
 	@passed=0; failed=0; \
@@ -153,3 +153,27 @@ check-targets:
 	exit $$status
 
 .PHONY: cell-usage check-targets
+
+# Rebuild the level to GDS, then run the whole sign-off and the project's own checks
+SIGNOFF_OUT ?= build/signoff/checkpoint_alias
+signoff: layout
+	@passed=0; failed=0; \
+	for step in signoff-run own-checks; do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_DIR)/final.v SCAN_CHAINS=$(FLOW_DIR)/chains.txt || status=1; \
+	$(MAKE) --no-print-directory x-check NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory cell-usage DEF=$(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-targets DEF=$(FLOW_DIR)/final.def || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-run own-checks
