@@ -5,7 +5,8 @@ Runs
 Each row is one flow run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derate and 33 ps setup uncertainty, scan flops and
 clock gates in. Before the clock tree, clocks are ideal and hold is not
-judged. Area is the placed cell area with macros, as the placer reports it.
+judged. From run 03 on, slack is sign-off's, on extracted parasitics, with
+hold at the fast corner. Area is the placed cell area with macros, as the placer reports it.
 
 .. list-table::
    :header-rows: 1
@@ -38,5 +39,15 @@ judged. Area is the placed cell area with macros, as the placer reports it.
      - not routed
      - not routed
      - 9,322
+
+   * - `03 <03_first_signoff.rst>`_
+     - 639dc5c
+     - GDS, whole sign-off
+     - +67.5
+     - 0
+     - +7.8
+     - 2 tracks at global route
+     - 0
+     - 9,919
 
 The figure in parentheses is the worst setup slack where it is positive.

@@ -16,42 +16,48 @@ The picture shows the placement of run 02 (L-shaped core, register file in
 the west half, alias ways and store-buffer macros in the south-east quarter),
 drawn by `make layout-picture` and scaled down.
 
-**Status: not signed off.** The block is placed at full size; clock trees,
-routing, GDS and the whole sign-off run are open.
+**Status: not signed off.** The block is routed to GDS at full size, and the
+whole sign-off run of run 03 passed 27 checks and failed two: static IR drop
+at the macros and the record of figures (see `signoff/pending`). The RTL is
+frozen, with the outline fixed at a side of 164.16 um.
 
 ## Targets
 
-Figures come from commit 726c969 (runs 01 and 02 in `runs/`) and the bench
-at commit 4337256, unless a row says otherwise.
+Figures come from run 03 (layout of commit 639dc5c, whole sign-off run),
+unless a row says otherwise. Figures that rest on the macros' typical-only
+views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.111 ns, 33 ps setup and 8 ps hold uncertainty, 5% OCV | placement, ideal clocks: WNS 0, worst slack +99 ps; hold not yet timed | run 02 |
-| Modes | func and shift, full scan, clock gating | 16 chains stitched (15 on clk_core, 1 on pclk), 100 clock gates; shift not yet timed | run 02 |
-| Port budgets | per edge, from the mean clock arrival | constraints written; judged by the early sign-off run in CI | `constraints/` |
-| SLVT share | at most 28% of instances | 3.7% of placed instances | run 02 |
-| Outline | L-shaped, 46% starting utilization | side 164.16 um, 45.4% at the floorplan, 47.3% placed (not yet frozen) | run 02 |
-| Size | about 48,000 instances | 44,150 placed at 56 registers | runs 01, 02 |
-| Signal routing | M1 to M7 | not routed | open |
-| Static IR drop | 3% per rail | not analysed | open |
-| Throughput | 1000 bundles, memory operations and drains per kilocycle | 1000, 1000, 1000 (bench `workload`) | bench |
-| Latency | conflict within 4 cycles, forwarded data in 5 | asserted in every bench run (trap in t+4, FALSE_MATCH and data in t+5) | bench |
-| Cell list | no instance outside the approved list | none in the synthesized and placed netlists | run 02 |
+| clk_core at SS, 0.63 V, 100 C | 1.111 ns, 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +67.5 ps (SS), hold +7.8 ps (FF), in func and shift; paths through the macros are estimates | sign-off slack, run 03 |
+| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.39 ns in shift (SS), hold +7.8 ps (FF) | sign-off slack, run 03 |
+| Modes | func and shift, full scan, clock gating | 16 chains (15 on clk_core, 1 on pclk) shift correctly in simulation; 100 clock gates | `make scan-sim`, run 03 |
+| Port budgets | per edge, from the mean clock arrival | met; port registers within 12 ps of the mean arrival | sign-off sdc and clocks, run 03 |
+| SLVT share | at most 28% of instances | 3.6% (physical-only cells aside) | `make cell-usage`, run 03 |
+| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | `make cell-usage`, run 03 |
+| Outline | L-shaped, 46% starting utilization | side 164.16 um, 45.4% at the floorplan, frozen | run 03 |
+| Size | about 48,000 instances | 49,694 placed with the 12 macros (corrected planned size) | run 03 |
+| Signal routing | M1 to M7 | M2 to M7, 0 router markers, DRC clean | sign-off routing and drc, run 03 |
+| Static IR drop | 3% per rail | VDD 47.5%, VSS 15.8% at the macros (estimate) | sign-off ir, run 03: open |
+| Throughput | 1000 bundles, memory operations and drains per kilocycle | 1000, 1000, 1000 | bench `workload` |
+| Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | bench figures, sign-off goals |
+
+Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## What is closed and open
 
 Closed: the specification and its port interface, the review table (all in
-`doc/`), full RTL at 56 registers, reference model and
-self-checking testbench (11 runs pass in the simulator and in the sign-off
-bench check), mutants (27 of 30 and 20 of 20 in control logic in the last
-measurement), coverage (above 90% of lines and branches), synthesis and
-placement at full size on the designed floorplan with equivalence proved,
+`doc/`), full RTL at 56 registers (frozen), reference model and
+self-checking testbench (11 runs; coverage 100% of lines and 99.3% of
+branches; mutants 90% and 100% in control logic), synthesis, placement,
+clock trees, routing and GDS at full size with equivalence proved, timing in
+both modes at all three corners, DRC, LVS, the scan shift and four-state
+simulations, the cell-usage report, the floorplan and port-register checks,
 and CI.
 
-Open: the Murphi models of the store-buffer protocol, clock trees, routing,
-GDS, the whole sign-off run in both modes, the project's own scan shift and
-four-state simulations, the cell-usage report, IR drop, and RTL freeze.
-`signoff/pending` lists each sign-off miss once a whole run has been made.
+Open: static IR drop at the macros, the record of sign-off figures
+(`runs/signoff.csv`), the Murphi models of the store-buffer protocol, and the
+hand-off views (LEF abstract, Liberty, SPEF).
 
 ## Use
 
@@ -63,9 +69,12 @@ its installed platform folder.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants), the flow through placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run; ends with one summary line |
+| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run; ends with one summary line |
 | `make bench` | the testbench runs alone |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
+| `make layout` | the whole flow to the routed GDS in `build/flow/` |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
+| `make own-checks` | scan shift, four-state, cell-usage and target checks on the routed layout |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 
 `build/` is a scratch folder. Every result is rebuilt from committed files,
