@@ -177,3 +177,67 @@ own-checks:
 	exit $$status
 
 .PHONY: signoff signoff-run own-checks
+
+# Hand-off views
+# Each timing view is written in a session of its own corner, since with several
+# corners loaded every view takes the slow clock-to-output.
+VIEWS_CELL ?= checkpoint_alias
+VIEWS_DIR ?= build/views
+HANDOFF_DIR ?= build/handoff
+VIEWS_CORNERS := SS TT FF
+VIEWS_READER ?= openroad -no_init -exit
+VIEWS_ABSTRACT := $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL),.lef .v .spef .sdc)
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_CELL)_$(corner).lib)
+VIEWS := $(VIEWS_ABSTRACT) $(VIEWS_LIBERTY) $(VIEWS_DIR)/$(VIEWS_CELL).gds
+views_abstract_inputs := $(FLOW_DIR)/final.odb constraints/signoff_func.sdc constraints/ports.sdc
+views_corner_inputs := $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(VIEWS_CELL).spef constraints/views.sdc $(FLOW_SDC_FILES)
+
+# Rewrite a view's hash stamp only when the content of its inputs changed
+# $(call views_stamp,STAMP,INPUTS)
+define views_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum flow/views.tcl flow/settings.tcl $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call views_stamp,$(VIEWS_DIR)/abstract.hash,$(views_abstract_inputs)))
+$(VIEWS_ABSTRACT) &: $(VIEWS_DIR)/abstract.hash
+	@echo "views: abstract, netlist, parasitics and constraints"
+	rm -f $(VIEWS_ABSTRACT)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+
+define views_corner_rule
+$(eval $(call views_stamp,$(VIEWS_DIR)/$(1).hash,$(views_corner_inputs)))
+$(VIEWS_DIR)/$(VIEWS_CELL)_$(1).lib: $(VIEWS_DIR)/$(1).hash
+	@echo "views: timing model at $(1)"
+	rm -f $$@
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=$(1) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1).log
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner_rule,$(corner))))
+
+$(VIEWS_DIR)/$(VIEWS_CELL).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS)
+
+# Read the views back in the open timer and compare the corners
+check-views: $(VIEWS)
+	@echo "check-views: $(VIEWS_DIR)"
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_DIR)/check VIEWS_TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(VIEWS_READER) scripts/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/check.log
+	@tail -n 1 $(VIEWS_DIR)/check.log | grep -qx "check views: PASS"
+
+# Copy the checked views with a manifest of their sums and the commit
+handoff: check-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(VIEWS) $(HANDOFF_DIR)/
+	@commit=$$(git rev-parse HEAD); \
+	if ! git diff --quiet HEAD; then commit="$$commit with uncommitted changes"; fi; \
+	{ echo "$(VIEWS_CELL) hand-off views from commit $$commit"; echo; \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(VIEWS)); } > $(HANDOFF_DIR)/manifest.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
+
+.PHONY: views check-views handoff

@@ -13,13 +13,17 @@ in the specification.
 Status
 ======
 
-The layout is in progress. Synthesis, placement, routing and sign-off have
-not yet run on this block, the side of the outline is not yet fixed, and
-none of the hand-off views below exists yet. Until the README reports a
-sign-off, treat every figure in these notes as planned.
+The block is routed to GDS at full size and is not yet signed off. The
+README's table of targets gives the figures of the last whole sign-off run
+and the open items.
 
 Hand-off views
 ==============
+
+``make handoff`` builds the views from the routed database, reads them back
+in the open timer and copies them to ``build/handoff`` with a manifest that
+lists each file's SHA-256 sum and the commit it came from. They are the same
+for all four copies.
 
 .. list-table::
    :header-rows: 1
@@ -28,26 +32,34 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - The routed block, merged with the kit's cells and the macro layouts
+     - The routed block merged with the kit's cells. The SRAM macros have no
+       layout in the kit and stay empty cells.
    * - LEF abstract
-     - The L outline with the notch, the pins, the M8 supply straps, and
-       obstructions on M1 to M7
+     - The bounding square of the block with its pins and the M8 supply
+       straps, blocked on M1 to M8 over the L only, so the notch is free on
+       every layer and M9 is free over the straps. The notch pins lie 0.1 um
+       inside the outline, and your wires reach them through openings in
+       the M4 and M5 obstructions.
    * - Liberty
-     - One timing model of the block per sign-off corner (slow, typical
-       and fast). Figures that depend on the macros rest on their
-       typical-only timing model and are estimates.
+     - One timing model per corner (SS, TT and FF), each written in a
+       session that loads only its own corner, so the fast model keeps its
+       own clock-to-output. The models contain the block's clock tree
+       latency, so time them with propagated clocks. Figures that depend on
+       the macros rest on their typical-only views and are estimates.
    * - netlist
-     - The final Verilog netlist with the scan chains stitched
+     - The final Verilog netlist, without fill, with the scan chains stitched
    * - SPEF
-     - The extracted parasitics of the routed block
+     - One file for every corner, since the kit has one set of extraction
+       rules
    * - SDC
-     - The functional and shift-mode constraints of the block
+     - The functional sign-off constraints, written flat
    * - cell-usage report
-     - Instances outside the approved cell list (zero required, clock-tree,
-       hold, tie and filler cells included) and the SLVT share
+     - ``make cell-usage`` on the final DEF: instances outside the approved
+       cell list (zero, clock-tree, hold, tie and filler cells included) and
+       the SLVT share
 
-The Makefile's hand-off target is to build these views once the block is
-routed. They are the same for all four copies.
+The shift-mode constraints are in the repository beside the functional ones
+and are not yet part of the hand-off.
 
 Clocks and resets
 =================
@@ -72,8 +84,11 @@ The budgets below are the external delays that the block is constrained
 with, measured from the clock edge at the block's clock pin. An input must
 arrive within its input delay after the edge, and an output leaves the rest
 of the cycle after its output delay to your logic. The minimum external
-delay is 0, so you need no hold margin at the block's inputs. Clock skew
-between the block and its neighbours must come out of these delays.
+delay is 0 from the block's mean clock arrival at its registers. Measured
+from the clock pin, the timing models ask for data held after the edge (on
+``mem_addr`` about 155 ps at the slow corner), because the block's tree
+delays its registers. Clock skew between the block and its neighbours must
+come out of these delays.
 
 .. list-table::
    :header-rows: 1

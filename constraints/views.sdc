@@ -1,0 +1,9 @@
+# Checkpoint and alias unit, constraints for the timing views
+
+# Read the layout constraints without their port drivers. The timing model adds the
+# clock port's driver to every arc, and the chip's own drivers take their place.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {}
+source constraints/checkpoint_alias.sdc
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
