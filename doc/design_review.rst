@@ -147,3 +147,13 @@ last column names the testbench case, model or run that covers it.
      - The flow's SDC leaves ``scan_en`` free, and only the sign-off shift
        SDC holds it.
      - sign-off timing of the shift mode at the fast corner
+   * - M1
+     - Found by the pipeline model, not by the plan's review. Stores to one
+       address in three cycles with masks 0x01, 0xFF and 0x01: the second
+       takes over the first's way, and in the third's M2 both sit in flight
+       (M3 and M4) naming that way. Compared as two ways, the third takes
+       over the stale M4 entry and erases the second's.
+     - serious
+     - Only the M3 operation counts when M3 and M4 write the same set and
+       way. The RTL gives the right result on the replayed trace.
+     - ``model_stale_inflight_way`` in ``region``, Murphi pipeline model

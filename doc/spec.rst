@@ -582,8 +582,15 @@ M1 to M5 cycle by cycle with the tables, the bypasses, the two in-flight
 ways, the takeover and owner rules, the drain buffer and the L1's visibility
 delay. Both check ownership, data, order and deadlock, and every
 counterexample becomes a test case. ``make model`` runs them outside CI.
-Their findings, and what their writer had to decide, are added here when
-they have run. None has run yet.
+Both pass, cut to at most four memory operations a run, and both fail when
+the release moves to the handshake. The pipeline model found one fault of
+the plan: a store that meets, in M2, the same way in flight in M3 (a
+takeover) and in M4 (the entry it took over) must compare only the M3
+operation, or it takes over a stale entry and erases the newer one. The
+bench case ``model_stale_inflight_way`` replays the trace, and the RTL
+passes it. The protocol model document
+lists the decisions that the models fixed, what the cuts leave out, and the
+run figures.
 
 .. list-table:: Testbench runs
    :header-rows: 1

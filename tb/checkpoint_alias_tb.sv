@@ -1718,6 +1718,34 @@ module checkpoint_alias_tb;
       drain_all();
     end
 
+    // Found by the pipeline model: the third store must not take over the way of the
+    // first, which the second has already taken over
+    start_case("model_stale_inflight_way");
+    begin
+      longint start;
+      longint first_load;
+      longint second_load;
+      a = fresh_addr();
+      op_store(a, 8'h01, {8{8'h11}}, 0);
+      start = cycle;
+      next();
+      op_store(a, 8'hFF, {8{8'h22}}, 0);
+      next();
+      op_store(a, 8'h01, {8{8'h33}}, 0);
+      next();
+      wait_cycle(start + 6);
+      op_load(a, 8'h02, 0);
+      first_load = cycle;
+      next();
+      op_load(a, 8'hFF, 0);
+      second_load = cycle;
+      next();
+      expect_trap("stale way, full load is partial", second_load + 4, CAUSE_PARTIAL);
+      expect_forward("stale way, byte 1 from the second store", first_load, 1, 8'h01, 64'h22);
+      expect_forward("stale way, byte 0 from the third store", second_load, 1, 8'h01, 64'h33);
+      rollback_region();
+    end
+
     start_case("r10_partial");
     begin
       longint t;
