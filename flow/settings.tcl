@@ -231,7 +231,9 @@ set clock_layers M4-M7
 # mesh serves the cells, which draw about 16 mA in all.
 set pdn_rail_width 0.018
 set pdn_m5_width 0.216
-set pdn_m5_pitch 10.8
+# Rails are 28 ohm/um, and beside a macro they end without a strap on one side:
+# M5 every 5.4 um keeps a 40 uA clock buffer there within 7 mV
+set pdn_m5_pitch 5.4
 set pdn_m6_width 0.288
 set pdn_m6_pitch 10.8
 set pdn_m7_width 0.544
