@@ -126,8 +126,9 @@ come out of these delays.
 Power
 =====
 
-The block's VDD and VSS pins are straps on M8, and your core grid must
-connect to every strap. The block routes signals on M1 to M7 only. Static IR
+The block's VDD and VSS pins are horizontal straps on M8, 1.6 um wide, each net every
+5.4 um with the other between, and your core grid must connect
+to every strap. The block routes signals on M1 to M7 only. Static IR
 drop inside the block is held within 3% per rail, measured from its M8
 straps. The drop of your grid down to the straps adds to it and must be
 budgeted at chip level.

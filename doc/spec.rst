@@ -494,7 +494,52 @@ draws 2.1 mA and a 128x64 macro 4.3 mA, all of it in the south-east quarter
 or, with the fallback, at the south edge, which is why the mesh is densest
 there. The logic's current adds to this and is taken from the activity of
 the workload run. The block is one level, so the 3% is its own, measured
-from its M8 straps.
+from its M8 straps. At chip level the drop of the core grid adds to it.
+
+Note that the sign-off power check adds the specification's 1.5 mW and
+3 mW to each macro's own Liberty power, about 5 mW, so the drop is judged
+at 6.5 mW for a 32x46 macro and 8.0 mW for a 128x64 macro (9.3 mA and
+11.4 mA), 84 mW in the macros and 95 mW in all. The grid is sized for those
+currents, which rest on the macros' typical-only views and are estimates.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Serves
+   * - M1, M2 rails
+     - 0.018
+     - row
+     - cells
+   * - M5
+     - 0.216
+     - 5.4
+     - rails; a rail beside a macro ends without a strap on one side
+   * - M6
+     - 0.288
+     - 10.8
+     - M5 mesh
+   * - M7
+     - 0.544
+     - 21.6
+     - M6 mesh
+   * - M8 supply pins
+     - 1.6
+     - 5.4
+     - the chip's grid, about 15 pins a net over the south-east quarter
+   * - macro M5, M6, M7
+     - 0.12, 0.288, 0.544
+     - 1.2, 2.4, 5.4
+     - each macro's M4 stripes, from below up to the M8 pins
+
+Over one alias macro a rail's current meets 5 M5, 7 M6 and 1 M7 straps and
+3 M8 pins. With the sign-off sheet resistances, M7 adds about 1.5 mV (no
+point lies more than 2.7 um from an M8 pin), M6 1 to 3.6 mV, the M4 to M5
+and M6 to M7 cuts about 1.4 mV and M5 0.3 mV, about 6 mV in all against the
+21 mV limit.
 
 Cell list and budgets
 =====================

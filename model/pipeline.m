@@ -133,7 +133,7 @@ var
   marked: boolean;
   runOperations: 0..RUN_OPERATIONS;
 
--- mask and pointer helpers
+-- mask and pointer functions
 function HasByte(m: Mask; b: ByteIndex): boolean;
 begin
   if b = 0 then

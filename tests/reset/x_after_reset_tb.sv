@@ -185,7 +185,7 @@ module x_after_reset_tb;
     end
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
   task automatic next(int count = 1);
     repeat (count) @(negedge clk_core);
   endtask
