@@ -50,4 +50,14 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 9,919
 
+   * - `04 <04_grid_and_signoff.rst>`_
+     - 3f3e3a1
+     - GDS, whole sign-off
+     - +57.0
+     - 0
+     - +6.8
+     - 12 tracks at global route, cleared by the detailed router
+     - 0
+     - 9,896
+
 The figure in parentheses is the worst setup slack where it is positive.

@@ -16,48 +16,53 @@ The picture shows the placement of run 02 (L-shaped core, register file in
 the west half, alias ways and store-buffer macros in the south-east quarter),
 drawn by `make layout-picture` and scaled down.
 
-**Status: not signed off.** The block is routed to GDS at full size, and the
-whole sign-off run of run 03 passed 27 checks and failed two: static IR drop
-at the macros and the record of figures (see `signoff/pending`). The RTL is
-frozen, with the outline fixed at a side of 164.16 um.
+**Status: the last whole sign-off run (run 04) passed every check of the
+command; its only miss was the record of figures, now committed.** A
+confirming whole run on the committed state is the last step before the
+block is declared signed off, so the README does not claim it yet. The RTL
+is frozen, with the outline fixed at a side of 164.16 um.
 
 ## Targets
 
-Figures come from run 03 (layout of commit 639dc5c, whole sign-off run),
+Figures come from run 04 (layout of commit 3f3e3a1, whole sign-off run),
 unless a row says otherwise. Figures that rest on the macros' typical-only
 views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.111 ns, 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +67.5 ps (SS), hold +7.8 ps (FF), in func and shift; paths through the macros are estimates | sign-off slack, run 03 |
-| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.39 ns in shift (SS), hold +7.8 ps (FF) | sign-off slack, run 03 |
-| Modes | func and shift, full scan, clock gating | 16 chains (15 on clk_core, 1 on pclk) shift correctly in simulation; 100 clock gates | `make scan-sim`, run 03 |
-| Port budgets | per edge, from the mean clock arrival | met; port registers within 12 ps of the mean arrival | sign-off sdc and clocks, run 03 |
-| SLVT share | at most 28% of instances | 3.6% (physical-only cells aside) | `make cell-usage`, run 03 |
-| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | `make cell-usage`, run 03 |
-| Outline | L-shaped, 46% starting utilization | side 164.16 um, 45.4% at the floorplan, frozen | run 03 |
-| Size | about 48,000 instances | 49,694 placed with the 12 macros (corrected planned size) | run 03 |
-| Signal routing | M1 to M7 | M2 to M7, 0 router markers, DRC clean | sign-off routing and drc, run 03 |
-| Static IR drop | 3% per rail | VDD 47.5%, VSS 15.8% at the macros (estimate) | sign-off ir, run 03: open |
+| clk_core at SS, 0.63 V, 100 C | 1.111 ns, 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +57.0 ps (SS), hold +6.8 ps (FF), in func and shift; paths through the macros are estimates | sign-off slack, run 04 |
+| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.31 ns in shift (SS), hold +6.8 ps (FF) | sign-off slack, run 04 |
+| Modes | func and shift, full scan, clock gating | 16 chains (15 on clk_core, 1 on pclk) shift correctly in simulation; 100 clock gates | `make scan-sim`, run 04 |
+| Port budgets | per edge, from the mean clock arrival | met; port registers within 14 ps of the mean arrival | sign-off sdc and clocks, run 04 |
+| SLVT share | at most 28% of instances | 0.5% (physical-only cells aside) | `make cell-usage`, run 04 |
+| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | `make cell-usage`, run 04 |
+| Outline | L-shaped, 46% starting utilization | side 164.16 um, 45.4% at the floorplan, 50.7% of the L core when routed, frozen | run 04 |
+| Size | about 48,000 instances | 48,986 placed cells without fill and taps (corrected planned size) | sign-off placement, run 04 |
+| Signal routing | M1 to M7 | M2 to M7, 0 router markers, DRC clean | sign-off routing and drc, run 04 |
+| Static IR drop | 3% per rail | VDD 0.89%, VSS 0.97% (estimate) | sign-off ir, run 04 |
 | Throughput | 1000 bundles, memory operations and drains per kilocycle | 1000, 1000, 1000 | bench `workload` |
 | Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | bench figures, sign-off goals |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
+The routed layout is in `doc/img/layout.png` (M8 supply straps on top).
 
 ## What is closed and open
 
-Closed: the specification and its port interface, the review table (all in
-`doc/`), full RTL at 56 registers (frozen), reference model and
-self-checking testbench (11 runs; coverage 100% of lines and 99.3% of
-branches; mutants 90% and 100% in control logic), synthesis, placement,
-clock trees, routing and GDS at full size with equivalence proved, timing in
-both modes at all three corners, DRC, LVS, the scan shift and four-state
+Closed: the specification and its port interface, the review table and the
+protocol model report (all in `doc/`), the Murphi models (`make model`), full
+RTL at 56 registers (frozen), reference model and self-checking testbench
+(11 runs; coverage 100% of lines and 99.3% of branches; mutants 90% and 100%
+in control logic), synthesis, placement, clock trees, routing and GDS at
+full size with equivalence proved, timing in both modes at all three
+corners, DRC, LVS, static IR drop, the scan shift and four-state
 simulations, the cell-usage report, the floorplan and port-register checks,
-and CI.
+the hand-off views (`make handoff`), and CI.
 
-Open: static IR drop at the macros, the record of sign-off figures
-(`runs/signoff.csv`), the Murphi models of the store-buffer protocol, and the
-hand-off views (LEF abstract, Liberty, SPEF).
+Open: a confirming whole sign-off run on the committed state; global routing
+leaves 12 tracks of overflow over the alias macros since the grid was
+densified, which the detailed router clears; three mutants survive that no
+zero-delay test can show (two clock inversions and one reset value of a bit
+read only when valid).
 
 ## Use
 
@@ -74,6 +79,7 @@ its installed platform folder.
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make layout` | the whole flow to the routed GDS in `build/flow/` |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) with a manifest |
 | `make own-checks` | scan shift, four-state, cell-usage and target checks on the routed layout |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 
