@@ -64,3 +64,11 @@ table's set register through the trap decision into the APB trap record:
 The drop and power figures rest on the macros' typical-only views and are
 estimates. The DRC deck ran on 58 of the die's 289 windows, as sign-off
 samples large dies.
+
+Run 05 repeated the whole run on the same layout with ``runs/signoff.csv``
+committed and the pending list empty (commit cd2bf97). It took 33 minutes:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS checkpoint_alias: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -60,4 +60,18 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 9,896
 
+   * - `05 <04_grid_and_signoff.rst>`_
+     - cd2bf97
+     - whole sign-off of run 04's layout
+     - +57.0
+     - 0
+     - +6.8
+     - as run 04
+     - 0
+     - 9,896
+
+Run 05 repeated the whole sign-off run on run 04's layout after the record
+of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
+other five not applicable).
+
 The figure in parentheses is the worst setup slack where it is positive.

@@ -16,11 +16,13 @@ The picture shows the placement of run 02 (L-shaped core, register file in
 the west half, alias ways and store-buffer macros in the south-east quarter),
 drawn by `make layout-picture` and scaled down.
 
-**Status: the last whole sign-off run (run 04) passed every check of the
-command; its only miss was the record of figures, now committed.** A
-confirming whole run on the committed state is the last step before the
-block is declared signed off, so the README does not claim it yet. The RTL
-is frozen, with the outline fixed at a side of 164.16 um.
+**Status: SIGNOFF PASS.** The whole sign-off run on the committed state
+(run 05: commit cd2bf97, on the layout rebuilt from an empty build folder at
+commit 3f3e3a1) passed all 29 checks that apply, and the project's own
+checks passed on the same layout. The steps were run one by one (`make
+layout`, the whole run, `make own-checks`), not yet as one `make signoff`
+from a fresh clone. The RTL is frozen, with the outline fixed at a side of
+164.16 um.
 
 ## Targets
 
@@ -58,7 +60,7 @@ corners, DRC, LVS, static IR drop, the scan shift and four-state
 simulations, the cell-usage report, the floorplan and port-register checks,
 the hand-off views (`make handoff`), and CI.
 
-Open: a confirming whole sign-off run on the committed state; global routing
+Open: `make signoff` as one command from a fresh clone; global routing
 leaves 12 tracks of overflow over the alias macros since the grid was
 densified, which the detailed router clears; three mutants survive that no
 zero-delay test can show (two clock inversions and one reset value of a bit
