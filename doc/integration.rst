@@ -13,9 +13,9 @@ in the specification.
 Status
 ======
 
-The block is routed to GDS at full size and is not yet signed off. The
-README's table of targets gives the figures of the last whole sign-off run
-and the open items.
+The block is routed to GDS at full size, and the whole sign-off run on the
+committed state ends in SIGNOFF PASS. The README's table of targets gives
+its figures and the open items.
 
 Hand-off views
 ==============
