@@ -157,3 +157,147 @@ last column names the testbench case, model or run that covers it.
      - Only the M3 operation counts when M3 and M4 write the same set and
        way. The RTL gives the right result on the replayed trace.
      - ``model_stale_inflight_way`` in ``region``, Murphi pipeline model
+
+Second round
+============
+
+A second reading of the plan raised three cases, R17 to R19. The fix of R17
+changed the architecture, so the changed specification and port interface
+were reviewed again by working cases through them, from the requirements and
+those two documents alone. That review gave R20 to R25. R26 and R27 were
+found by reasoning about the crossings while R19 was checked. Two findings of
+the second review did not hold, and are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The last memory operation of a region is presented in cycle 0, its
+       traps are known in cycle 5, and the commit comes in cycle 6 at the
+       earliest. The next region's operations had to wait for the commit, so
+       every region end cost 5 memory cycles: with regions of 16 operations
+       the block served 16 operations in 21 cycles, 762 per 1,000 cycles,
+       against the requirement of one per cycle.
+     - serious
+     - Every operation carries the parity of its region (``mem_region``).
+       The next region's operations enter before the open region commits,
+       the table keeps a region bit per entry, a commit acts on the open
+       region only and a rollback clears both. Across the boundary,
+       forwarding works as for any older store, while ALIAS, covering and
+       takeover stay within one region.
+     - the ``workload`` window, which now contains a region end every 16
+       operations, the two-region cases of the testbench, both Murphi
+       models
+   * - R18
+     - The plan crossed the configuration and the trap record by toggles. A
+       clk_core reset of 4 cycles returns the request toggle to 0 and the
+       new request sets it again between two pclk edges, so pclk sees no
+       change and ``fe_ready`` never rises.
+     - serious
+     - Already handled in the RTL, which uses levels held until the other
+       side answers, with the core's own configuration request as a level
+       that stays set until a configuration is taken. The specification
+       named toggles and now describes the levels.
+     - short-reset sweeps of both domains in ``core_reset`` and
+       ``apb_reset``
+   * - R19
+     - A change waits for an empty table. Under regions of protected loads
+       alone the buffer is empty, so nothing traps QUIESCE, and each next
+       region logs a load before the table is ever empty.
+     - moderate
+     - Already handled: every operation from the next commit traps QUIESCE,
+       is not logged and does not count as in flight. The interface also
+       starts QUIESCE at a rollback, which the RTL did not do. The RTL now
+       does.
+     - load-only QUIESCE cases in ``config``, with a commit and with a
+       rollback as the boundary
+   * - R20
+     - With two regions in flight, a next-region register write presented
+       before the open region's commit is copied into the shadow by that
+       commit, and a later rollback of the next region keeps it.
+     - serious
+     - The next region's register writes are presented in the commit cycle
+       or later. A pipeline that writes registers 6 or more cycles after
+       address generation, as the commit does, keeps this by itself, so no
+       register cycle is lost.
+     - a testbench case that commits the open region, then rolls back the
+       next one, with its register writes from the commit cycle
+   * - R21
+     - The plan gave a store its slot in M1 but recorded the next region's
+       first slot in M3, so a commit between the two committed a store of
+       the next region. A rolled-back region's recorded slot was never
+       forgotten.
+     - serious
+     - A store takes its slot in M3, when it is written, which the RTL
+       already did. The record is cleared at every commit and rollback.
+     - commits with next-region stores presented 1 to 6 cycles before
+       them, in ``region``
+   * - R22
+     - Region 0 traps ALIAS and the trap is reported. The same trap of a
+       next-region store two cycles later is suppressed. The front end
+       commits region 0 and later region 1, which has silently lost its
+       store.
+     - moderate
+     - A region in which a trap was reported is never committed, and the
+       RTL asserts it. When the reported trap is of a next-region
+       operation, the open region may commit first.
+     - assertion ``region_trapped``, trap cases across the boundary in
+       ``region``, the ``rule_break`` case
+   * - R23
+     - A store that traps SET_FULL still held the slot that the plan gave
+       it in M1, so the next store found the buffer full.
+     - moderate
+     - As R21: the slot is taken in M3 by a store that does not trap.
+     - ``buffer_full`` cases in ``drain``, a next-region store that traps
+       before the commit
+   * - R24
+     - The QUIESCE timing counted from the last release, but a next-region
+       load entry logged before the commit keeps the table busy after it.
+     - moderate
+     - The interface counts from the cycle in which the table's last entry
+       is cleared, by a release, a commit or a rollback.
+     - QUIESCE with two regions in ``config``
+   * - R25
+     - The parity cannot tell region k+2 from region k. With regions of
+       fewer than 5 memory operations, region k+2 waits for region k's
+       commit, so idle memory cycles remain.
+     - moderate
+     - None in the design: a wider region number would need a first-slot
+       record and a tag compare per region in flight. The interface states
+       the rule and its cost (5 - m idle cycles after a region of m
+       operations, m below 5), and the throughput target is met for regions
+       of 5 or more operations.
+     - assertion ``region_order``, the ``workload`` window with regions of
+       16 operations
+   * - R26
+     - A trap record is copied to pclk and not cleared, then clk_core
+       alone is reset. The interface says that the record reads empty by the
+       time ``CORE_READY`` reads 1 again, but the pclk copy stayed.
+     - moderate
+     - The pclk copy is cleared while the synchronized ready of the core is
+       0.
+     - record cases after a clk_core reset alone in ``core_reset``
+   * - R27
+     - A trap is reported a few ns before ``presetn`` falls and is held in
+       clk_core, but pclk has not copied it. After the pclk reset pclk
+       copies it, so the record does not read empty as the interface says.
+     - moderate
+     - A pclk reset leaves the record's taken level set, so the core drops
+       a record that was never shown, and the handshake then returns to
+       idle.
+     - short ``presetn`` pulses around a record copy in ``apb_reset``
+
+Two findings did not hold. ``STATUS.CFG_PENDING`` was said to read 0 for
+one pclk cycle when the synchronized acknowledge resolves before the
+synchronized "not yet applied" level, which rises at the same core edge. In
+the RTL the pclk request is still high in that cycle and drops only at the
+next edge, by which time both levels have been seen, so ``CFG_PENDING``
+stays 1. ``OVERRUN`` was said to be held data without a synchronizer, but it
+is a level of its own through ``sync_cell``. Its row was missing from the
+crossing table of the specification and has been added.

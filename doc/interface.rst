@@ -77,6 +77,7 @@ Port              Dir  Width   Clock     Edge    Meaning
 ``mem_addr``      in   [47:3]  clk_core  rising  doubleword address
 ``mem_mask``      in   8       clk_core  rising  bytes accessed, never 0 with ``mem_valid``
 ``mem_wdata``     in   64      clk_core  rising  store data, meaningful in the bytes that ``mem_mask`` selects
+``mem_region``    in   1       clk_core  rising  parity of the operation's region, see Region rules
 ``fwd_valid``     out  1       clk_core  rising  the result of a load is present
 ``fwd_hit``       out  1       clk_core  rising  at least one byte is forwarded
 ``fwd_mask``      out  8       clk_core  rising  forwarded bytes, shifted to byte 0 like the data
@@ -385,22 +386,75 @@ in cycle x arms the report for traps that would appear in x+1 or later. If a
 FALSE_MATCH of one load and a trap of the next operation fall in one cycle,
 the FALSE_MATCH of the older load is the one reported.
 
-The block does not stop a region after a trap. You are expected to roll
-it back, and a region that commits after a trap keeps only the operations
-that did not trap.
+The block does not stop a region after a trap, and you must roll the
+region back. A region in which a trap was reported is never committed,
+because the traps that follow the first one are suppressed and may belong
+to the other region. When the reported trap is of a next-region operation,
+you can commit the open region first and then roll back, or roll back at
+once, which discards both regions.
 
 Region rules
 ============
 
-A commit presented in cycle c makes every buffered store of the region
-committed, so it can drain, clears the region's load entries and marks its
-store entries committed. A committed store keeps its entry until its release,
-so loads of later regions still forward from it. A rollback presented in
-cycle r clears every uncommitted entry, frees the slots of uncommitted stores
-and cancels operations still in the pipeline. Committed stores are kept and
-go on draining. An operation presented in the rollback cycle belongs to the
-rolled-back region, and one presented in the commit cycle belongs to the
-next region.
+Regions are numbered in program order, and ``mem_region`` carries the
+parity of the region of each operation. The *open* region is the oldest
+region that has not been committed. After a clk_core reset the open region
+has parity 0. A commit closes the open region, and the region after it
+becomes the open one. A rollback discards the open region and the region
+after it, and the open region keeps its parity, because the front end runs
+it again from its start.
+
+The operations of the region after the open one (the *next* region) may be
+presented before the open region commits, from the cycle after the open
+region's last operation. The block then holds two uncommitted regions, and a
+region end costs no memory cycle. The parity cannot tell a third region from
+the open one, so the region after the next one starts in the open region's
+commit cycle at the earliest. A region with m memory operations, m below 5,
+therefore leaves 5 - m idle memory cycles before the region after it can
+start, and regions of 5 or more memory operations follow each other with no
+idle cycle.
+
+The region's register writes do not move with its memory operations. A
+register write presented before the commit cycle belongs to the open region,
+as Register file states, so the next region's writes are presented in the
+commit cycle or later. In a pipeline whose register write stage lies 6 or
+more cycles after address generation, as the commit does, this holds by
+itself, and no register cycle is lost.
+
+A commit presented in cycle c makes every buffered store of the open region
+committed, so it can drain, clears the open region's load entries and marks
+its store entries committed. Entries and stores of the next region are left
+as they are, and belong to the open region from then on. A committed store
+keeps its entry until its release, so loads of later regions still forward
+from it. A rollback presented in cycle r clears every uncommitted entry of
+both regions, frees the slots of uncommitted stores and cancels operations
+still in the pipeline. Committed stores are kept and go on draining. An
+operation presented in the rollback cycle belongs to the rolled-back
+regions.
+
+An operation of the next region sees the buffered stores of the open region
+like any older store, so it forwards from them and can trap PARTIAL or
+FALSE_MATCH on them. It is not checked against the load entries of the open
+region, it is not covered by them, and a store of the next region never
+takes over a store entry of the open region. Those loads come earlier in
+program order, and their entries go at the open region's commit.
+
+.. list-table:: Operations of the open and the next region on one doubleword
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Protected load of the open region, protected store of the next
+       region, masks overlap
+     - No ALIAS. The store is buffered.
+   * - Protected load of the open region, protected load of the next region
+       whose mask it covers
+     - The later load is logged as a load entry of the next region.
+   * - Store of the open region, covering store of the next region
+     - The later store takes a new way, and both stores keep their entries.
+   * - Store of the open region, load of the next region
+     - The load forwards from the store as from any older store.
 
 .. list-table:: Operations in flight at a rollback presented in cycle r
    :header-rows: 1
@@ -430,12 +484,17 @@ The front end and the address generation must keep these rules. The RTL
 checks them with assertions in simulation and reports a violation as an
 error. The outcome of a violation is not specified.
 
-* A commit presented in cycle c requires that no memory operation of the
-  committing region was presented in cycles c-5 to c-1. An operation in
-  those cycles is allowed only if a rollback was presented after it and
-  before c. The last operation of a region is thus presented in c-6 or
-  earlier, after its result has returned, and a region end costs at most 5
-  idle memory cycles while register traffic goes on.
+* A commit presented in cycle c requires that no operation of the open
+  region was presented in cycles c-5 to c. An operation in those cycles is
+  allowed only if a rollback was presented after it and before c. The last
+  operation of the open region is thus presented in c-6 or earlier, after
+  its traps have been reported.
+* Once an operation of the next region has been presented, no operation of
+  the open region follows it before the next commit or rollback.
+  Operations presented in a commit cycle belong to the regions after the
+  committed one.
+* A commit never closes a region in which a trap was reported since the
+  last rollback.
 * ``mem_mask`` is never 0 while ``mem_valid`` is 1.
 
 Drain
@@ -505,12 +564,18 @@ phase starts 100 ns or more after that access phase returns
 Otherwise the change waits for the next commit or rollback. Every memory
 operation presented in that cycle or later traps QUIESCE until every buffered
 store has been released and the table is empty. The configuration then
-applies, and operations are served under it. If the last release happens at
-the end of cycle e, operations presented up to e trap QUIESCE, those
-presented in e+1 to e+4 either trap QUIESCE or are served under the new
-configuration (the order is free), and those presented in e+5 or later are
-served under it. Register traffic is not affected, and the change cannot
-wait forever while stores drain. With ``drain_ready`` held at 0 it waits.
+applies, and operations are served under it. If the table's last entry is
+cleared at the end of cycle e, by a release or by a commit or rollback
+acting in e, operations presented up to e trap QUIESCE, those presented in
+e+1 to e+4 either trap QUIESCE or are served under the new configuration
+(the order is free), and those presented in e+5 or later are served under
+it. An operation that traps QUIESCE is not logged, takes no
+slot and does not count as in flight, so the change also applies under
+traffic of protected loads alone, with no store buffered. Operations of the
+next region that were presented before that commit are served as usual and
+keep their entries until their region commits or is rolled back. Register
+traffic is not affected, and the change cannot wait forever while stores
+drain. With ``drain_ready`` held at 0 it waits.
 
 Operations presented within 50 ns after a write either find the change
 applied or are served under the old configuration, in which case the change
@@ -588,9 +653,11 @@ Throughput
 The workload run of the testbench measures three figures from the ports.
 Each is counted over one window of 128 consecutive clk_core cycles and
 scaled to 1,000 cycles as count * 1000 / 128. In the window ``fe_ready`` is
-1, no commit or rollback is presented, ``drain_ready`` is held at 1, enough
-committed stores wait at its start to drain in every cycle, and no load
-matches a buffered store.
+1, and regions of 16 memory operations follow each other with no idle
+cycle: each region is committed 6 cycles after its last operation, while
+the next region's operations go on. No rollback is presented,
+``drain_ready`` is held at 1, enough committed stores wait at its start to
+drain in every cycle, and no load matches a buffered store.
 
 ================================  ======================================================================
 Figure                            Count over the window

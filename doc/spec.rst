@@ -48,14 +48,15 @@ place.
      - ``u_alias``
      - Set hash, read and compare of eight ways, conflict and forwarding
        decision, logging
-     - 8 x ``sram_32x46`` (``u_way``), with the valid, committed and kind
-       bits of all 256 entries in flops
+     - 8 x ``sram_32x46`` (``u_way``), with the valid, committed, kind and
+       region bits of all 256 entries in flops
    * - ``store_buffer``
      - ``u_store``
      - Slot allocation, store write, forwarding read and byte alignment,
        drain
      - 4 x ``sram_128x64`` (``u_data_lo``, ``u_data_hi``, ``u_addr_lo``,
-       ``u_addr_hi``), head, commit and tail pointers
+       ``u_addr_hi``), head, commit and tail pointers, first slot of the
+       next region
    * - ``region_ctrl``
      - ``u_region``
      - Commit and rollback sequencing, trap arbitration, ``fe_ready``,
@@ -120,9 +121,8 @@ presentation.
    * - M0
      - The request is captured in flops at the south edge.
    * - M1
-     - The doubleword address is hashed with the seed into a 5-bit set, the
-       read address of the eight way macros is driven, and a store is given
-       the slot at the tail.
+     - The doubleword address is hashed with the seed into a 5-bit set, and
+       the read address of the eight way macros is driven.
    * - M2
      - The eight ways and their valid bits give hit vectors (tag equal, masks
        overlap, kind). The operations in M3 and M4 are compared as two more
@@ -134,8 +134,10 @@ presentation.
      - Conflict, coverage and overflow are decided. Hits on slots outside the
        sampled head and tail are dropped, and the youngest hit store is
        picked by its age from the sampled head. A free way is picked or an
-       entry is taken over and written. A store's data, address and mask are
-       written into its slot. The slot address for forwarding is driven.
+       entry is taken over and written. A store that does not trap takes
+       the slot at the tail, and its data, address and mask are written into
+       it, so a trapped store leaves no hole. The slot address for
+       forwarding is driven.
    * - M4
      - Data and address of the forwarding slot are read, the full address is
        compared, and the bytes are aligned to byte 0.
@@ -145,8 +147,10 @@ presentation.
 
 An alias entry is 46 bits wide, exactly one word of a 32x46 macro: a 29-bit
 partial tag, the 8-bit mask, the kind and the 8-bit slot. The valid,
-committed and kind bits of all 256 entries are also held in flops, so a
+committed, kind and region bits of all 256 entries are held in flops, so a
 commit or a rollback changes them in one cycle without touching the macros.
+The region bit is the parity of the operation's region (``mem_region``),
+carried through M1 to M4 with the operation.
 The word of an address macro holds the 45-bit address, the mask, the 5-bit
 set, the 3-bit way and a logged flag (62 of its 64 bits), so that a drain
 can find and clear the entry of its slot.
@@ -166,14 +170,40 @@ byte and the load unit takes the rest from the L1.
 Commit, rollback and drain
 ==========================
 
-A commit moves the commit pointer to the tail, clears the load entries and
-marks the store entries committed. A committed store keeps its entry until
-it drains, so loads of the next region still forward from it. A rollback sets
-the tail back to the commit pointer, clears every uncommitted entry and
-cancels the operations still in the pipeline. The front end may commit only
-after the region's last memory operation has returned, and the RTL asserts
-this order in simulation. Without it, a commit would also commit stores of
-the next region that were already in the pipeline.
+A region's commit can only be decided once the traps of its last memory
+operation are known, six cycles after that operation. The next region's
+operations do not wait for it. Each operation carries the parity of its
+region, so the block holds up to two uncommitted regions: the open region,
+which the next commit closes, and the region after it. The region control
+keeps the open region's parity, which every commit flips and a rollback
+leaves as it is.
+
+A commit acts on the open region only. It clears the load entries and marks
+the store entries committed whose region bit equals the open parity, and it
+moves the commit pointer to the first slot of the next region, or to the
+tail when the next region has no store yet. The store buffer records that
+slot when the first store of the next region is written in M3, and forgets
+it at every commit and rollback. A store of the next region presented two
+cycles before the commit or later is written at or after the commit's edge,
+so the tail at that edge is already its first slot. A committed store
+keeps its entry until it drains, so later loads still forward from it. A
+rollback sets the tail back to the commit pointer, clears every uncommitted
+entry of both regions and cancels the operations still in the pipeline.
+
+Between the regions, an operation of the next region treats the open
+region's stores as older stores, for forwarding, PARTIAL and FALSE_MATCH. It
+ignores the open region's load entries for ALIAS and for covering, and a
+store takes over only a store entry of its own region. Without the region
+bit, a covered load of the next region would lose its protection when the
+open region's covering load entry is cleared at the commit, and a takeover
+across the boundary would leave an open-region store without an entry if
+the next region were rolled back. Slots are taken in program order, so the
+age order and the drain are not affected.
+
+The front end may commit only once no operation of the open region has been
+presented in the last five cycles, and it presents no open-region operation
+after a next-region operation. The RTL asserts both in simulation. Without
+them, a commit would act on an operation whose trap is still unknown.
 
 The drain reads the head slot from the data and address macros into a
 three-entry output buffer, so ``drain_ready`` loads only flops. A buffer
@@ -189,15 +219,31 @@ Configuration and trap record
 =============================
 
 The seed and the enables cross to clk_core as held data qualified by a
-toggle. The core applies them only when the table holds no valid entry and
-no operation is in flight, because a changed hash would lose the entries
-already logged. A waiting change makes every memory operation after the next
-region boundary trap as QUIESCE, so the table empties as the committed stores
-drain, and the change then applies even under steady traffic.
+four-phase handshake. The core applies them only when the table holds no
+valid entry and no operation is in flight, because a changed hash would lose
+the entries already logged. A waiting change makes every memory operation
+from the next commit or rollback on trap as QUIESCE. Those operations are not
+logged, take no slot and do not count as in flight, so the table empties as
+the committed stores drain, and the change then applies even under steady
+traffic of loads alone.
 
 The trap record is frozen in clk_core until pclk acknowledges it, because
 traps can follow each other by 6.7 ns while pclk needs 10 to 30 ns to sample
-a toggle. An overrun bit counts a trap that found the record full.
+a request. An overrun bit counts a trap that found the record full.
+
+Every crossing is a level that is held until the other side has answered,
+never a toggle. A toggle compares the level before and after, so a reset of
+one side alone that returns it to 0 and sets it again between two edges of
+the other clock is lost. A level request is held until the acknowledge is
+seen, and a new one starts only after the acknowledge is seen low. The
+acknowledge flop of the configuration follows the request without a reset,
+so a clk_core reset leaves the handshake consistent, and the core's own
+request for a configuration is a level that stays set until a configuration
+has been taken. The pclk side restarts after its reset from an idle
+handshake and waits for the core's acknowledge to fall before it launches.
+A pclk reset sets the trap record's taken level, so the core drops a record
+that the APB side had not yet shown, and the record reads empty after the
+reset as the interface states.
 
 .. list-table:: Clock crossings, all in ``apb_regs``
    :header-rows: 1
@@ -208,19 +254,25 @@ a toggle. An overrun bit counts a trap that found the record full.
      - Scheme
    * - ``CTRL`` and ``SEED``
      - pclk to clk_core
-     - held data, toggle through ``sync_cell``
-   * - configuration applied
+     - held data, request level through ``sync_cell``
+   * - configuration acknowledge
      - clk_core to pclk
-     - toggle through ``sync_cell``
+     - level through ``sync_cell``
+   * - configuration not yet applied
+     - clk_core to pclk
+     - level through ``sync_cell``
    * - configuration request after a clk_core reset
      - clk_core to pclk
-     - toggle through ``sync_cell``
+     - level through ``sync_cell``
    * - trap record
      - clk_core to pclk
-     - held data, toggle through ``sync_cell``
-   * - trap release
+     - held data, level through ``sync_cell``
+   * - trap record taken
      - pclk to clk_core
-     - toggle through ``sync_cell``
+     - level through ``sync_cell``
+   * - ``OVERRUN``
+     - clk_core to pclk
+     - level through ``sync_cell``, shown one pclk cycle after the copy
    * - ``CORE_READY``
      - clk_core to pclk
      - level through ``sync_cell``
@@ -393,7 +445,10 @@ RTL freeze
 
 The RTL is frozen at the layout of run 03. From then on an RTL change needs a
 reason from a report, a review or a failing test, and CI measures coverage
-on every landing. The outline is fixed as follows.
+on every landing. The outline is fixed as follows. The region bit
+(``mem_region``), the QUIESCE start at a rollback and the trap record's
+behaviour at a reset of one side were changed after the freeze, for the
+cases of the design review's second round, within the frozen outline.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -448,7 +503,7 @@ beside a macro get no taps.
 
 The quarter is S/2 wide. Both rows of groups fit its width with 2 um halos
 (68.3 and 69.4 um). In height, the two rows take 67.2 um, their halos 8 um,
-and the flops of the 313 south-edge pins about 1.6 um of rows, so the
+and the flops of the 314 south-edge pins about 1.6 um of rows, so the
 quarter needs about 77 um, which is S of at least 154 um. At the current
 estimate the quarter is too short, and the store-buffer groups then move
 into the south strip of the west half, beside the quarter, with the same
@@ -466,7 +521,7 @@ orientation and channel. The first floorplan decides which of the two holds.
      - 426
    * - south
      - ``mem_``, ``fwd_``, ``drain_``
-     - 313
+     - 314
    * - notch edges
      - ``fe_``, ``clk_core``, ``core_rst_n``
      - 9

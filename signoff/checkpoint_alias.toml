@@ -97,7 +97,7 @@ reason = "asynchronous reset pins, each sampled by the two-flop synchronizer of 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.cfg_ack*", "u_apb.cfg_need*", "u_apb.cfg_unapplied*", "u_apb.trap_held*", "u_apb.trap_overrun*", "u_region.fe_ready*"]
-reason = "handshake toggles and status levels of the core, each into a two-flop synchronizer on pclk"
+reason = "handshake and status levels of the core, each held until answered and read through a two-flop synchronizer on pclk"
 
 [[crossing]]
 scheme = "qualified"
@@ -108,12 +108,12 @@ reason = "the trap record is held in clk_core until pclk acknowledges it, and pc
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.cfg_request*", "u_apb.trap_taken*"]
-reason = "configuration request and trap acknowledge toggles, each into a two-flop synchronizer on clk_core"
+reason = "configuration request and trap-record taken levels, each held until answered and read through a two-flop synchronizer on clk_core"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.send_alias_en*", "u_apb.send_seed*"]
-reason = "the configuration is held on pclk while its request toggle crosses, and clk_core takes it only after the synchronized toggle"
+reason = "the configuration is held on pclk while its request level crosses, and clk_core takes it only after the synchronized request"
 
 [power]
 workload = "test=workload"
