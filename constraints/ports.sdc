@@ -26,7 +26,7 @@ set_output_delay {*}$core_clock -max 500 [get_ports ex_rd_data]
 set_output_delay {*}$core_clock -min 0 [get_ports ex_rd_data]
 
 # Memory operations and forwarded data, south edge
-set mem_inputs [get_ports {mem_valid mem_store mem_protect mem_addr mem_mask mem_wdata}]
+set mem_inputs [get_ports {mem_valid mem_store mem_protect mem_region mem_addr mem_mask mem_wdata}]
 set_input_delay {*}$core_clock -max 555 $mem_inputs
 set_input_delay {*}$core_clock -min 0 $mem_inputs
 set fwd_outputs [get_ports {fwd_valid fwd_hit fwd_mask fwd_data}]

@@ -209,7 +209,7 @@ pin_groups left $pin_edge_clearance [expr {$side - $pin_edge_clearance}] \
   [list [read_lane 0] [read_lane 1] [write_lane 0] [write_lane 1] [read_lane 2] [read_lane 3]]
 
 # Place memory, forwarding and drain ports on the south edge under the store buffer
-set memory_ports [concat mem_valid mem_store mem_protect [bits mem_addr 3 47] [bits mem_mask 0 7] [bits mem_wdata 0 63]]
+set memory_ports [concat mem_valid mem_store mem_protect mem_region [bits mem_addr 3 47] [bits mem_mask 0 7] [bits mem_wdata 0 63]]
 set forward_ports [concat fwd_valid fwd_hit [bits fwd_mask 0 7] [bits fwd_data 0 63]]
 set drain_ports [concat drain_valid drain_ready [bits drain_addr 3 47] [bits drain_mask 0 7] [bits drain_data 0 63]]
 set south_low [expr {max($pin_edge_clearance, $store_west - 10.0)}]

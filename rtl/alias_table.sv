@@ -13,6 +13,7 @@ module alias_table
   input  logic                 mem_protect,
   input  logic [47:3]          mem_addr,
   input  logic [MASK_W-1:0]    mem_mask,
+  input  logic                 mem_region,
 
   // Applied configuration
   input  logic                 cfg_alias_en,
@@ -21,6 +22,7 @@ module alias_table
   // Region control
   input  logic                 commit_q,
   input  logic                 rollback_q,
+  input  logic                 open_region,
   input  logic                 quiesce,
   output logic                 table_empty,
   output logic                 pipe_busy,
@@ -36,10 +38,12 @@ module alias_table
 
   // Op in M3 towards the store buffer
   output logic [47:3]          op_addr,
+  output logic                 op_region,
   output logic [MASK_W-1:0]    op_mask,
   output logic                 store_write,
   output logic [SET_W-1:0]     store_set,
   output logic [WAY_W-1:0]     store_way,
+  output logic                 store_next,
   output logic                 load_valid,
   output logic                 load_trapped,
   output logic                 forward_read,
@@ -91,6 +95,7 @@ module alias_table
   logic                 m1_protect;
   logic [47:3]          m1_addr;
   logic [MASK_W-1:0]    m1_mask;
+  logic                 m1_region;
   logic [SET_W-1:0]     m1_set;
 
   always_ff @(posedge clk) begin
@@ -106,6 +111,7 @@ module alias_table
     m1_protect <= mem_protect;
     m1_addr <= mem_addr;
     m1_mask <= mem_mask;
+    m1_region <= mem_region;
   end
 
   // Hash nine 5-bit address groups with the seed
@@ -139,6 +145,7 @@ module alias_table
   logic                 m2_protect;
   logic [47:3]          m2_addr;
   logic [MASK_W-1:0]    m2_mask;
+  logic                 m2_region;
   logic [SET_W-1:0]     m2_set;
 
   always_ff @(posedge clk) begin
@@ -155,6 +162,7 @@ module alias_table
     m2_protect <= m1_protect;
     m2_addr <= m1_addr;
     m2_mask <= m1_mask;
+    m2_region <= m1_region;
     m2_set <= m1_set;
   end
 
@@ -165,6 +173,7 @@ module alias_table
   logic                 m3_protect;
   logic [47:3]          m3_addr;
   logic [MASK_W-1:0]    m3_mask;
+  logic                 m3_region;
   logic [SET_W-1:0]     m3_set;
   logic                 m4_wrote;
   logic [WAY_W-1:0]     m4_way;
@@ -273,6 +282,7 @@ module alias_table
     m3_protect <= m2_protect;
     m3_addr <= m2_addr;
     m3_mask <= m2_mask;
+    m3_region <= m2_region;
     m3_set <= m2_set;
     m3_store_hit <= m2_store_hit;
     m3_load_hit <= m2_load_hit;
@@ -289,15 +299,18 @@ module alias_table
   logic [NUM_SETS-1:0][NUM_WAYS-1:0] entry_valid;
   logic [NUM_SETS-1:0][NUM_WAYS-1:0] entry_committed;
   logic [NUM_SETS-1:0][NUM_WAYS-1:0] entry_store;
+  logic [NUM_SETS-1:0][NUM_WAYS-1:0] entry_region;
   logic [NUM_SLOTS-1:0] slot_owner;
   logic                 m5_wrote;
   logic [WAY_W-1:0]     m5_way;
 
   logic [NUM_WAYS-1:0]  set_valid;
   logic [NUM_WAYS-1:0]  set_committed;
+  logic [NUM_WAYS-1:0]  set_region;
 
   assign set_valid = entry_valid[m3_set];
   assign set_committed = entry_committed[m3_set];
+  assign set_region = entry_region[m3_set];
 
   // Find the way of each candidate; ways rewritten by the ops ahead give way to them
   logic [WAY_W-1:0]     cand_way [NUM_CAND];
@@ -321,6 +334,7 @@ module alias_table
     cand_live[CAND_AHEAD_2] = ahead_2_live & set_valid[m5_way];
   end
 
+  // Load entries and takeovers count only within the op's own region
   logic [NUM_CAND-1:0]  store_hit;
   logic [NUM_CAND-1:0]  load_hit;
   logic [NUM_CAND-1:0]  load_cover;
@@ -328,10 +342,12 @@ module alias_table
 
   always_comb begin
     for (int i = 0; i < NUM_CAND; i++) begin
+      logic same_region;
+      same_region = (set_region[cand_way[i]] == m3_region);
       store_hit[i] = cand_live[i] & m3_store_hit[i];
-      load_hit[i] = cand_live[i] & m3_load_hit[i];
-      load_cover[i] = cand_live[i] & m3_load_cover[i];
-      takeover[i] = cand_live[i] & m3_takeover[i] & ~set_committed[cand_way[i]];
+      load_hit[i] = cand_live[i] & m3_load_hit[i] & same_region;
+      load_cover[i] = cand_live[i] & m3_load_cover[i] & same_region;
+      takeover[i] = cand_live[i] & m3_takeover[i] & ~set_committed[cand_way[i]] & same_region;
     end
   end
 
@@ -432,6 +448,7 @@ module alias_table
   assign store_write = op_live & m3_store & ~hard_trap;
   assign table_write = store_write | (op_live & ~m3_store & needs_entry & ~hard_trap);
   assign store_set = m3_set;
+  assign store_next = m3_region ^ open_region;
   assign store_way = (m3_store & takeover_any) ? takeover_way : free_way;
 
   // Write the entry into its way
@@ -445,6 +462,7 @@ module alias_table
 
   // Hand the op to the store buffer
   assign op_addr = m3_addr;
+  assign op_region = m3_region;
   assign op_mask = m3_mask;
   assign load_valid = op_live & ~m3_store;
   assign load_trapped = hard_trap | partial_trap;
@@ -497,12 +515,19 @@ module alias_table
           entry_valid[s][w] <= 1'b0;
         end else if (rollback_q && !entry_committed[s][w]) begin
           entry_valid[s][w] <= 1'b0;
-        end else if (commit_q && !entry_store[s][w]) begin
+        end else if (commit_q && (entry_region[s][w] == open_region) && !entry_store[s][w]) begin
           entry_valid[s][w] <= 1'b0;
-        end else if (commit_q) begin
+        end else if (commit_q && (entry_region[s][w] == open_region)) begin
           entry_committed[s][w] <= entry_valid[s][w];
         end
       end
+    end
+  end
+
+  // Record the region of each entry as it is written
+  always_ff @(posedge clk) begin
+    if (table_write) begin
+      entry_region[store_set][store_way] <= m3_region;
     end
   end
 

@@ -207,18 +207,19 @@ module apb_regs (
     end
   end
 
-  // Take the trap record from the core, and keep it until software clears it
+  // Take the trap record from the core, and keep it until software clears it or the core resets
   assign trap_copy = !trap_taken & held_pclk;
   assign trap_clear = write_access & (paddr == TRAP_CLEAR_OFFSET) & pwdata[0] & trap_full;
   assign trap_release = trap_taken & !trap_full & !held_pclk;
 
+  // Leave reset with the record taken, so the core drops a record that was never shown
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
       trap_full <= 1'b0;
-      trap_taken <= 1'b0;
+      trap_taken <= 1'b1;
       trap_settled <= 1'b0;
     end else begin
-      trap_full <= trap_copy | (trap_full & !trap_clear);
+      trap_full <= ready_pclk & (trap_copy | (trap_full & !trap_clear));
       trap_taken <= trap_copy | (trap_taken & !trap_release);
       trap_settled <= trap_full;
     end

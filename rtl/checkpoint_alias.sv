@@ -25,6 +25,7 @@ module checkpoint_alias
   input  logic [47:3]    mem_addr,
   input  logic [7:0]     mem_mask,
   input  logic [63:0]    mem_wdata,
+  input  logic           mem_region,
 
   // Forwarded data
   output logic           fwd_valid,
@@ -94,6 +95,7 @@ module checkpoint_alias
   logic                buffer_empty;
   logic                pipe_busy;
   logic                quiesce;
+  logic                open_region;
   logic                table_trap;
   logic [2:0]          table_cause;
   logic                match_trap;
@@ -102,6 +104,8 @@ module checkpoint_alias
   logic [2:0]          trap_cause;
   logic [47:3]         trap_addr;
   logic [47:3]         op_addr;
+  logic                op_region;
+  logic                match_region;
 
   region_ctrl u_region (
     .clk           (clk_core),
@@ -112,9 +116,11 @@ module checkpoint_alias
     .fe_trap       (fe_trap),
     .fe_trap_cause (fe_trap_cause),
     .mem_valid     (mem_valid),
+    .mem_region    (mem_region),
     .commit_q      (commit_q),
     .rollback_q    (rollback_q),
     .rollback_now  (rollback_now),
+    .open_region   (open_region),
     .cfg_new       (cfg_new),
     .cfg_loaded    (cfg_loaded),
     .cfg_apply     (cfg_apply),
@@ -125,8 +131,10 @@ module checkpoint_alias
     .table_trap    (table_trap),
     .table_cause   (table_cause),
     .table_addr    (op_addr),
+    .table_region  (op_region),
     .match_trap    (match_trap),
     .match_addr    (match_addr),
+    .match_region  (match_region),
     .trap_push     (trap_push),
     .trap_cause    (trap_cause),
     .trap_addr     (trap_addr)
@@ -167,6 +175,7 @@ module checkpoint_alias
   logic [SET_W-1:0]    release_set;
   logic [WAY_W-1:0]    release_way;
   logic [SLOT_W-1:0]   release_slot;
+  logic                store_next;
 
   alias_table u_alias (
     .clk           (clk_core),
@@ -177,10 +186,12 @@ module checkpoint_alias
     .mem_protect   (mem_protect),
     .mem_addr      (mem_addr),
     .mem_mask      (mem_mask),
+    .mem_region    (mem_region),
     .cfg_alias_en  (cfg_alias_en),
     .cfg_seed      (cfg_seed),
     .commit_q      (commit_q),
     .rollback_q    (rollback_q),
+    .open_region   (open_region),
     .quiesce       (quiesce),
     .table_empty   (table_empty),
     .pipe_busy     (pipe_busy),
@@ -190,10 +201,12 @@ module checkpoint_alias
     .tail_slot     (tail_slot),
     .buffer_full   (buffer_full),
     .op_addr       (op_addr),
+    .op_region     (op_region),
     .op_mask       (op_mask),
     .store_write   (store_write),
     .store_set     (store_set),
     .store_way     (store_way),
+    .store_next    (store_next),
     .load_valid    (load_valid),
     .load_trapped  (load_trapped),
     .forward_read  (forward_read),
@@ -218,10 +231,12 @@ module checkpoint_alias
     .buffer_full   (buffer_full),
     .buffer_empty  (buffer_empty),
     .op_addr       (op_addr),
+    .op_region     (op_region),
     .op_mask       (op_mask),
     .store_write   (store_write),
     .store_set     (store_set),
     .store_way     (store_way),
+    .store_next    (store_next),
     .load_valid    (load_valid),
     .load_trapped  (load_trapped),
     .forward_read  (forward_read),
@@ -233,6 +248,7 @@ module checkpoint_alias
     .release_slot  (release_slot),
     .match_trap    (match_trap),
     .match_addr    (match_addr),
+    .match_region  (match_region),
     .fwd_valid     (fwd_valid),
     .fwd_hit       (fwd_hit),
     .fwd_mask      (fwd_mask),

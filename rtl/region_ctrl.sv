@@ -13,13 +13,15 @@ module region_ctrl
   output logic                 fe_trap,
   output logic [2:0]           fe_trap_cause,
 
-  // Memory operation pin, for the region order check
+  // Memory operation pins, for the region order check
   input  logic                 mem_valid,
+  input  logic                 mem_region,
 
   // Captured region ends
   output logic                 commit_q,
   output logic                 rollback_q,
   output logic                 rollback_now,
+  output logic                 open_region,
 
   // Configuration handshake
   input  logic                 cfg_new,
@@ -36,8 +38,10 @@ module region_ctrl
   input  logic                 table_trap,
   input  logic [2:0]           table_cause,
   input  logic [47:3]          table_addr,
+  input  logic                 table_region,
   input  logic                 match_trap,
   input  logic [47:3]          match_addr,
+  input  logic                 match_region,
 
   // Trap record
   output logic                 trap_push,
@@ -70,10 +74,19 @@ module region_ctrl
     end
   end
 
+  // Track the parity of the region that the next commit closes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_region <= 1'b0;
+    end else begin
+      open_region <= open_region ^ commit_q;
+    end
+  end
+
   // Apply a waiting configuration once nothing depends on the old hash
   logic quiesce_mode;
 
-  assign quiesce = quiesce_mode | (commit_q & cfg_new);
+  assign quiesce = quiesce_mode | ((commit_q | rollback_q) & cfg_new);
   assign cfg_apply = cfg_new & table_empty & buffer_empty & ~pipe_busy;
 
   always_ff @(posedge clk) begin
@@ -105,19 +118,59 @@ module region_ctrl
     end
   end
 
-  // Check that no memory operation of the last five cycles is outstanding at a commit
-  logic op_accept;
+  // Count the cycles since the last operation of each region parity; a rollback cancels them
+  logic       op_accept;
+  logic       closing_region;
+  logic [2:0] op_age [2];
+  logic       next_started;
 
   assign op_accept = fe_ready & mem_valid;
+  assign closing_region = open_region ^ commit_q;
 
   always_ff @(posedge clk) begin
+    for (int parity = 0; parity < 2; parity++) begin
+      if (!rst_n || rollback_now) begin
+        op_age[parity] <= 3'd7;
+      end else if (op_accept && (mem_region == 1'(parity))) begin
+        op_age[parity] <= 3'd1;
+      end else if (op_age[parity] != 3'd7) begin
+        op_age[parity] <= op_age[parity] + 3'd1;
+      end
+    end
+  end
+
+  // Note that the next region has started, until the commit or rollback that ends the open one
+  always_ff @(posedge clk) begin
+    if (!rst_n || rollback_now) begin
+      next_started <= 1'b0;
+    end else if (commit_accept) begin
+      next_started <= op_accept & (mem_region == closing_region);
+    end else if (op_accept && (mem_region != closing_region)) begin
+      next_started <= 1'b1;
+    end
+  end
+
+  // Remember the region of a reported trap until the next rollback
+  logic trap_seen;
+  logic trap_seen_region;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rollback_now) begin
+      trap_seen <= 1'b0;
+    end else if (trap_fire) begin
+      trap_seen <= 1'b1;
+      trap_seen_region <= match_trap ? match_region : table_region;
+    end
+  end
+
+  // Check the front end's region order; an op in the commit cycle belongs to a later region
+  always_ff @(posedge clk) begin
     if (rst_n && commit_accept) begin
-      region_order : assert (!(
-        ($past(op_accept, 1) && !$past(rollback_now, 1)) ||
-        ($past(op_accept, 2) && !$past(rollback_now, 1) && !$past(rollback_now, 2)) ||
-        ($past(op_accept, 3) && !$past(rollback_now, 1) && !$past(rollback_now, 2) && !$past(rollback_now, 3)) ||
-        ($past(op_accept, 4) && !$past(rollback_now, 1) && !$past(rollback_now, 2) && !$past(rollback_now, 3) && !$past(rollback_now, 4)) ||
-        ($past(op_accept, 5) && !$past(rollback_now, 1) && !$past(rollback_now, 2) && !$past(rollback_now, 3) && !$past(rollback_now, 4) && !$past(rollback_now, 5))));
+      region_commit_gap : assert (op_age[closing_region] >= 3'd6);
+      region_trapped : assert (!(trap_seen && (trap_seen_region == closing_region)));
+    end
+    if (rst_n && op_accept && next_started && !commit_accept && !rollback_now) begin
+      region_order : assert (mem_region != closing_region);
     end
   end
 

@@ -22,10 +22,12 @@ module store_buffer
 
   // Op in M3 from the alias table
   input  logic [47:3]          op_addr,
+  input  logic                 op_region,
   input  logic [MASK_W-1:0]    op_mask,
   input  logic                 store_write,
   input  logic [SET_W-1:0]     store_set,
   input  logic [WAY_W-1:0]     store_way,
+  input  logic                 store_next,
   input  logic                 load_valid,
   input  logic                 load_trapped,
   input  logic                 forward_read,
@@ -41,6 +43,7 @@ module store_buffer
   // False match of the load in M4
   output logic                 match_trap,
   output logic [47:3]          match_addr,
+  output logic                 match_region,
 
   // Forwarding port
   output logic                 fwd_valid,
@@ -88,6 +91,25 @@ module store_buffer
   logic [PTR_W-1:0]     commit_ptr;
   logic [PTR_W-1:0]     tail;
   logic                 drain_issue;
+  logic                 next_open;
+  logic [PTR_W-1:0]     next_first;
+
+  // Remember the first slot of the next region, where the open region's commit stops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_open <= 1'b0;
+    end else if (commit_q || rollback_q) begin
+      next_open <= 1'b0;
+    end else if (store_write && store_next) begin
+      next_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_write && store_next && !next_open) begin
+      next_first <= tail;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,7 +125,7 @@ module store_buffer
         drain_ptr <= drain_ptr + PTR_W'(1);
       end
       if (commit_q) begin
-        commit_ptr <= tail;
+        commit_ptr <= next_open ? next_first : tail;
       end
       if (rollback_q) begin
         tail <= commit_ptr;
@@ -159,6 +181,7 @@ module store_buffer
   logic                 m4_read_high;
   logic                 m4_trapped;
   logic [47:3]          m4_addr;
+  logic                 m4_region;
   logic [MASK_W-1:0]    m4_mask;
   logic [2:0]           m4_offset;
   logic [2:0]           offset;
@@ -189,6 +212,7 @@ module store_buffer
     m4_read_high <= read_slot[SLOT_W-1];
     m4_trapped <= load_trapped;
     m4_addr <= op_addr;
+    m4_region <= op_region;
     m4_mask <= op_mask & forward_mask;
     m4_offset <= offset;
   end
@@ -235,6 +259,7 @@ module store_buffer
   // Report a table match whose full address differs
   assign match_trap = load_live & m4_forward & ~address_equal & ~m4_trapped;
   assign match_addr = m4_addr;
+  assign match_region = m4_region;
 
   // ---------------------------------------------------------------------------
   // Drain: read the oldest committed slot into a three-entry output buffer

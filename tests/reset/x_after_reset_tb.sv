@@ -30,6 +30,7 @@ module x_after_reset_tb;
   logic [47:3]  mem_addr = '0;
   logic [7:0]   mem_mask = '0;
   logic [63:0]  mem_wdata = '0;
+  logic         mem_region = 1'b0;
   logic         drain_ready = 1'b0;
   logic         fe_commit = 1'b0;
   logic         fe_rollback = 1'b0;
@@ -70,6 +71,7 @@ module x_after_reset_tb;
     .mem_valid     (mem_valid),
     .mem_store     (mem_store),
     .mem_protect   (mem_protect),
+    .mem_region    (mem_region),
     .mem_addr      (mem_addr),
     .mem_mask      (mem_mask),
     .mem_wdata     (mem_wdata),
@@ -293,10 +295,11 @@ module x_after_reset_tb;
     idle();
     next(8);
 
-    // Commit, then drain the two stores
+    // Commit, then drain the two stores; later operations belong to the next region
     fe_commit = 1'b1;
     next();
     idle();
+    mem_region = 1'b1;
     drain_ready = 1'b1;
     next(12);
 

@@ -54,6 +54,7 @@ module scan_shift_tb;
     .mem_valid     (1'b0),
     .mem_store     (1'b0),
     .mem_protect   (1'b0),
+    .mem_region    (1'b0),
     .mem_addr      (45'b0),
     .mem_mask      (8'b0),
     .mem_wdata     (64'b0),
