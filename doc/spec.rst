@@ -587,14 +587,17 @@ currents, which rest on the macros' typical-only views and are estimates.
      - the chip's grid, about 15 pins a net over the south-east quarter
    * - macro M5, M6, M7
      - 0.12, 0.288, 0.544
-     - 1.2, 2.4, 5.4
+     - 1.2, 4.8, 5.4
      - each macro's M4 stripes, from below up to the M8 pins
 
-Over one alias macro a rail's current meets 5 M5, 7 M6 and 1 M7 straps and
-3 M8 pins. With the sign-off sheet resistances, M7 adds about 1.5 mV (no
-point lies more than 2.7 um from an M8 pin), M6 1 to 3.6 mV, the M4 to M5
-and M6 to M7 cuts about 1.4 mV and M5 0.3 mV, about 6 mV in all against the
-21 mV limit.
+Over one alias macro a rail's current meets 5 M5, 3 or 4 M6 and 1 M7 straps
+and 3 M8 pins, and no point lies more than 2.7 um from an M8 pin. The macro
+M6 straps are 4.8 um apart because M6 is the only layer on which the nets
+between the two alias groups cross the back-to-back columns. At 2.4 um the
+straps took a third of its tracks there, and global routing overflowed. A
+drop analysis of the routed layout before fill, with the sign-off powers and
+sheet resistances, gives 9.2 mV on VDD and 9.8 mV on VSS against the 21 mV
+limit, where the 2.4 um pitch gave 6.5 and 7.1 mV.
 
 Cell list and budgets
 =====================

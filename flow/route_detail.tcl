@@ -25,7 +25,11 @@ detailed_route -output_drc $results_dir/6_route_drc.rpt -droute_end_iter $detail
   -or_seed $detailed_route_seed -verbose 1
 
 # Count what the router left
-set drc_count [detailed_route -check_only -output_drc $results_dir/6_route_drc_check.rpt]
+file delete $results_dir/6_route_drc_check.rpt
+detailed_route -check_only -output_drc $results_dir/6_route_drc_check.rpt
+set handle [open $results_dir/6_route_drc_check.rpt]
+set drc_count [regexp -all -line {^violation type} [read $handle]]
+close $handle
 puts "router violations: $drc_count"
 puts "antenna violations: [check_antennas -report_file $results_dir/6_antenna.rpt]"
 puts "wiring faults: [check_wiring]"

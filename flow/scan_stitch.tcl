@@ -71,30 +71,120 @@ foreach inst $flops {
 }
 puts "synchronizer first stages: [dict size $first_stages]"
 
-# Order flops in a serpentine over bands of rows
-set band_height [expr {round(5.4 * $dbu)}]
-proc serpentine {members band_height} {
-  set keyed {}
+# Find the clock gate behind a flop, through buffers and inverters
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      return [$source getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return root
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return root
+}
+
+# Order flops by nearest neighbour from the south-west corner, where a step to
+# another clock gate counts as longer. Hold on a step across gates meets the
+# derated skew of two branches that split near the root.
+proc stitch_order {members change_cost bucket} {
+  set buckets [dict create]
+  set start -1
+  set index 0
   foreach inst $members {
     lassign [$inst getLocation] x y
-    set band [expr {$y / $band_height}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $key $inst]
+    set xs($index) $x
+    set ys($index) $y
+    set gates($index) [clock_gate_of $inst]
+    set insts($index) $inst
+    dict lappend buckets "[expr {$x / $bucket}],[expr {$y / $bucket}]" $index
+    if {$start < 0 || $y < $ys($start) || ($y == $ys($start) && $x < $xs($start))} {
+      set start $index
+    }
+    incr index
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set count $index
+  set ring_limit [expr {[[[ord::get_db_block] getDieArea] dx] / $bucket + 2}]
+  set current $start
+  set order {}
+  set gate_changes 0
+  set length 0
+  while {1} {
+    lappend order $insts($current)
+    set key "[expr {$xs($current) / $bucket}],[expr {$ys($current) / $bucket}]"
+    set remaining [dict get $buckets $key]
+    set position [lsearch -exact $remaining $current]
+    dict set buckets $key [lreplace $remaining $position $position]
+    if {[llength $order] == $count} {
+      break
+    }
+
+    # Search rings of buckets until no unseen flop can cost less
+    set column [expr {$xs($current) / $bucket}]
+    set row [expr {$ys($current) / $bucket}]
+    set best -1
+    set best_cost 0
+    for {set ring 0} {$ring <= $ring_limit} {incr ring} {
+      for {set bx [expr {$column - $ring}]} {$bx <= $column + $ring} {incr bx} {
+        set step [expr {($ring == 0 || abs($bx - $column) == $ring) ? 1 : 2 * $ring}]
+        for {set by [expr {$row - $ring}]} {$by <= $row + $ring} {incr by $step} {
+          if {![dict exists $buckets "$bx,$by"]} {
+            continue
+          }
+          foreach candidate [dict get $buckets "$bx,$by"] {
+            set cost [expr {abs($xs($candidate) - $xs($current)) + abs($ys($candidate) - $ys($current))}]
+            if {$gates($candidate) ne $gates($current)} {
+              set cost [expr {$cost + $change_cost}]
+            }
+            if {$best < 0 || $cost < $best_cost} {
+              set best $candidate
+              set best_cost $cost
+            }
+          }
+        }
+      }
+      if {$best >= 0 && $best_cost <= $ring * $bucket} {
+        break
+      }
+    }
+    if {$gates($best) ne $gates($current)} {
+      incr gate_changes
+    }
+    incr length [expr {abs($xs($best) - $xs($current)) + abs($ys($best) - $ys($current))}]
+    set current $best
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "scan order: %d flops, %d steps change clock gate, %.0f um between neighbours" \
+    $count $gate_changes [expr {double($length) / $dbu}]]
+  return $order
 }
 
 # Cut each clock's order into its chains
+set change_cost [expr {round($scan_gate_change_cost * $dbu)}]
+set bucket [expr {round($scan_order_bucket * $dbu)}]
 set core_chains [expr {$scan_chain_count - 1}]
 set chains {}
-set core_order [serpentine [dict get $domain clk_core] $band_height]
+set core_order [stitch_order [dict get $domain clk_core] $change_cost $bucket]
 set core_count [llength $core_order]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $core_count / $core_chains}]
   set last [expr {($chain + 1) * $core_count / $core_chains - 1}]
   lappend chains [list clk_core [lrange $core_order $first $last]]
 }
-lappend chains [list pclk [serpentine [dict get $domain pclk] $band_height]]
+lappend chains [list pclk [stitch_order [dict get $domain pclk] $change_cost $bucket]]
 if {[dict size $domain] != 2} {
   error "scan flops on [dict size $domain] clocks, the chains cover clk_core and pclk only"
 }

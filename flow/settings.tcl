@@ -226,8 +226,8 @@ set clock_layers M4-M7
 # Sign-off loads each 32x46 macro with 6.5 mW and each 128x64 macro with 8.0 mW
 # (its Liberty's 5 mW plus the specification's 1.5 and 3 mW), so an alias macro
 # draws 9.3 mA from 6.1 x 16.8 um. Its own grid of M5 every 1.2 um, M6 every
-# 2.4 um and M7 every 5.4 um takes that to an M8 supply pin no more than 2.7 um
-# away, for about 6 mV of the 21 mV that 3% of 0.7 V allows. The core M5 to M7
+# 4.8 um and M7 every 5.4 um takes that to an M8 supply pin no more than 2.7 um
+# away, for about 10 mV of the 21 mV that 3% of 0.7 V allows. The core M5 to M7
 # mesh serves the cells, which draw about 16 mA in all.
 set pdn_rail_width 0.018
 set pdn_m5_width 0.216
@@ -243,7 +243,9 @@ set pdn_m8_pitch 5.4
 set pdn_macro_m5_width 0.12
 set pdn_macro_m5_pitch 1.2
 set pdn_macro_m6_width 0.288
-set pdn_macro_m6_pitch 2.4
+# M6 is the only layer across the back-to-back alias columns for the nets between
+# the two groups, so every 2.4 um (a third of its tracks) overflowed global routing
+set pdn_macro_m6_pitch 4.8
 set pdn_macro_m7_width 0.544
 set pdn_macro_m7_pitch 5.4
 # Cut pitch of the V6 and V7 arrays, since the deck wants 45 nm between cuts
@@ -254,6 +256,10 @@ set place_density 0.62
 
 # Scan
 set scan_chain_count 16
+# Length in um that a chain step to a flop of another clock gate counts extra,
+# which cuts such steps from two in three to one in ten for 7 mm more wire
+set scan_gate_change_cost 8.0
+set scan_order_bucket 5.4
 set scan_pclk_chain 15
 set asynchronous_inputs {core_rst_n presetn}
 
@@ -470,8 +476,10 @@ proc report_timing_summary {} {
 }
 
 # Global route
-# Share of each layer's tracks held back from global routing, for the router's own detours
-set global_route_adjustment 0.25
+# Share of each layer's tracks held back from global routing, for the router's own detours.
+# M6 holds back less, since it reaches no cell pin, and over the alias macros it is the
+# only layer on which the nets between the two alias groups can cross.
+set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.25}
 set global_route_iterations 100
 
 # Detailed route
