@@ -1,10 +1,11 @@
 Protocol models
 ===============
 
-The store buffer and the alias table share one protocol: memory operations
-log entries and buffered stores, a commit or rollback changes them for a whole
-region, and the drain hands committed stores to the L1 and releases them a
-fixed time later. Two Murphi models in ``model/`` check that protocol before
+The store buffer and the alias table share one protocol. Memory operations
+log entries and buffered stores, each marked with the parity of its region. A
+commit changes them for the open region while the next region's operations
+go on, a rollback discards both regions, and the drain hands committed stores
+to the L1 and releases them a fixed time later. Two Murphi models in ``model/`` check that protocol before
 the RTL exists. You run them with ``make model``, which is not part of CI.
 
 Running the models
@@ -14,8 +15,8 @@ Running the models
 compiles the generated checker with ``-O2 -mcx16``, runs it with 4 threads and
 writes the sources, checkers and logs to ``build/model/``. The target fails
 when a checker reports an error or runs past 300 s. ``make model-fault``
-builds both models with the entry released at the handshake instead of five
-cycles later, and fails unless both report wrong load bytes.
+builds seven seeded faults and fails unless each one is reported (see Seeded
+faults below).
 
 .. list-table::
    :header-rows: 1
@@ -26,18 +27,44 @@ cycles later, and fails unless both report wrong load bytes.
      - time
    * - ``model-messages``
      - ``messages.m``
-     - 2,031,204
-     - 239 s
+     - 1,160,522
+     - 201 s
    * - ``model-pipeline-same-set``
-     - ``pipeline.m``, both addresses in one set
-     - 5,604,395
-     - 225 s
+     - ``pipeline.m``, both addresses in one set, stores unprotected
+     - 805,239
+     - 50 s
    * - ``model-pipeline-same-tag``
-     - ``pipeline.m``, both addresses in one set with one partial tag
-     - 6,977,623
-     - 270 s
+     - ``pipeline.m``, both addresses in one set with one partial tag, stores
+       unprotected
+     - 793,011
+     - 48 s
+   * - ``model-pipeline-same-set-protected``
+     - ``pipeline.m``, both addresses in one set, stores protected
+     - 802,599
+     - 46 s
+   * - ``model-pipeline-same-tag-protected``
+     - ``pipeline.m``, one set and one partial tag, stores protected
+     - 782,882
+     - 45 s
 
-The times are wall-clock times on the build machine with 4 threads.
+The times are the checkers' own times on the build machine with 4 threads.
+The whole of ``make model`` takes about 8 minutes with compilation, and
+``make model-fault`` about 2.5 minutes, most of it compilation, because each
+seeded fault is found within seconds.
+
+Regions in the models
+---------------------
+
+Both models carry the region parity of every memory operation
+(``mem_region``). The front end of each model keeps the parity of the open
+region, and it may present operations of the next region before the open
+region commits, once the open region has at least one operation. It never
+presents an open-region operation after a next-region one, and it commits
+only when no open-region operation was presented in the commit cycle or in
+the five cycles before. An operation presented in the commit cycle therefore
+belongs to the next region. A trap of the open region forces a rollback,
+which discards both regions. A trap of the next region still allows the open
+region to commit, and the next region, now open, is then rolled back.
 
 Message model
 -------------
@@ -48,24 +75,29 @@ asserts what it expects, so a message that its state does not allow is an
 error:
 
 * Address generation expects ``fwd_valid`` exactly five cycles after each load
-  that was not cancelled, with the bytes of the youngest earlier store of the
-  region, or of the L1 when no buffered store holds them.
+  that was not cancelled, with the bytes of the youngest earlier store in
+  program order, across both regions, or of the L1 when no buffered store
+  holds them.
 * The front end expects ``fe_trap`` only while ``fe_ready`` is high and only for
-  an operation of its current region.
+  an operation of a region that is neither rolled back nor committed.
 * The L1 expects ``drain_valid`` only while ``fe_ready`` is high, offering the
   oldest committed store that it has not yet taken, and held with the same
   address and data until ``drain_ready`` is high.
 
-The block is described at the level of the interface: a store is visible to
-loads presented up to two cycles after its handshake (three cycles is
-allowed) and is released at the end of the fifth cycle after it. The L1 is
-its own state, with the write of a handshake in cycle h visible to loads
-presented in h+3 or later. A clk_core reset alone empties the buffer, cancels
-operations in flight and lowers ``fe_ready`` until the configuration returns.
+The block is described at the level of the interface. Each buffered store
+carries its region bit, and a commit marks only the stores of the open region
+committed and flips the open parity. A rollback removes every uncommitted
+store of both regions. A store is visible to loads presented up to two cycles
+after its handshake (three cycles is allowed) and is released at the end of
+the fifth cycle after it. The L1 is its own state, with the write of a
+handshake in cycle h visible to loads presented in h+3 or later. A clk_core
+reset alone empties the buffer, cancels operations in flight, sets the open
+parity to 0 and lowers ``fe_ready`` until the configuration returns.
 
 The model has 4 slots, 2 addresses, 1-bit data and whole-doubleword masks.
-Every operation can trap, standing in for every trap cause, and at most 4
-memory operations and one clk_core reset occur in a run.
+Every operation can trap, standing in for every trap cause, and at most 3
+memory operations, one trapping operation and one clk_core reset occur in a
+run.
 
 Pipeline model
 --------------
@@ -79,36 +111,65 @@ pipeline reads and writes:
    * - state
      - contents
    * - way flops
-     - valid, committed and kind of each way
+     - valid, committed, kind and region bit of each way
    * - way macro word
      - partial tag, byte mask and slot, read at the end of M1
    * - store slots
      - address, mask, data, set and way of each slot, and its owner bit
    * - pointers
      - head (oldest slot not yet released), drain read pointer, commit pointer,
-       tail
+       tail, and the recorded first slot of the next region with its valid
+       bit
+   * - region control
+     - the open parity, flipped when a commit applies
    * - pipeline
-     - the operation in each of M1 to M5 with its hit vectors, the head and
-       tail sampled in M2, its M3 decision and its forwarding result
+     - the operation in each of M1 to M5 with its region bit and hit vectors,
+       the head and tail sampled in M2, its M3 decision and its forwarding
+       result
    * - drain
      - three-entry output buffer with its read in flight, and the release
        delay line of five cycles
    * - L1
      - its contents and the writes not yet visible
 
-The M2 hit vectors take the macro words of the set and the valid, committed
-and kind flops as they are in M2, mask out the ways written by the operations
-in M3 and M4, and compare those two operations as in-flight ways. M3 decides
-traps, takes over or picks a free way, writes the entry and the slot, and
-reads the forwarding slot. The drain reads the head slot into the output
-buffer when no forwarding load in M3 uses the read port, and releases the
-entry five cycles after the handshake.
+The M2 hit vectors take the macro words of the set and the valid, committed,
+kind and region flops as they are in M2, mask out the ways written by the
+operations in M3 and M4, and compare those two operations as in-flight ways
+with their region bits. A load entry, in the table or in flight, counts for
+ALIAS and for covering only when its region bit equals the operation's, and a
+store takes over only an uncommitted store entry of its own region. Store
+entries of either region count for forwarding and PARTIAL. M3 decides traps,
+takes over or picks a free way, writes the entry with the operation's region
+bit and the slot, and reads the forwarding slot. The drain reads the head
+slot into the output buffer when no forwarding load in M3 uses the read
+port, and releases the entry five cycles after the handshake.
+
+Slots are allocated in M3, as the specification states. A store that does
+not trap takes the slot at the tail and writes its data, address and mask
+into it in the same cycle, so a trapped store takes no slot and leaves no
+hole. The tail that M2 samples as the age base is the current tail, and so
+is the slot of a store in M3 that M2 compares as an in-flight way. That
+store counts as inside the sampled range, because it writes the tail slot in
+that cycle, and it is the youngest store by age.
+
+The first store of the next region that writes its slot in M3 records that
+slot as the first slot of the next region. A commit presented in cycle c
+applies at the end of c+1. It clears the load entries and commits the store
+entries whose region bit equals the open parity, moves the commit pointer to
+the recorded slot, or to the tail before the store write of that cycle when
+none is recorded, clears the record and flips the open parity. A next-region
+store presented in c-3 or earlier is recorded by then. One presented in c-2
+writes at the commit's edge and one presented in c-1 writes in c+2, so both
+take slots from the tail that the commit pointer moves to onwards, outside
+the committed range. A rollback applies at the end of r+1, clears every uncommitted entry,
+frees the slots from the commit pointer to the tail, sets the tail back and
+clears the record.
 
 The model has 2 sets, 2 ways, 4 slots, 2 addresses and 2-byte masks. The
 addresses are placed in one set with different tags, or in one set with one
-partial tag, so that the false match is reached. Loads are protected, stores
-are not, and a region holds at most 3 operations of which at most 2 are
-stores. A run presents at most 4 memory operations.
+partial tag, so that the false match is reached. Loads are protected. Stores
+are unprotected in two runs and protected in the other two. A run presents at
+most 3 memory operations, of which at most 3 are stores.
 
 Properties
 ----------
@@ -132,12 +193,16 @@ Both models check the same four groups:
      - a forwarding read never finds its slot freed or holding another store
      - pipeline
    * - ownership
+     - a store writes the slot at the tail, and the slot owns no entry then
+     - pipeline
+   * - ownership
      - a logged operation never overwrites a valid way, and a takeover finds
        the entry that M2 saw
      - pipeline
    * - data
-     - every load of a committed region received the youngest earlier store's
-       bytes, or the L1's when no buffered store held them
+     - every load of a committed region received the bytes of the youngest
+       earlier store in program order, across the region boundary, or the
+       L1's when no buffered store held them
      - both
    * - data
      - once every committed store is released, the L1 holds the committed
@@ -154,8 +219,34 @@ Both models check the same four groups:
        only for operations that were not cancelled
      - both
    * - order
-     - no trap of an old region reaches the new one
+     - no trap of a rolled-back or committed region reaches the front end
      - both
+   * - region
+     - a commit commits no next-region store and leaves no open-region store
+       uncommitted
+     - both
+   * - region
+     - the next region's slots follow the open region's, and the recorded
+       first slot is the first of them
+     - pipeline
+   * - region
+     - an uncommitted next-region entry exists only while the next region
+       runs, so a rollback leaves none, and no open-region entry is written
+       in the cycle its commit applies
+     - pipeline
+   * - region
+     - an uncommitted store entry carries the region bit of its slot
+     - pipeline
+   * - region
+     - a protected store traps whenever an earlier protected load of its own
+       region overlaps it, so a protected load of the next region keeps its
+       protection across the open region's commit
+     - pipeline
+   * - region
+     - ALIAS is raised only against a protected load of the store's own
+       region, never between a load of the open region and a store of the
+       next
+     - pipeline
    * - deadlock
      - every committed store eventually drains, and ``fe_ready`` eventually
        rises
@@ -164,6 +255,14 @@ Both models check the same four groups:
      - with ``drain_ready`` high, the drain never waits more than two cycles
        without a transfer, apart from cycles whose read a forwarding load took
      - pipeline
+
+The region checks of the pipeline model use two ghost records that the RTL
+does not hold: the region bit of every allocated slot, and the bytes of each
+address read by protected loads of each region since its start. A store
+captures from the second, when it is presented, whether it must or may raise
+ALIAS. A region that already holds a trap is exempt from the first ALIAS
+check, because a load that trapped SET_FULL is not logged and the region is
+rolled back anyway.
 
 The data check uses one watched byte, because a wrong source shows on it as
 well as on any other byte. Only one store of a run may write a 1 into it, so
@@ -230,11 +329,122 @@ The fix is in the model: an in-flight way in M4 is ignored when the operation
 in M3 writes the same way of the same set, because the younger write replaces
 it. With the fix, S2 finds no entry to take over and logs in a free way.
 
+First slot recorded in M3 with the slot allocated in M1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An earlier version of the pipeline model took a store's slot from the tail
+in M1 and wrote it in M3. With the first slot of the next region recorded at
+the M3 write, that version failed in 34,636 states with "a commit commits a
+next-region store". Masks are given at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - presented
+     - store buffer
+   * - 0
+     - protected load A, mask 0xFF, region 0 (open)
+     -
+   * - 5
+     - store A, mask 0x01, region 1 (next)
+     -
+   * - 6
+     - ``fe_commit``
+     - the store is in M1 and takes slot 0 at the end of the cycle
+   * - 7
+     -
+     - the store is in M2, nothing is recorded, and the commit applies with
+       the commit pointer moved to the tail, past slot 0
+   * - 8
+     -
+     - the store writes slot 0 in M3, which is already committed and can
+       drain before its region commits
+
+A rollback after cycle 6 would then leave the next-region store in the
+buffer, and it would reach the L1. The failure comes from allocating and
+recording in different stages. The model now allocates the slot in M3, in
+the cycle in which the store writes it, as the specification and the RTL do,
+and the same sequence passes. The store of cycle 5 is still in M2 when the
+commit applies in cycle 7, so the tail is 0 and the commit pointer stays at
+0. The store takes slot 0 in cycle 8, outside the committed range.
+
+Seeded faults
+-------------
+
+``make model-fault`` builds seven variants that must fail, each with the
+error message that it is expected to give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - fault
+     - error reported
+   * - ``messages_release_at_handshake``
+     - the entry is released at the handshake
+     - a load receives stale bytes
+   * - ``pipeline_release_at_handshake``
+     - the entry is released at the handshake
+     - a committed region holds a load with wrong bytes
+   * - ``messages_commit_next_region``
+     - a commit also commits the stores of the next region
+     - committed stores are neither lost nor duplicated
+   * - ``pipeline_cover_across_regions``
+     - load entries of the other region count for ALIAS and covering
+       (``FAULT`` set to 2), run with protected stores
+     - ALIAS against a load of another region
+   * - ``pipeline_commit_to_tail``
+     - the commit pointer moves to the tail even when a first slot is
+       recorded (``FAULT`` set to 4)
+     - a commit commits a next-region store
+   * - ``pipeline_late_first_slot``
+     - the first slot of the next region is recorded one cycle after the
+       store writes it (``FAULT`` set to 5)
+     - next-region slots do not follow from the recorded slot
+   * - ``pipeline_drop_store_in_m3``
+     - a store in M3 is dropped as outside the sampled tail (``FAULT`` set
+       to 6)
+     - a committed region holds a load with wrong bytes
+
+In ``messages_commit_next_region`` an open-region store of address 1 and a
+next-region store of address 0 are buffered, and the commit of the open
+region makes both drainable. The next-region store reaches the L1 before its
+region commits, so the drained L1 differs from the committed memory. In
+``pipeline_cover_across_regions`` a protected load of the open region (mask
+0xFF) is followed in the next cycle by a protected store of the next region to
+the same doubleword (mask 0x01), and the store traps ALIAS on the open
+region's load entry in flight. With that assertion removed, the same fault
+fails in 73,624 states with "a protected store passes a protected load of its
+region": a protected load of the open region (mask 0xFF) in cycle 0, a
+protected load of the next region (mask 0x01) in cycle 5, which the open
+region's entry covers, and a protected store of the next region (mask 0x01)
+presented with ``fe_commit`` in cycle 6. The commit clears the covering entry
+at the end of cycle 7, the store finds no load entry in its M2 in cycle 8,
+and it is buffered without ALIAS. ``pipeline.m`` also has ``FAULT`` set to 1 (a
+commit of both regions) and 3 (a takeover across regions), which are not
+``make`` targets.
+
+The faults with ``FAULT`` set to 4, 5 and 6 are each found within seconds.
+The state count and the trace that a run reports depend on the thread
+schedule. The two faults of the first slot fail on one sequence. A
+protected load of the open region is presented in cycle 0, an unprotected
+store of the next region (mask 0x01) in cycle 3 and ``fe_commit`` in cycle
+6. The store takes slot 0 in its M3 in cycle 6, and the record holds slot 0
+from then on. The commit applies at the end of cycle 7 with the tail at 1,
+so a commit pointer moved to the tail makes the next-region store drainable.
+In ``pipeline_late_first_slot`` the invariant on the recorded slot fails
+already at the end of the store's write cycle. A run of that fault with the
+invariant removed (not a ``make`` target) failed with "a commit commits a
+next-region store" on the sequence above, because the late record would
+land at the commit's edge, which clears it.
+
 Release at the handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model-fault`` releases the entry at the end of the handshake cycle,
-the case of finding R2 in the design review. Both models fail the data check. In the
+The first seeded fault releases the entry at the end of the handshake cycle,
+the case of finding R2 in the design review. Both models fail the data check.
+In the
 pipeline model a store A (mask 0x01, data 1) is committed, the drain hands it
 over in cycle h, and a load of A presented in cycle h-1 reads the table in
 h+1, after the entry is gone, and receives the L1 byte, which changes only for
@@ -272,7 +482,7 @@ Decisions
 ---------
 
 The models needed the following rules, which the plan leaves open. The
-specification states them.
+specification states them, apart from the exception in the fifth rule.
 
 #. The age base that M2 samples is the oldest slot not yet released, not the
    drain read pointer, because a store in the output buffer or waiting for its
@@ -283,30 +493,63 @@ specification states them.
    it takes over.
 #. An in-flight way in M4 is ignored when the operation in M3 writes the same
    way of the same set.
-#. A store that traps SET_FULL or ALIAS has taken its slot in M1, before the
-   decision. It keeps that slot until the rollback that the trap forces, and
-   writes neither data, entry nor owner bit. Only a BUFFER_FULL store takes no
-   slot.
-#. The front end presents a rollback after every trap, and never commits a
-   region with a trap.
+#. A store takes its slot at the tail in M3 only when it does not trap, and
+   writes it in the same cycle. A store that traps takes no slot and writes
+   neither data, entry nor owner bit, so the slots from the commit pointer to
+   the tail hold no hole.
+#. A store in M3 is compared by an operation in M2 with the current tail as
+   its slot. It counts as inside the sampled head and tail, because it writes
+   that slot in the same cycle. Dropped as outside the range
+   (``pipeline_drop_store_in_m3``), it gives "a committed region holds a load
+   with wrong bytes". In one reported trace a store A (mask 0x01, data 1) is
+   presented in cycle 1 and a load A (mask 0x01) in cycle 2, and the load
+   takes the L1's byte because the store was in M3 during the load's M2.
+   The specification's Memory pipeline section states it: every hit lies
+   between the head and the tail, and the store in M3 holds the slot at the
+   tail.
+#. The front end never commits a region with a trap. After a trap of the open
+   region it rolls back, which discards both regions. After a trap of the next
+   region it may first commit the open region, and it then rolls back.
 #. ``fe_rollback`` also cancels, in its own cycle, the forwarding result that
    would appear in the next cycle, because the load presented four cycles
    before the rollback must get no ``fwd_valid``.
-#. A commit applied in cycle c+1 sets the commit pointer to the tail before
-   the slot allocation of that cycle, which belongs to the next region.
+#. A commit applied in cycle c+1 sets the commit pointer to the recorded
+   first slot of the next region, or else to the tail before the store write
+   of that cycle, which belongs to the next region.
+#. The first slot of the next region is recorded when the first next-region
+   store writes its slot in M3, in the same stage as the allocation (see the
+   counterexample above). The record is cleared at every commit and
+   rollback, including one written at the commit's edge, because that store
+   belongs to the open region after the commit.
+#. A load entry counts for ALIAS and covering, and a store entry for takeover,
+   only when its region bit equals that of the operation. The lookup
+   therefore needs no open parity. Only the commit reads it, to select the
+   entries that it clears or commits.
+#. A commit cancels nothing. Next-region operations in M1 to M5 go on, and an
+   entry of the next region may be written in the cycle in which the commit
+   applies, because the commit leaves entries of that region bit alone.
+#. A commit or rollback presented in cycle x clears the record of a reported
+   trap in cycle x, so a trap that appears in x+1 is reported, as the
+   interface states. With the next region running, such a trap can follow
+   the commit by one cycle.
+#. An operation presented in the rollback cycle is cancelled, whatever its
+   region bit.
 #. When a FALSE_MATCH of one load and another cause of the next operation
    would reach ``fe_trap`` in the same cycle, the older operation's trap is
    reported.
 #. A slot stays readable for one cycle after its release, because a load
-   presented in h+3 reads the slot at the end of h+6. The slot may be
-   allocated again in h+6, and its new data is written no earlier than h+8.
+   presented in h+3 reads the slot at the end of h+6. A store in M3 may take
+   and write the slot again in h+6. That store and the load are never in M3
+   together, so a forwarding read and a write of one slot never meet.
 #. The drain issues a read when the output buffer entries plus the read in
    flight are fewer than three. With ``drain_ready`` high this gives one
    transfer per cycle.
 #. A forwarding load takes the buffer read port, so loads that forward in
    every cycle hold the drain back for as long as they continue. Committed
-   stores drain in the cycles without a forwarding load, which include at
-   least the five quiet cycles before each commit.
+   stores drain in the cycles without a forwarding load. Because the next
+   region's operations may fill the five cycles before a commit, no cycle
+   without a forwarding load is guaranteed any more, and the drain relies on
+   the load stream having gaps.
 #. A clk_core reset withdraws a drain offer that the L1 has not yet taken. A
    transfer in the cycle in which the reset takes effect is complete.
 #. A load's L1 bytes are those the L1 shows to a load presented in the same
@@ -318,20 +561,30 @@ specification states them.
 What the models leave out
 -------------------------
 
-The runs were cut down to finish within 300 s. The following is not checked:
+The runs were cut down to finish within 300 s. A pipeline run with 4
+operations and both kinds of store did not finish (over 4,000,000 states at
+300 s), and neither did a message run with 4 operations (over 5,000,000
+states). The following is not checked:
 
-* more than 4 memory operations in a run, so a fifth store and BUFFER_FULL
-  are never reached in the pipeline model,
-* protected stores and the ALIAS trap in the pipeline model (the message model
-  traps any operation),
+* more than 3 memory operations in a run, so a fourth store, BUFFER_FULL, and
+  regions of two operations on each side of a commit are never reached,
+* reuse of a released slot, because 3 stores never wrap the 4 slots (a
+  rollback only reuses uncommitted slots),
+* more than one trapping operation in a message run,
+* protected and unprotected stores in one pipeline run (each run has one
+  kind),
 * unprotected loads, and masks without byte 0 (masks are 0x01 and 0x03, so
   two masks of one address always overlap),
 * byte masks in the message model, which writes whole doublewords,
 * the layout with the two addresses in different sets,
+* commits of a region without memory operations in the pipeline model (the
+  message model has them),
 * the QUIESCE trap, configuration changes and the APB side,
 * commit and rollback presented in one cycle,
 * byte alignment of ``fwd_data`` and ``fwd_mask``,
 * the register file.
 
 The release delay of five cycles was checked, and a delay of zero fails. Other
-delays were not run.
+delays were not run. The check that a protected store traps after an
+overlapping protected load of its region is skipped in a region that already
+holds a trap.

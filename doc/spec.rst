@@ -128,12 +128,14 @@ presentation.
        overlap, kind). The operations in M3 and M4 are compared as two more
        ways, because their entries cannot be read from the macros yet, and
        the ways that they write are masked out of the macro hits, because
-       the macro returned the old contents of those ways. Head and tail are
+       the macro returned the old contents of those ways. The head is
        sampled as the base of the age order.
    * - M3
-     - Conflict, coverage and overflow are decided. Hits on slots outside the
-       sampled head and tail are dropped, and the youngest hit store is
-       picked by its age from the sampled head. A free way is picked or an
+     - Conflict, coverage and overflow are decided. The youngest hit store
+       is picked by its age from the sampled head. A store's entry is
+       cleared at the edge that frees its slot, so every hit lies between
+       the head and the tail, and the store in M3, which holds the slot at
+       the tail, is the youngest. A free way is picked or an
        entry is taken over and written. A store that does not trap takes
        the slot at the tail, and its data, address and mask are written into
        it, so a trapped store leaves no hole. The slot address for
@@ -685,8 +687,12 @@ M1 to M5 cycle by cycle with the tables, the bypasses, the two in-flight
 ways, the takeover and owner rules, the drain buffer and the L1's visibility
 delay. Both check ownership, data, order and deadlock, and every
 counterexample becomes a test case. ``make model`` runs them outside CI.
-Both pass, cut to at most four memory operations a run, and both fail when
-the release moves to the handshake. The pipeline model found one fault of
+Both carry the region bit and let the next region's operations enter before
+the commit. They pass, cut to at most three memory operations a run, and
+``make model-fault`` shows that they fail when the release moves to the
+handshake, when a commit also commits the next region's stores, when
+covering or ALIAS reach across regions, when the next region's first slot is
+recorded late or ignored, and when the store in M3 is left out of a lookup. The pipeline model found one fault of
 the plan: a store that meets, in M2, the same way in flight in M3 (a
 takeover) and in M4 (the entry it took over) must compare only the M3
 operation, or it takes over a stale entry and erases the newer one. The

@@ -9,24 +9,27 @@ const
   VISIBLE_DELAY: 3;
   CONFIG_DELAY: 2;
   RESETS: 1;
-  RUN_OPERATIONS: 4;
+  RUN_OPERATIONS: 3;
+  RUN_TRAPS: 1;
+  FAULT: 0;
 
 type
   Address: 0..ADDRESSES-1;
   Value: 0..1;
+  Region: 0..1;
   Position: 0..SLOTS-1;
   Count: 0..SLOTS;
   Step: 1..LATENCY;
   Age: 0..RELEASE_DELAY;
   QuietCount: 0..LATENCY;
   BlockState: enum { IN_RESET, WAIT_CONFIG, READY };
-  FrontEndState: enum { FE_IDLE, FE_RUN, FE_MUST_ROLL_BACK };
   Command: enum { NO_COMMAND, COMMIT, ROLLBACK };
 
   -- one buffered store, oldest first
   Store: record
     address: Address;
     value: Value;
+    region: Region;
     committed: boolean;
     accepted: boolean;
     age: Age;
@@ -38,6 +41,7 @@ type
     load: boolean;
     trap: boolean;
     current: boolean;
+    region: Region;
     expected: Value;
     result: Value;
   end;
@@ -58,18 +62,27 @@ var
   pipe: array [Step] of Operation;
   trapOut: boolean;
   trapCurrent: boolean;
+  trapRegion: Region;
   trapReported: boolean;
   offer: Offer;
   l1: array [Address] of Value;
   l1Pending: array [1..VISIBLE_DELAY] of Offer;
   held: Offer;
-  doomed: boolean;
-  frontEnd: FrontEndState;
-  quiet: QuietCount;
+  openParity: Region;
+  doomed: array [Region] of boolean;
+  frontTrapped: array [Region] of boolean;
+  frontOpen: Region;
+  nextStarted: boolean;
+  openQuiet: QuietCount;
+  nextQuiet: QuietCount;
+  openOperations: 0..RUN_OPERATIONS;
+  nextOperations: 0..RUN_OPERATIONS;
   speculative: array [Address] of Value;
+  openValue: array [Address] of Value;
   committed: array [Address] of Value;
   resets: 0..RESETS;
   operations: 0..RUN_OPERATIONS;
+  trapCount: 0..RUN_TRAPS;
 
 function Drained(): boolean;
 begin
@@ -83,6 +96,19 @@ begin
     undefine pipe[k];
     pipe[k].valid := false;
   endfor;
+end;
+
+procedure ResetRegions();
+begin
+  for i: Region do
+    doomed[i] := false;
+    frontTrapped[i] := false;
+  endfor;
+  nextStarted := false;
+  openQuiet := LATENCY;
+  nextQuiet := LATENCY;
+  openOperations := 0;
+  nextOperations := 0;
 end;
 
 procedure RemoveOldest();
@@ -133,7 +159,7 @@ begin
 end;
 
 -- one clk_core cycle
-procedure Cycle(present: boolean; isStore: boolean; a: Address; v: Value; traps: boolean;
+procedure Cycle(present: boolean; isStore: boolean; r: Region; a: Address; v: Value; traps: boolean;
                 command: Command; ready: boolean; reset: boolean);
 var
   incoming: Operation;
@@ -150,7 +176,7 @@ begin
   if trapOut then
     assert trapCurrent "a trap of an old region reaches the new one";
     assert feReady "fe_trap while fe_ready is low";
-    frontEnd := FE_MUST_ROLL_BACK;
+    frontTrapped[trapRegion] := true;
   endif;
 
   -- the L1 expects an offer to stay until it is taken
@@ -217,9 +243,11 @@ begin
     held.valid := false;
     trapOut := false;
     undefine trapCurrent;
+    undefine trapRegion;
     trapReported := false;
-    doomed := false;
-    frontEnd := FE_IDLE;
+    ResetRegions();
+    openParity := 0;
+    frontOpen := 0;
     resets := resets + 1;
     committed := l1;
     for k := VISIBLE_DELAY to 1 by -1 do
@@ -228,6 +256,7 @@ begin
       endif;
     endfor;
     speculative := committed;
+    openValue := committed;
   elsif block = IN_RESET then
     block := WAIT_CONFIG;
     configWait := 0;
@@ -237,16 +266,20 @@ begin
     else
       block := READY;
       feReady := true;
-      frontEnd := FE_RUN;
     endif;
   else
 
     -- trap flop: decided four cycles after the address, cancelled by the rollback pin
+    if command != NO_COMMAND then
+      trapReported := false;
+    endif;
     trapOut := false;
     undefine trapCurrent;
+    undefine trapRegion;
     if pipe[TRAP_LATENCY-1].valid & pipe[TRAP_LATENCY-1].trap & !trapReported & command != ROLLBACK then
       trapOut := true;
       trapCurrent := pipe[TRAP_LATENCY-1].current;
+      trapRegion := pipe[TRAP_LATENCY-1].region;
       trapReported := true;
     endif;
 
@@ -255,16 +288,33 @@ begin
       pipe[k] := pipe[k-1];
     endfor;
 
-    -- commit applies to the stores presented before it
+    -- commit applies to the stores of the open region, the next region keeps running
     if command = COMMIT then
       for p: Position do
         if p < stores then
-          buffer[p].committed := true;
+          if buffer[p].region = openParity | FAULT = 1 then
+            buffer[p].committed := true;
+          endif;
         endif;
       endfor;
-      committed := speculative;
-      trapReported := false;
-      doomed := false;
+      for k: Step do
+        if pipe[k].valid & pipe[k].region = openParity then
+          pipe[k].current := false;
+        endif;
+      endfor;
+      if trapOut & trapRegion = openParity then
+        trapCurrent := false;
+      endif;
+      committed := openValue;
+      openValue := speculative;
+      doomed[openParity] := false;
+      openParity := 1 - openParity;
+      frontOpen := 1 - frontOpen;
+      openQuiet := nextQuiet;
+      openOperations := nextOperations;
+      nextQuiet := LATENCY;
+      nextOperations := 0;
+      nextStarted := false;
     endif;
 
     undefine incoming;
@@ -272,18 +322,27 @@ begin
     if present then
       incoming.valid := true;
       incoming.load := !isStore;
-      incoming.trap := traps | doomed;
+      incoming.trap := traps | doomed[r] | doomed[frontOpen];
       incoming.current := true;
+      incoming.region := r;
       operations := operations + 1;
       if traps then
-        doomed := true;
+        trapCount := trapCount + 1;
+        doomed[r] := true;
+        if r = frontOpen then
+          doomed[1 - r] := true;
+        endif;
       endif;
       if isStore then
         speculative[a] := v;
+        if r = frontOpen then
+          openValue[a] := v;
+        endif;
         if !traps then
           assert stores < SLOTS "store accepted with no free slot";
           buffer[stores].address := a;
           buffer[stores].value := v;
+          buffer[stores].region := r;
           buffer[stores].committed := false;
           buffer[stores].accepted := false;
           undefine buffer[stores].age;
@@ -304,15 +363,23 @@ begin
         undefine buffer[stores];
       endwhile;
       speculative := committed;
-      trapReported := false;
-      doomed := false;
-      frontEnd := FE_RUN;
+      openValue := committed;
+      ResetRegions();
     endif;
 
-    if present then
-      quiet := 0;
-    elsif quiet < LATENCY then
-      quiet := quiet + 1;
+    -- front end counts the quiet cycles of each region
+    if present & r = frontOpen & command != ROLLBACK then
+      openQuiet := 0;
+      openOperations := openOperations + 1;
+    elsif openQuiet < LATENCY then
+      openQuiet := openQuiet + 1;
+    endif;
+    if present & r != frontOpen & command != ROLLBACK then
+      nextQuiet := 0;
+      nextOperations := nextOperations + 1;
+      nextStarted := true;
+    elsif nextQuiet < LATENCY then
+      nextQuiet := nextQuiet + 1;
     endif;
   endif;
 
@@ -332,7 +399,8 @@ begin
 end;
 
 -- front end and address generation obey the region rules
-function Allowed(present: boolean; isStore: boolean; traps: boolean; command: Command; reset: boolean): boolean;
+function Allowed(present: boolean; isStore: boolean; r: Region; traps: boolean; command: Command;
+                 reset: boolean): boolean;
 begin
   if reset then
     return resets < RESETS & !present & command = NO_COMMAND;
@@ -343,34 +411,50 @@ begin
   if present & operations >= RUN_OPERATIONS then
     return false;
   endif;
+  if present & traps & trapCount >= RUN_TRAPS then
+    return false;
+  endif;
   if present & isStore & !traps & stores >= SLOTS then
     return false;
   endif;
+
+  -- an open-region operation never follows a next-region one, and none comes with the commit
+  if present & command != ROLLBACK then
+    if r = frontOpen & (nextStarted | command = COMMIT) then
+      return false;
+    endif;
+    if r != frontOpen & openOperations = 0 then
+      return false;
+    endif;
+  endif;
+  if present & command = ROLLBACK & r != frontOpen then
+    return false;
+  endif;
   if command = COMMIT then
-    return quiet = LATENCY & frontEnd = FE_RUN & !trapOut;
+    return openQuiet = LATENCY & !frontTrapped[frontOpen] & !(trapOut & trapRegion = frontOpen);
   endif;
   return true;
 end;
 
 ruleset command: Command; ready: boolean; reset: boolean do
   rule "idle"
-    Allowed(false, false, false, command, reset)
+    Allowed(false, false, 0, false, command, reset)
   ==>
-    Cycle(false, false, 0, 0, false, command, ready, reset);
+    Cycle(false, false, 0, 0, 0, false, command, ready, reset);
   endrule;
 
-  ruleset a: Address; traps: boolean do
+  ruleset r: Region; a: Address; traps: boolean do
     rule "load"
-      Allowed(true, false, traps, command, reset)
+      Allowed(true, false, r, traps, command, reset)
     ==>
-      Cycle(true, false, a, 0, traps, command, ready, reset);
+      Cycle(true, false, r, a, 0, traps, command, ready, reset);
     endrule;
 
     ruleset v: Value do
       rule "store"
-        Allowed(true, true, traps, command, reset)
+        Allowed(true, true, r, traps, command, reset)
       ==>
-        Cycle(true, true, a, v, traps, command, ready, reset);
+        Cycle(true, true, r, a, v, traps, command, ready, reset);
       endrule;
     endruleset;
   endruleset;
@@ -386,29 +470,38 @@ begin
   ClearPipe();
   undefine held;
   held.valid := false;
-  doomed := false;
+  ResetRegions();
+  openParity := 0;
+  frontOpen := 0;
   trapOut := false;
   undefine trapCurrent;
+  undefine trapRegion;
   trapReported := false;
   undefine offer;
   offer.valid := false;
   for i: Address do
     l1[i] := 0;
     speculative[i] := 0;
+    openValue[i] := 0;
     committed[i] := 0;
   endfor;
   for k: 1..VISIBLE_DELAY do
     undefine l1Pending[k];
     l1Pending[k].valid := false;
   endfor;
-  frontEnd := FE_IDLE;
-  quiet := LATENCY;
   resets := 0;
   operations := 0;
+  trapCount := 0;
 end;
 
 invariant "committed stores are neither lost nor duplicated"
   (feReady & Drained()) -> (l1 = committed);
+
+invariant "uncommitted next-region stores follow the open region's, while the next region runs"
+  forall p: Position do
+    (p < stores & !buffer[p].committed & buffer[p].region != openParity)
+    -> (nextStarted & (p + 1 < stores -> buffer[p + 1].region != openParity))
+  end;
 
 invariant "stores stay in slot order"
   forall p: Position do

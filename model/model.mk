@@ -6,15 +6,20 @@ MODEL_CC := cc
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
+MODEL_RUMUR_FLAGS := --quiet --threads $(MODEL_THREADS) --colour off --pack-state off --deadlock-detection off
 
-# Run one model variant: $(1) name, $(2) source, $(3) sed edit of its constants
-define model_run
+# Generate and compile one variant: $(1) name, $(2) source, $(3) sed edit of its constants
+define model_build
 	@mkdir -p $(MODEL_BUILD)
 	@echo "model: $(1): generating the checker"
 	@sed -e '$(3)' $(2) > $(MODEL_BUILD)/$(1).m
-	@$(MODEL_RUMUR) --quiet --threads $(MODEL_THREADS) --colour off --pack-state off --deadlock-detection off \
-		--output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	@$(MODEL_RUMUR) $(MODEL_RUMUR_FLAGS) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	@$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+endef
+
+# Run one variant that must pass
+define model_run
+	$(call model_build,$(1),$(2),$(3))
 	@echo "model: $(1): checking (limit $(MODEL_TIME_LIMIT) s)"
 	@timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; \
 		status=$$?; \
@@ -27,33 +32,53 @@ define model_run
 		echo "model: $(1): PASS"
 endef
 
-.PHONY: model model-messages model-pipeline-same-set model-pipeline-same-tag model-fault
+# Run one seeded fault, which must be reported with a message matching $(4)
+define model_fault
+	$(call model_build,$(1),$(2),$(3))
+	@echo "model: $(1): expecting an error matching '$(4)'"
+	@timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; \
+		if grep -A 2 'error trace for the error' $(MODEL_BUILD)/$(1).log | grep -q -E '$(4)'; then \
+			grep -A 2 'error trace for the error' $(MODEL_BUILD)/$(1).log | sed 's/^/model: $(1): /'; \
+			echo "model: $(1): PASS, the fault was found"; \
+		else \
+			echo "model: $(1): FAIL, the fault went unseen, see $(MODEL_BUILD)/$(1).log"; exit 1; \
+		fi
+endef
 
-model: model-messages model-pipeline-same-set model-pipeline-same-tag
+MODEL_SAME_SET := s/^  LAYOUT: .*/  LAYOUT: 0;/
+MODEL_SAME_TAG := s/^  LAYOUT: .*/  LAYOUT: 2;/
+MODEL_PLAIN_STORES := s/^  STORE_PROTECT: .*/  STORE_PROTECT: 0;/
+MODEL_PROTECTED_STORES := s/^  STORE_PROTECT: .*/  STORE_PROTECT: 1;/
+
+.PHONY: model model-messages model-pipeline-same-set model-pipeline-same-tag
+.PHONY: model-pipeline-same-set-protected model-pipeline-same-tag-protected model-fault
+
+model: model-messages model-pipeline-same-set model-pipeline-same-tag \
+	model-pipeline-same-set-protected model-pipeline-same-tag-protected
 
 model-messages:
 	$(call model_run,messages,model/messages.m,)
 
 model-pipeline-same-set:
-	$(call model_run,pipeline_same_set,model/pipeline.m,s/^  LAYOUT: .*/  LAYOUT: 0;/)
+	$(call model_run,pipeline_same_set,model/pipeline.m,$(MODEL_SAME_SET); $(MODEL_PLAIN_STORES))
 
 model-pipeline-same-tag:
-	$(call model_run,pipeline_same_tag,model/pipeline.m,s/^  LAYOUT: .*/  LAYOUT: 2;/)
+	$(call model_run,pipeline_same_tag,model/pipeline.m,$(MODEL_SAME_TAG); $(MODEL_PLAIN_STORES))
 
-# Release the entry at the handshake; both models must report wrong load bytes
+model-pipeline-same-set-protected:
+	$(call model_run,pipeline_same_set_protected,model/pipeline.m,$(MODEL_SAME_SET); $(MODEL_PROTECTED_STORES))
+
+model-pipeline-same-tag-protected:
+	$(call model_run,pipeline_same_tag_protected,model/pipeline.m,$(MODEL_SAME_TAG); $(MODEL_PROTECTED_STORES))
+
+# Seeded faults: release at the handshake, a commit that also commits the next
+# region, covering and ALIAS across the region boundary, the commit pointer
+# past the next region's first slot, and the store in M3 dropped from the range
 model-fault:
-	@mkdir -p $(MODEL_BUILD)
-	@for name in messages pipeline; do \
-		echo "model: $${name}_release_at_handshake: expecting a data error"; \
-		sed -e 's/^  RELEASE_DELAY: .*/  RELEASE_DELAY: 0;/' model/$$name.m > $(MODEL_BUILD)/$${name}_fault.m; \
-		$(MODEL_RUMUR) --quiet --threads $(MODEL_THREADS) --colour off --pack-state off --deadlock-detection off \
-			--output $(MODEL_BUILD)/$${name}_fault.c $(MODEL_BUILD)/$${name}_fault.m || exit 1; \
-		$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$${name}_fault $(MODEL_BUILD)/$${name}_fault.c -lpthread || exit 1; \
-		timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$${name}_fault > $(MODEL_BUILD)/$${name}_fault.log 2>&1; \
-		if grep -q -E 'stale bytes|wrong bytes' $(MODEL_BUILD)/$${name}_fault.log; then \
-			grep -A 2 'error trace for the error' $(MODEL_BUILD)/$${name}_fault.log | sed "s/^/model: $${name}_fault: /"; \
-			echo "model: $${name}_fault: PASS, the fault was found"; \
-		else \
-			echo "model: $${name}_fault: FAIL, the fault went unseen"; exit 1; \
-		fi; \
-	done
+	$(call model_fault,messages_release_at_handshake,model/messages.m,s/^  RELEASE_DELAY: .*/  RELEASE_DELAY: 0;/,stale bytes)
+	$(call model_fault,pipeline_release_at_handshake,model/pipeline.m,s/^  RELEASE_DELAY: .*/  RELEASE_DELAY: 0;/; $(MODEL_PLAIN_STORES),wrong bytes)
+	$(call model_fault,messages_commit_next_region,model/messages.m,s/^  FAULT: .*/  FAULT: 1;/,committed stores are neither lost)
+	$(call model_fault,pipeline_cover_across_regions,model/pipeline.m,s/^  FAULT: .*/  FAULT: 2;/; $(MODEL_PROTECTED_STORES),another region|protected load of its region)
+	$(call model_fault,pipeline_commit_to_tail,model/pipeline.m,s/^  FAULT: .*/  FAULT: 4;/; $(MODEL_PLAIN_STORES),commits a next-region store)
+	$(call model_fault,pipeline_late_first_slot,model/pipeline.m,s/^  FAULT: .*/  FAULT: 5;/; $(MODEL_PLAIN_STORES),commits a next-region store|from the recorded slot)
+	$(call model_fault,pipeline_drop_store_in_m3,model/pipeline.m,s/^  FAULT: .*/  FAULT: 6;/; $(MODEL_PLAIN_STORES),wrong bytes)

@@ -10,11 +10,12 @@ const
   RELEASE_DELAY: 5;
   LAST_AGE: RELEASE_DELAY + 1;
   DRAIN_STALL_LIMIT: 2;
-  REGION_OPERATIONS: 3;
   LAYOUT: 0;
-  REGION_STORES: 2;
   READY_LOW: true;
-  RUN_OPERATIONS: 4;
+  RUN_OPERATIONS: 3;
+  RUN_STORES: 3;
+  STORE_PROTECT: 2;
+  FAULT: 0;
   WATCHED_ADDRESS: 0;
   WATCHED_BYTE: 0;
 
@@ -29,6 +30,8 @@ type
   Mask: 1..3;
   ByteIndex: 0..1;
   Value: 0..1;
+  Region: 0..1;
+  Bytes: 0..3;
   Stage: 1..5;
   Age: 1..LAST_AGE;
   BufferCount: 0..BUFFER_ENTRIES;
@@ -43,6 +46,7 @@ type
     valid: boolean;
     committed: boolean;
     kind: Kind;
+    region: Region;
     tag: Tag;
     mask: Mask;
     slot: SlotIndex;
@@ -61,12 +65,16 @@ type
     value: Value;
     set: SetIndex;
     way: WayIndex;
+    region: Region;
   end;
 
   Operation: record
     valid: boolean;
     store: boolean;
     protect: boolean;
+    region: Region;
+    mustAlias: boolean;
+    mayAlias: boolean;
     address: Address;
     mask: Mask;
     value: Value;
@@ -110,31 +118,44 @@ var
   drainPointer: Pointer;
   commitPointer: Pointer;
   tail: Pointer;
+  nextFirst: Pointer;
+  nextFirstValid: boolean;
+  lateFirst: Pointer;
+  lateFirstValid: boolean;
+  openParity: Region;
   pipe: array [Stage] of Operation;
   commitPending: boolean;
   rollbackPending: boolean;
   trapOut: boolean;
   trapCause: Cause;
   trapCurrent: boolean;
+  trapRegion: Region;
   trapReported: boolean;
   bufferCount: BufferCount;
   readInFlight: boolean;
   released: array [Age] of boolean;
   l1: Value;
   l1Pending: array [1..2] of L1Write;
-  quiet: QuietCount;
-  regionOperations: 0..REGION_OPERATIONS;
-  regionStores: 0..REGION_STORES;
-  frontEndTrapped: boolean;
+  frontOpen: Region;
+  nextStarted: boolean;
+  openQuiet: QuietCount;
+  nextQuiet: QuietCount;
+  openOperations: 0..RUN_OPERATIONS;
+  nextOperations: 0..RUN_OPERATIONS;
+  frontTrapped: array [Region] of boolean;
   stall: StallCount;
   speculative: Value;
+  openValue: Value;
   committed: Value;
-  regionWrong: boolean;
+  regionWrong: array [Region] of boolean;
+  regionTrapped: array [Region] of boolean;
+  protectedBytes: array [Region] of array [Address] of Bytes;
   marked: boolean;
   runOperations: 0..RUN_OPERATIONS;
+  runStores: 0..RUN_STORES;
 
 -- mask and pointer functions
-function HasByte(m: Mask; b: ByteIndex): boolean;
+function HasByte(m: Bytes; b: ByteIndex): boolean;
 begin
   if b = 0 then
     return m % 2 = 1;
@@ -143,9 +164,14 @@ begin
   endif;
 end;
 
-function Overlaps(a: Mask; b: Mask): boolean;
+function Overlaps(a: Bytes; b: Bytes): boolean;
 begin
   return (HasByte(a, 0) & HasByte(b, 0)) | (HasByte(a, 1) & HasByte(b, 1));
+end;
+
+function WithBytes(a: Bytes; b: Mask): Bytes;
+begin
+  return (HasByte(a, 0) | HasByte(b, 0) ? 1 : 0) + (HasByte(a, 1) | HasByte(b, 1) ? 2 : 0);
 end;
 
 function Covers(outer: Mask; inner: Mask): boolean;
@@ -281,6 +307,7 @@ var
   candidateMask: Mask;
   candidateSlot: SlotIndex;
   candidateWay: WayIndex;
+  candidateRegion: Region;
   storeHits: 0..WAYS+2;
   youngestAge: Count;
   hitSlot: array [0..WAYS+1] of SlotIndex;
@@ -308,6 +335,7 @@ begin
         candidateCommitted := table[op.set][source].committed;
         candidateTag := op.word[source].tag;
         candidateMask := op.word[source].mask;
+        candidateRegion := table[op.set][source].region;
         if candidateKind = STORE then
           candidateSlot := op.word[source].slot;
         endif;
@@ -322,7 +350,9 @@ begin
         candidateTag := TagOf(ahead.address);
         candidateMask := ahead.mask;
         candidateWay := ahead.way;
+        candidateRegion := ahead.region;
         if ahead.store then
+          assert ahead.slot = SlotOf(tail) "the store in M3 does not write the tail slot";
           candidateKind := STORE;
           candidateSlot := ahead.slot;
         else
@@ -338,6 +368,7 @@ begin
         candidateTag := TagOf(further.address);
         candidateMask := further.mask;
         candidateWay := further.way;
+        candidateRegion := further.region;
         if further.store then
           candidateKind := STORE;
           candidateSlot := further.slot;
@@ -349,17 +380,21 @@ begin
 
     if found & candidateTag = TagOf(op.address) then
       if candidateKind = STORE then
-        if !op.store & Overlaps(candidateMask, op.mask) & InRange(candidateSlot, head, tail) then
+        -- the store in M3 takes the sampled tail as its slot in this cycle
+        if !op.store & Overlaps(candidateMask, op.mask)
+           & (InRange(candidateSlot, head, tail) | (source = WAYS & FAULT != 6)) then
           hitSlot[storeHits] := candidateSlot;
           hitMask[storeHits] := candidateMask;
           storeHits := storeHits + 1;
         endif;
-        if op.store & !candidateCommitted & Covers(op.mask, candidateMask) & !op.takeover then
+        if op.store & !candidateCommitted & Covers(op.mask, candidateMask) & !op.takeover
+           & (candidateRegion = op.region | FAULT = 3) then
           op.takeover := true;
           op.takeoverWay := candidateWay;
           op.takeoverSlot := candidateSlot;
         endif;
-      else
+      -- load entries of the other region are older in program order and go at its commit
+      elsif candidateRegion = op.region | FAULT = 2 then
         if Overlaps(candidateMask, op.mask) then
           op.aliased := true;
         endif;
@@ -400,8 +435,8 @@ begin
 end;
 
 -- one clk_core cycle with the inputs presented in it
-procedure Cycle(present: boolean; isStore: boolean; protect: boolean; a: Address; m: Mask; v: Value;
-                command: Command; ready: boolean);
+procedure Cycle(present: boolean; isStore: boolean; protect: boolean; r: Region; a: Address; m: Mask;
+                v: Value; command: Command; ready: boolean);
 var
   next: array [Stage] of Operation;
   incoming: Operation;
@@ -411,26 +446,30 @@ var
   releaseNow: boolean;
   s: SlotIndex;
   x: Pointer;
-  older: Count;
+  y: Pointer;
   pending: boolean;
   nextTrap: boolean;
   nextCause: Cause;
   nextCurrent: boolean;
+  nextRegion: Region;
   result: Value;
   oldTail: Pointer;
-  allocate: boolean;
+  lateBefore: boolean;
   m3: Operation;
   age: Age;
 begin
+  oldTail := tail;
+  lateBefore := lateFirstValid;
+
   -- check the outputs of this cycle
   if trapOut then
     assert trapCurrent "a trap of an old region reaches the new one";
-    frontEndTrapped := true;
+    frontTrapped[trapRegion] := true;
   endif;
   if pipe[5].valid then
     assert pipe[5].current "fwd_valid for a cancelled load";
     if !pipe[5].correct then
-      regionWrong := true;
+      regionWrong[pipe[5].region] := true;
     endif;
   endif;
 
@@ -458,6 +497,7 @@ begin
     next[5].valid := true;
     next[5].store := false;
     next[5].current := pipe[4].current;
+    next[5].region := pipe[4].region;
     next[5].cause := pipe[4].cause;
     next[5].hit := pipe[4].forward;
     if pipe[4].forward then
@@ -488,7 +528,24 @@ begin
   ClearOperation(m3);
   if pipe[3].valid & !rollbackPending then
     m3 := pipe[3];
+    m3.bufferFull := m3.store & Distance(head, tail) >= SLOTS;
     DecideM3(m3);
+    if m3.store & m3.logged then
+      m3.slot := SlotOf(tail);
+    endif;
+
+    -- protected store against the protected loads of its own region
+    if m3.store & m3.protect then
+      if m3.cause = ALIAS_HIT then
+        assert m3.mayAlias "ALIAS against a load of another region";
+      endif;
+      if m3.mustAlias & !regionTrapped[m3.region] then
+        assert m3.cause != NO_TRAP "a protected store passes a protected load of its region";
+      endif;
+    endif;
+    if m3.cause != NO_TRAP then
+      regionTrapped[m3.region] := true;
+    endif;
     if !m3.store & m3.forward then
       assert !isundefined(slots[m3.youngestSlot].address) "forwarding read of a freed slot";
       m3.forwardAddress := slots[m3.youngestSlot].address;
@@ -501,6 +558,8 @@ begin
     endif;
     next[4] := m3;
     undefine next[4].protect;
+    undefine next[4].mustAlias;
+    undefine next[4].mayAlias;
     undefine next[4].value;
     undefine next[4].bufferFull;
     undefine next[4].youngestSlot;
@@ -521,6 +580,7 @@ begin
       nextTrap := true;
       nextCause := FALSE_MATCH;
       nextCurrent := pipe[4].current;
+      nextRegion := pipe[4].region;
     endif;
   endif;
   if !nextTrap & m3.valid & command != ROLLBACK then
@@ -528,7 +588,12 @@ begin
       nextTrap := true;
       nextCause := m3.cause;
       nextCurrent := m3.current;
+      nextRegion := m3.region;
     endif;
+  endif;
+  -- a commit or rollback on the pins arms the report for the next cycle
+  if command != NO_COMMAND then
+    trapReported := false;
   endif;
   if nextTrap & trapReported then
     nextTrap := false;
@@ -545,21 +610,10 @@ begin
     ClearOperation(next[3]);
   endif;
 
-  -- stage 2 from stage 1: set, slot allocation, macro read
-  oldTail := tail;
-  allocate := false;
+  -- stage 2 from stage 1: set and macro read
   if pipe[1].valid & !rollbackPending then
     next[2] := pipe[1];
     next[2].set := SetOf(next[2].address);
-    next[2].bufferFull := false;
-    if next[2].store then
-      if Distance(head, tail) < SLOTS then
-        allocate := true;
-        next[2].slot := SlotOf(tail);
-      else
-        next[2].bufferFull := true;
-      endif;
-    endif;
     for w: WayIndex do
       if isundefined(table[next[2].set][w].tag) then
         undefine next[2].word[w];
@@ -579,21 +633,29 @@ begin
 
   -- stage 1 from the pins, with the expected bytes of the load
   ClearOperation(incoming);
-  if command = COMMIT then
-    assert !regionWrong "a committed region holds a load with wrong bytes";
-    committed := speculative;
-  endif;
   if present then
     incoming.valid := true;
     incoming.store := isStore;
     incoming.protect := protect;
+    incoming.region := r;
     incoming.address := a;
     incoming.mask := m;
     incoming.current := true;
+    if isStore & protect then
+      incoming.mustAlias := Overlaps(protectedBytes[r][a], m);
+      incoming.mayAlias := exists b: Address do
+        SetOf(b) = SetOf(a) & TagOf(b) = TagOf(a) & Overlaps(protectedBytes[r][b], m) end;
+    endif;
+    if !isStore & protect then
+      protectedBytes[r][a] := WithBytes(protectedBytes[r][a], m);
+    endif;
     if Watched(a, m) then
       if isStore then
         incoming.value := v;
         speculative := v;
+        if r = frontOpen then
+          openValue := v;
+        endif;
         if v = 1 then
           marked := true;
         endif;
@@ -605,26 +667,59 @@ begin
   endif;
   next[1] := incoming;
 
-  -- region end marks everything in flight as old
-  if command != NO_COMMAND then
+  -- a commit closes the open region, the next one keeps running
+  if command = COMMIT then
+    assert !regionWrong[frontOpen] "a committed region holds a load with wrong bytes";
+    committed := openValue;
+    openValue := speculative;
     for k: Stage do
-      if next[k].valid & !(k = 1 & command = COMMIT) then
+      if next[k].valid & next[k].region = frontOpen then
         next[k].current := false;
       endif;
     endfor;
-    if nextTrap then
+    if nextTrap & nextRegion = frontOpen then
       nextCurrent := false;
     endif;
+    regionTrapped[frontOpen] := false;
+    for b: Address do
+      protectedBytes[frontOpen][b] := 0;
+    endfor;
   endif;
+
+  -- a rollback discards both regions
   if command = ROLLBACK then
+    for k: Stage do
+      if next[k].valid then
+        next[k].current := false;
+      endif;
+    endfor;
     speculative := committed;
-    regionWrong := false;
+    openValue := committed;
+    for i: Region do
+      regionWrong[i] := false;
+      regionTrapped[i] := false;
+      for b: Address do
+        protectedBytes[i][b] := 0;
+      endfor;
+    endfor;
     nextTrap := false;
   endif;
 
-  -- M3 writes the entry and the slot
+  -- forget the slot released in the previous cycle, before a store in M3 can take it again
+  if released[LAST_AGE] then
+    s := SlotOf((head + POINTERS - 1) % POINTERS);
+    if !InRange(s, head, tail) then
+      undefine slots[s];
+    endif;
+  endif;
+
+  -- M3 writes the entry, and a store takes the tail slot and writes it
   if m3.valid & m3.cause != BUFFER_FULL & m3.cause != SET_FULL & m3.cause != ALIAS_HIT then
     if m3.store then
+      assert m3.slot = SlotOf(tail) & Distance(head, tail) < SLOTS "a store writes a slot other than the tail";
+      assert !owner[m3.slot] "a reused slot still owns an entry";
+      undefine slots[m3.slot];
+      slots[m3.slot].region := m3.region;
       slots[m3.slot].address := m3.address;
       slots[m3.slot].mask := m3.mask;
       if Watched(m3.address, m3.mask) then
@@ -633,6 +728,16 @@ begin
       slots[m3.slot].set := m3.set;
       slots[m3.slot].way := m3.way;
       owner[m3.slot] := true;
+      if m3.region != openParity & !nextFirstValid & !lateFirstValid then
+        if FAULT = 5 then
+          lateFirst := tail;
+          lateFirstValid := true;
+        else
+          nextFirst := tail;
+          nextFirstValid := true;
+        endif;
+      endif;
+      tail := Advance(tail, 1);
       if m3.takeover then
         assert table[m3.set][m3.way].valid & !table[m3.set][m3.way].committed
                & table[m3.set][m3.way].kind = STORE & table[m3.set][m3.way].slot = m3.takeoverSlot
@@ -643,9 +748,10 @@ begin
       endif;
     endif;
     if m3.logged then
-      assert !commitPending "an entry is written in the cycle a commit applies";
+      assert !commitPending | m3.region != openParity "an open-region entry is written in the cycle its commit applies";
       table[m3.set][m3.way].valid := true;
       table[m3.set][m3.way].committed := false;
+      table[m3.set][m3.way].region := m3.region;
       table[m3.set][m3.way].tag := TagOf(m3.address);
       table[m3.set][m3.way].mask := m3.mask;
       if m3.store then
@@ -655,14 +761,6 @@ begin
         table[m3.set][m3.way].kind := LOAD;
         undefine table[m3.set][m3.way].slot;
       endif;
-    endif;
-  endif;
-
-  -- forget the slot released in the previous cycle, once no forwarding read can need it
-  if released[LAST_AGE] then
-    s := SlotOf((head + POINTERS - 1) % POINTERS);
-    if !InRange(s, head, tail) then
-      undefine slots[s];
     endif;
   endif;
 
@@ -729,20 +827,26 @@ begin
     stall := 0;
   endif;
 
-  -- slot allocation at M1
-  if allocate then
-    s := SlotOf(tail);
-    undefine slots[s];
-    owner[s] := false;
-    tail := Advance(tail, 1);
-  endif;
-
-  -- registered commit
+  -- registered commit acts on the open region only
   if commitPending then
-    commitPointer := oldTail;
+    if nextFirstValid & FAULT != 1 & FAULT != 4 then
+      x := nextFirst;
+    else
+      x := oldTail;
+    endif;
+    y := commitPointer;
+    while y != tail do
+      if Distance(commitPointer, y) < Distance(commitPointer, x) then
+        assert slots[SlotOf(y)].region = openParity "a commit commits a next-region store";
+      else
+        assert slots[SlotOf(y)].region != openParity "a commit leaves an open-region store uncommitted";
+      endif;
+      y := Advance(y, 1);
+    endwhile;
+    commitPointer := x;
     for i: SetIndex do
       for w: WayIndex do
-        if table[i][w].valid then
+        if table[i][w].valid & (table[i][w].region = openParity | FAULT = 1) then
           if table[i][w].kind = LOAD then
             ClearEntry(table[i][w]);
           else
@@ -751,7 +855,11 @@ begin
         endif;
       endfor;
     endfor;
-    trapReported := false;
+    openParity := 1 - openParity;
+    undefine nextFirst;
+    nextFirstValid := false;
+    undefine lateFirst;
+    lateFirstValid := false;
   endif;
 
   -- registered rollback
@@ -763,6 +871,10 @@ begin
       x := Advance(x, 1);
     endwhile;
     tail := commitPointer;
+    undefine nextFirst;
+    nextFirstValid := false;
+    undefine lateFirst;
+    lateFirstValid := false;
     for i: SetIndex do
       for w: WayIndex do
         if table[i][w].valid & !table[i][w].committed then
@@ -770,7 +882,14 @@ begin
         endif;
       endfor;
     endfor;
-    trapReported := false;
+  endif;
+
+  -- the late record of FAULT 5 lands one cycle after the write
+  if lateBefore & !commitPending & !rollbackPending then
+    nextFirst := lateFirst;
+    nextFirstValid := true;
+    undefine lateFirst;
+    lateFirstValid := false;
   endif;
 
   -- trap flop
@@ -778,10 +897,12 @@ begin
   if nextTrap then
     trapCause := nextCause;
     trapCurrent := nextCurrent;
+    trapRegion := nextRegion;
     trapReported := true;
   else
     undefine trapCause;
     undefine trapCurrent;
+    undefine trapRegion;
   endif;
 
   pipe := next;
@@ -790,48 +911,71 @@ begin
 
   -- front end bookkeeping
   if present then
-    quiet := 0;
-  elsif quiet < 5 then
-    quiet := quiet + 1;
-  endif;
-  if command != NO_COMMAND then
-    frontEndTrapped := false;
-  endif;
-  if present then
     runOperations := runOperations + 1;
-  endif;
-  if command = ROLLBACK then
-    regionOperations := 0;
-    regionStores := 0;
-  elsif command = COMMIT then
-    regionOperations := present ? 1 : 0;
-    regionStores := (present & isStore) ? 1 : 0;
-  elsif present then
-    regionOperations := regionOperations + 1;
     if isStore then
-      regionStores := regionStores + 1;
+      runStores := runStores + 1;
     endif;
   endif;
+  if present & r = frontOpen then
+    openQuiet := 0;
+    openOperations := openOperations + 1;
+  elsif openQuiet < 5 then
+    openQuiet := openQuiet + 1;
+  endif;
+  if present & r != frontOpen then
+    nextQuiet := 0;
+    nextOperations := nextOperations + 1;
+    nextStarted := true;
+  elsif nextQuiet < 5 then
+    nextQuiet := nextQuiet + 1;
+  endif;
+  if command = COMMIT then
+    frontOpen := 1 - frontOpen;
+    openQuiet := nextQuiet;
+    openOperations := nextOperations;
+    nextQuiet := 5;
+    nextOperations := 0;
+    nextStarted := false;
+  elsif command = ROLLBACK then
+    openQuiet := 5;
+    nextQuiet := 5;
+    openOperations := 0;
+    nextOperations := 0;
+    nextStarted := false;
+    for i: Region do
+      frontTrapped[i] := false;
+    endfor;
+  endif;
 end;
 
-function OperationAllowed(command: Command): boolean;
+-- an open-region operation never follows a next-region one, and none is presented with the commit
+function OperationAllowed(r: Region; command: Command): boolean;
 begin
-  return (command = COMMIT | regionOperations < REGION_OPERATIONS) & runOperations < RUN_OPERATIONS;
+  if runOperations >= RUN_OPERATIONS then
+    return false;
+  elsif command = ROLLBACK then
+    return r = frontOpen;
+  elsif r = frontOpen then
+    return !nextStarted & command != COMMIT;
+  else
+    return openOperations > 0;
+  endif;
 end;
 
-function StoreAllowed(command: Command): boolean;
+function ProtectAllowed(protect: boolean): boolean;
 begin
-  return command = COMMIT | regionStores < REGION_STORES;
+  return STORE_PROTECT = 2 | (STORE_PROTECT = 1) = protect;
 end;
 
 function CommandAllowed(command: Command; ready: boolean): boolean;
 begin
   if !ready & !READY_LOW then
     return false;
-  elsif command != NO_COMMAND & regionOperations = 0 then
-    return false;
   elsif command = COMMIT then
-    return quiet = 5 & !frontEndTrapped & !trapOut;
+    return openOperations > 0 & openQuiet = 5 & !frontTrapped[frontOpen]
+           & !(trapOut & trapCurrent & trapRegion = frontOpen);
+  elsif command = ROLLBACK then
+    return openOperations + nextOperations > 0;
   else
     return true;
   endif;
@@ -860,7 +1004,13 @@ startstate "reset"
     trapOut := false;
     undefine trapCause;
     undefine trapCurrent;
+    undefine trapRegion;
     trapReported := false;
+    undefine nextFirst;
+    nextFirstValid := false;
+    undefine lateFirst;
+    lateFirstValid := false;
+    openParity := 0;
     bufferCount := 0;
     readInFlight := false;
     for k: Age do
@@ -868,41 +1018,52 @@ startstate "reset"
     endfor;
     l1 := 0;
     speculative := 0;
+    openValue := 0;
     committed := 0;
     for k: 1..2 do
       undefine l1Pending[k];
       l1Pending[k].valid := false;
     endfor;
-    quiet := 5;
-    regionOperations := 0;
-    regionStores := 0;
+    frontOpen := 0;
+    nextStarted := false;
+    openQuiet := 5;
+    nextQuiet := 5;
+    openOperations := 0;
+    nextOperations := 0;
+    for i: Region do
+      frontTrapped[i] := false;
+      regionWrong[i] := false;
+      regionTrapped[i] := false;
+      for b: Address do
+        protectedBytes[i][b] := 0;
+      endfor;
+    endfor;
     marked := false;
     runOperations := 0;
-    frontEndTrapped := false;
+    runStores := 0;
     stall := 0;
-    regionWrong := false;
   end;
 
 ruleset command: Command; ready: boolean do
   rule "idle"
     CommandAllowed(command, ready)
   ==>
-    Cycle(false, false, false, 0, 1, 0, command, ready);
+    Cycle(false, false, false, 0, 0, 1, 0, command, ready);
   endrule;
 
-  ruleset a: Address; m: Mask; protect: boolean do
+  ruleset r: Region; a: Address; m: Mask; protect: boolean do
     rule "load"
-      CommandAllowed(command, ready) & OperationAllowed(command) & protect & m != 2
+      CommandAllowed(command, ready) & OperationAllowed(r, command) & protect & m != 2
     ==>
-      Cycle(true, false, protect, a, m, 0, command, ready);
+      Cycle(true, false, protect, r, a, m, 0, command, ready);
     endrule;
 
     ruleset v: Value do
       rule "store"
-        CommandAllowed(command, ready) & OperationAllowed(command) & StoreAllowed(command)
-        & m != 2 & (Watched(a, m) | v = 0) & (v = 0 | !marked) & !protect
+        CommandAllowed(command, ready) & OperationAllowed(r, command) & runStores < RUN_STORES
+        & m != 2 & (Watched(a, m) | v = 0) & (v = 0 | !marked) & ProtectAllowed(protect)
       ==>
-        Cycle(true, true, protect, a, m, v, command, ready);
+        Cycle(true, true, protect, r, a, m, v, command, ready);
       endrule;
     endruleset;
   endruleset;
@@ -927,6 +1088,27 @@ invariant "committed entries lie between head and the commit pointer"
       (table[i][w].kind = STORE
          -> (table[i][w].committed = InRange(table[i][w].slot, head, commitPointer)))
       & (table[i][w].kind = LOAD -> !table[i][w].committed)
+  end end;
+
+invariant "a store entry has the region of its slot"
+  forall i: SetIndex do forall w: WayIndex do
+    (table[i][w].valid & table[i][w].kind = STORE & !table[i][w].committed)
+    -> table[i][w].region = slots[table[i][w].slot].region
+  end end;
+
+-- region
+invariant "next-region slots follow the open region's, from the recorded slot"
+  ((nextFirstValid -> Distance(commitPointer, nextFirst) < Distance(commitPointer, tail))
+   & forall s: SlotIndex do
+       InRange(s, commitPointer, tail)
+       -> ((slots[s].region != openParity)
+           = (nextFirstValid & SlotAge(s, commitPointer) >= Distance(commitPointer, nextFirst)))
+     end);
+
+invariant "uncommitted next-region entries exist only while the next region runs"
+  forall i: SetIndex do forall w: WayIndex do
+    (table[i][w].valid & !table[i][w].committed & table[i][w].region != openParity)
+    -> (nextStarted | commitPending | rollbackPending)
   end end;
 
 -- order
