@@ -26,6 +26,7 @@ package cau_model_pkg;
     logic [47:3]  mem_addr;
     logic [7:0]   mem_mask;
     logic [63:0]  mem_wdata;
+    logic         mem_region;
     logic         commit;
     logic         rollback;
     logic         drain_ready;
@@ -52,6 +53,7 @@ package cau_model_pkg;
     logic [4:0]  set;
     logic [7:0]  mask;
     logic [63:0] data;
+    bit          region;
     bit          committed;
     longint      commit_cycle;
     bit          accepted;
@@ -64,6 +66,7 @@ package cau_model_pkg;
     logic [7:0]  mask;
     bit          is_store;
     int          owner;
+    bit          region;
     bit          committed;
   } entry_t;
 
@@ -84,6 +87,8 @@ package cau_model_pkg;
     logic [63:0] data_a;
     logic [63:0] data_b;
     int          resolved;
+    bit          region;
+    bit          either_config;
     bit          cancel4;
     bit          cancel5;
   } op_t;
@@ -134,6 +139,16 @@ package cau_model_pkg;
     bit          quiesce;
     longint      quiesce_commit;
 
+    // A waiting change may apply from apply_from on, and must from apply_strict on
+    bit          apply_open;
+    longint      apply_from;
+    bit          apply_strict_known;
+    longint      apply_strict;
+    longint      applied_op;
+
+    // parity of the open region
+    bit          open_region;
+
     // trap record
     bit          record_valid;
     bit          record_overrun;
@@ -174,6 +189,7 @@ package cau_model_pkg;
     int          false_match_latency_max;
     int          fwd_latency_max;
     int          reported_traps;
+    bit          last_trap_region;
     int          cause_count [8];
     int          loads_done;
     int          stores_buffered;
@@ -234,6 +250,10 @@ package cau_model_pkg;
       seed = apb_seed;
       cfg_pending = 0;
       quiesce = 0;
+      apply_open = 0;
+      apply_strict_known = 0;
+      applied_op = -1;
+      open_region = 0;
       drain_prev_valid = 0;
       drain_prev_accepted = 0;
       drain_deadline = -1;
@@ -249,6 +269,8 @@ package cau_model_pkg;
       record_valid = 0;
       record_overrun = 0;
       record_known = 1;
+      record_clearing = 0;
+      record_pushed_while_clearing = 0;
     endfunction
 
     function void apb_write_ctrl(logic [31:0] value);
@@ -267,6 +289,9 @@ package cau_model_pkg;
     function void config_applied();
       cfg_pending = 0;
       quiesce = 0;
+      apply_open = 0;
+      apply_strict_known = 0;
+      applied_op = -1;
       alias_en = apb_alias_en;
       seed = apb_seed;
     endfunction
@@ -365,35 +390,37 @@ package cau_model_pkg;
       return (age == 3) ? 1 : 0;
     endfunction
 
-    function int takeover_count(logic [4:0] set, logic [28:0] tag, logic [7:0] mask);
+    function int takeover_count(logic [4:0] set, logic [28:0] tag, logic [7:0] mask, bit region);
       int count;
       count = 0;
       foreach (entries[i])
         if (entries[i].set == set && entries[i].tag == tag && entries[i].is_store &&
-            !entries[i].committed && (entries[i].mask & ~mask) == 0)
+            !entries[i].committed && entries[i].region == region && (entries[i].mask & ~mask) == 0)
           count++;
       return count;
     endfunction
 
-    function bit load_covered(logic [4:0] set, logic [28:0] tag, logic [7:0] mask);
+    function bit load_covered(logic [4:0] set, logic [28:0] tag, logic [7:0] mask, bit region);
       foreach (entries[i])
         if (entries[i].set == set && entries[i].tag == tag && !entries[i].is_store &&
-            (mask & ~entries[i].mask) == 0)
+            entries[i].region == region && (mask & ~entries[i].mask) == 0)
           return 1;
       return 0;
     endfunction
 
-    function bit load_overlap(logic [4:0] set, logic [28:0] tag, logic [7:0] mask);
+    function bit load_overlap(logic [4:0] set, logic [28:0] tag, logic [7:0] mask, bit region);
       foreach (entries[i])
         if (entries[i].set == set && entries[i].tag == tag && !entries[i].is_store &&
-            (mask & entries[i].mask) != 0)
+            entries[i].region == region && (mask & entries[i].mask) != 0)
           return 1;
       return 0;
     endfunction
 
     // Say whether an op presented in cycle t has one specified outcome
-    function bit op_safe(longint t, bit is_store, bit protect, logic [47:3] addr, logic [7:0] mask);
+    function bit op_safe(longint t, bit is_store, bit protect, logic [47:3] addr, logic [7:0] mask,
+                         int region = -1);
       logic [4:0] set;
+      bit own;
       logic [28:0] tag;
       bit need_way;
       int count_max;
@@ -402,9 +429,10 @@ package cau_model_pkg;
       int slots_min;
       set = set_hash(addr, seed);
       tag = addr[31:3];
+      own = (region < 0) ? open_region : region[0];
       if (is_store) begin
         int takers;
-        takers = takeover_count(set, tag, mask);
+        takers = takeover_count(set, tag, mask, own);
         if (takers > 1)
           return 0;
         need_way = takers == 0;
@@ -422,7 +450,7 @@ package cau_model_pkg;
         if ((slots_max >= SLOTS) != (slots_min >= SLOTS))
           return 0;
       end else begin
-        need_way = protect && alias_en && !load_covered(set, tag, mask);
+        need_way = protect && alias_en && !load_covered(set, tag, mask, own);
       end
       if (need_way) begin
         count_max = 0;
@@ -494,10 +522,22 @@ package cau_model_pkg;
       op_t op;
       logic [4:0] set;
       logic [28:0] tag;
+      logic [31:0] seed_used;
+      bit alias_used;
       bit quiesced;
-      set = set_hash(in.mem_addr, seed);
-      tag = in.mem_addr[31:3];
+      bit either;
+      bit region;
+      region = in.mem_region;
       quiesced = quiesce && t >= quiesce_commit;
+
+      // In the window where the change may apply, work out the outcome under the new configuration
+      either = quiesced && apply_open && t >= apply_from;
+      seed_used = either ? apb_seed : seed;
+      alias_used = either ? apb_alias_en : alias_en;
+      if (either)
+        quiesced = 0;
+      set = set_hash(in.mem_addr, seed_used);
+      tag = in.mem_addr[31:3];
       op.t = t;
       op.is_store = in.mem_store;
       op.addr = in.mem_addr;
@@ -510,10 +550,15 @@ package cau_model_pkg;
       op.data_a = '0;
       op.data_b = '0;
       op.resolved = 0;
+      op.region = region;
+      op.either_config = either;
       op.cancel4 = 0;
       op.cancel5 = 0;
-      if (!op_safe(t, in.mem_store, in.mem_protect, in.mem_addr, in.mem_mask))
+      if (!either && !op_safe(t, in.mem_store, in.mem_protect, in.mem_addr, in.mem_mask, int'(region)))
         $display("MODEL NOTE cycle %0d: op with an unspecified outcome presented (addr %h)", t, in.mem_addr);
+      if (either && (in.mem_store || set_count(set) != 0))
+        $display("MODEL NOTE cycle %0d: op in the window of a configuration change is not followed (addr %h)",
+                 t, in.mem_addr);
 
       if (in.mem_store) begin
         int take;
@@ -521,25 +566,28 @@ package cau_model_pkg;
         bit set_full;
         bit alias_hit;
         int cause;
+
+        // Take over only an uncommitted store entry of the op's own region
         take = -1;
         foreach (entries[i])
           if (take < 0 && entries[i].set == set && entries[i].tag == tag && entries[i].is_store &&
-              !entries[i].committed && (entries[i].mask & ~in.mem_mask) == 0)
+              !entries[i].committed && entries[i].region == region && (entries[i].mask & ~in.mem_mask) == 0)
             take = i;
         buffer_full = slots_held(t) >= SLOTS;
         set_full = take < 0 && set_count(set, t) >= WAYS;
-        alias_hit = in.mem_protect && alias_en && load_overlap(set, tag, in.mem_mask);
+        alias_hit = in.mem_protect && alias_used && load_overlap(set, tag, in.mem_mask, region);
         cause = quiesced ? CAUSE_QUIESCE : buffer_full ? CAUSE_BUFFER_FULL :
                 set_full ? CAUSE_SET_FULL : alias_hit ? CAUSE_ALIAS : CAUSE_NONE;
-        op.cause4_a = cause;
+        op.cause4_a = either ? CAUSE_QUIESCE : cause;
         op.cause4_b = cause;
-        if (cause == CAUSE_NONE) begin
+        if (cause == CAUSE_NONE && !either) begin
           store_t store;
           store.id = next_id++;
           store.addr = in.mem_addr;
           store.set = set;
           store.mask = in.mem_mask;
           store.data = in.mem_wdata;
+          store.region = region;
           store.committed = 0;
           store.commit_cycle = -1;
           store.accepted = 0;
@@ -556,6 +604,7 @@ package cau_model_pkg;
             entry.mask = in.mem_mask;
             entry.is_store = 1;
             entry.owner = store.id;
+            entry.region = region;
             entry.committed = 0;
             entries.push_back(entry);
           end
@@ -569,8 +618,8 @@ package cau_model_pkg;
         bit false_a;
         bit false_b;
         int base_cause;
-        covered = load_covered(set, tag, in.mem_mask);
-        need_way = in.mem_protect && alias_en && !covered;
+        covered = load_covered(set, tag, in.mem_mask, region);
+        need_way = in.mem_protect && alias_used && !covered;
         set_full = need_way && set_count(set, t) >= WAYS;
         forward_result(t, in.mem_addr, set, in.mem_mask, 1, op.hit_a, op.mask_a, op.data_a, partial_a, false_a);
         forward_result(t, in.mem_addr, set, in.mem_mask, 0, op.hit_b, op.mask_b, op.data_b, partial_b, false_b);
@@ -581,14 +630,24 @@ package cau_model_pkg;
         op.cause4_b = base_cause != CAUSE_NONE ? base_cause : partial_b ? CAUSE_PARTIAL : CAUSE_NONE;
         op.cause5_a = (op.cause4_a == CAUSE_NONE && false_a) ? CAUSE_FALSE_MATCH : CAUSE_NONE;
         op.cause5_b = (op.cause4_b == CAUSE_NONE && false_b) ? CAUSE_FALSE_MATCH : CAUSE_NONE;
+
+        // Alternative A traps QUIESCE, B is served under the new configuration
+        if (either) begin
+          op.cause4_a = CAUSE_QUIESCE;
+          op.cause5_a = CAUSE_NONE;
+          op.hit_a = op.hit_b;
+          op.mask_a = op.mask_b;
+          op.data_a = op.data_b;
+        end
         loads_done++;
-        if (base_cause == CAUSE_NONE && need_way) begin
+        if (base_cause == CAUSE_NONE && need_way && !either) begin
           entry_t entry;
           entry.set = set;
           entry.tag = tag;
           entry.mask = in.mem_mask;
           entry.is_store = 0;
           entry.owner = -1;
+          entry.region = region;
           entry.committed = 0;
           entries.push_back(entry);
         end
@@ -596,26 +655,51 @@ package cau_model_pkg;
       ops[t] = op;
     endfunction
 
+    // Open the window of a waiting change once the table's last entry is cleared at the end of cycle e
+    function void note_quiet_table(longint e);
+      if (!quiesce || apply_open || e < quiesce_commit || stores.size() != 0 || entries.size() != 0)
+        return;
+      apply_open = 1;
+      apply_from = e + 1;
+      apply_strict_known = 1;
+      apply_strict = e + 5;
+    endfunction
+
+    // An op of the window was served under the new configuration, so every later op is
+    function void config_seen_applied(longint t);
+      if (applied_op < 0 || t < applied_op)
+        applied_op = t;
+    endfunction
+
     function void commit(longint t);
       bit was_idle;
       was_idle = committed_waiting() == 0;
+
+      // Close the open region only; the next region's stores and entries become the open region's
       foreach (stores[i])
-        if (!stores[i].committed) begin
+        if (!stores[i].committed && stores[i].region == open_region) begin
           stores[i].committed = 1;
           stores[i].commit_cycle = t;
         end
       for (int i = entries.size() - 1; i >= 0; i--)
-        if (!entries[i].is_store)
+        if (entries[i].region == open_region && !entries[i].is_store)
           entries.delete(i);
-        else
+        else if (entries[i].region == open_region)
           entries[i].committed = 1;
+      open_region = !open_region;
       armed = 1;
       if (cfg_pending && !quiesce) begin
         quiesce = 1;
         quiesce_commit = t;
       end
-      if (was_idle && committed_waiting() > 0 && !drain_prev_valid)
+      // A load of the next region presented before the commit may take the buffer read of c to c+3
+      if (was_idle && committed_waiting() > 0 && !drain_prev_valid) begin
         drain_deadline = t + 4;
+        for (longint k = t - 4; k < t; k++)
+          if (ops.exists(k))
+            if (!ops[k].is_store)
+              drain_deadline = -1;
+      end
     endfunction
 
     function void rollback(longint t);
@@ -691,12 +775,18 @@ package cau_model_pkg;
 
       // memory side
       release_stores(t);
+      note_quiet_table(t - 1);
+      if (quiesce && apply_strict_known && t >= apply_strict)
+        config_applied();
+      if (quiesce && applied_op >= 0 && t > applied_op + 4)
+        config_applied();
       if (commit_now)
         commit(t);
       if (in.mem_valid)
         memory_op(t, in);
       if (rollback_now)
         rollback(t);
+      note_quiet_table(t);
 
       // drain handshake
       if (drain_prev_valid && in.drain_ready) begin
@@ -840,6 +930,7 @@ package cau_model_pkg;
         end
         if (matched) begin
           armed = 0;
+          last_trap_region = ops[t].region;
           push_record(k, int'(out.trap_cause), ops[t].addr);
 
           // Record the latency of each trap from its op's address
@@ -963,6 +1054,22 @@ package cau_model_pkg;
       drain_prev_valid = 1;
     endfunction
 
+    // Once an op is served under a new configuration, no later op traps QUIESCE
+    function void check_apply_order(longint k);
+      for (longint t = k - 5; t <= k - 4; t++) begin
+        if (!ops.exists(t))
+          continue;
+        if (ops[t].either_config && ops[t].resolved != 0) begin
+          if (ops[t].resolved == 2)
+            config_seen_applied(t);
+          else if (applied_op >= 0 && t > applied_op)
+            fail(k, $sformatf("op of cycle %0d trapped QUIESCE after the op of cycle %0d was served under the new configuration",
+                              t, applied_op));
+          ops[t].either_config = 0;
+        end
+      end
+    endfunction
+
     // Compare the outputs of cycle k
     function void check(longint k, core_out_t out, bit in_reset);
       if (!ready && out.ready) begin
@@ -977,6 +1084,7 @@ package cau_model_pkg;
       check_registers(k, out);
       check_forward(k, out);
       check_trap(k, out);
+      check_apply_order(k);
       check_drain(k, out);
       begin
         longint old [$];

@@ -20,6 +20,9 @@ module checkpoint_alias_tb;
 
   localparam int WINDOW = 128;
 
+  localparam int STREAM_WORKLOAD = 0;
+  localparam int STREAM_LOADS = 1;
+
   // clocks and resets
   real    period_ns;
   logic   clk_core;
@@ -73,6 +76,7 @@ module checkpoint_alias_tb;
     .mem_addr     (cin.mem_addr),
     .mem_mask     (cin.mem_mask),
     .mem_wdata    (cin.mem_wdata),
+    .mem_region   (cin.mem_region),
     .fwd_valid    (fwd_valid),
     .fwd_hit      (fwd_hit),
     .fwd_mask     (fwd_mask),
@@ -113,10 +117,20 @@ module checkpoint_alias_tb;
   bit     core_in_reset;
   longint reset_pin_cycle;
   longint release_cycle;
+  longint ready_fall_cycle;
   bit     ready_late_reported;
   int     bench_errors;
   longint last_mem;
   longint last_rollback;
+
+  // region order of the front end
+  bit     op_next;
+  bit     next_presented;
+  longint last_open_mem;
+  longint last_next_mem;
+  bit     region_trapped [2];
+  int     traps_counted;
+  int     next_ops_count;
   bit     trap_seen;
   longint random_stop;
   bit     allow_rule_break;
@@ -127,6 +141,7 @@ module checkpoint_alias_tb;
   int     drain_mode;
   int     drain_low_pct;
   int     mem_pct;
+  int     overlap_pct;
   logic [47:3] pool [$];
   int     gen_state;
   longint gen_rollback_at;
@@ -144,12 +159,19 @@ module checkpoint_alias_tb;
   // workload window
   bit     window_active;
   longint window_start;
+  bit     window_trapped;
+  int     forward_errors_seen;
   bit     window_regs [longint];
   bit     window_load [longint];
   bit     window_store [longint];
   int     bundles_ok;
   int     memops_ok;
   int     drains_in_window;
+
+  // region stream
+  logic [47:3] stream_addr [2][16];
+  int     stream_ops;
+  longint stream_boundary;
   int     register_errors_before [longint];
 
   // load results checked at the end of a region
@@ -246,6 +268,7 @@ module checkpoint_alias_tb;
   function automatic void op_store(logic [47:3] addr, logic [7:0] mask, logic [63:0] data, bit protect = 1);
     cin.mem_valid = 1;
     cin.mem_store = 1;
+    cin.mem_region = model.open_region ^ op_next;
     cin.mem_protect = protect;
     cin.mem_addr = addr;
     cin.mem_mask = mask;
@@ -254,15 +277,16 @@ module checkpoint_alias_tb;
 
   // Present a store only where its outcome is specified
   function automatic void safe_store(logic [47:3] addr, logic [7:0] mask, logic [63:0] data, bit protect = 1);
-    if (model.op_safe(cycle, 1, protect, addr, mask))
+    if (model.op_safe(cycle, 1, protect, addr, mask, int'(model.open_region ^ op_next)))
       op_store(addr, mask, data, protect);
-    else if (model.op_safe(cycle, 1, protect, addr, 8'hFF))
+    else if (model.op_safe(cycle, 1, protect, addr, 8'hFF, int'(model.open_region ^ op_next)))
       op_store(addr, 8'hFF, data, protect);
   endfunction
 
   function automatic void op_load(logic [47:3] addr, logic [7:0] mask, bit protect = 1);
     cin.mem_valid = 1;
     cin.mem_store = 0;
+    cin.mem_region = model.open_region ^ op_next;
     cin.mem_protect = protect;
     cin.mem_addr = addr;
     cin.mem_mask = mask;
@@ -319,7 +343,7 @@ module checkpoint_alias_tb;
       protect = chance(60);
       if (is_store && model.slots_in_use() > 200)
         is_store = 0;
-      if (model.op_safe(cycle, is_store, protect, addr, mask)) begin
+      if (model.op_safe(cycle, is_store, protect, addr, mask, int'(model.open_region ^ op_next))) begin
         if (is_store)
           op_store(addr, mask, rand64(), protect);
         else
@@ -361,10 +385,18 @@ module checkpoint_alias_tb;
       end else if (chance(mem_pct)) begin
         random_memory_op();
       end
-    end else if (cycle - last_mem >= 6) begin
-      cin.commit = 1;
-      gen_state = 0;
-      trap_seen = 0;
+    end else begin
+
+      // Present the next region's ops while the open region waits for its commit
+      if (chance(overlap_pct)) begin
+        op_next = 1;
+        random_memory_op();
+      end
+      if (cycle - last_open_mem >= 6 && !region_trapped[model.open_region]) begin
+        cin.commit = 1;
+        gen_state = 0;
+        trap_seen = 0;
+      end
     end
   endfunction
 
@@ -381,6 +413,7 @@ module checkpoint_alias_tb;
     cin.mem_addr = '0;
     cin.mem_mask = '0;
     cin.mem_wdata = '0;
+    cin.mem_region = 0;
     cin.commit = 0;
     cin.rollback = 0;
     case (drain_mode)
@@ -425,6 +458,10 @@ module checkpoint_alias_tb;
     obs_drain[cycle] = drain_valid;
     for (int i = 0; i < 4; i++)
       obs_rd[cycle][i] = ex_rd_data[64 * i +: 64];
+    if (model.reported_traps != traps_counted) begin
+      traps_counted = model.reported_traps;
+      region_trapped[model.last_trap_region] = 1;
+    end
     if (fe_trap) begin
       trap_seen = 1;
       if (fe_trap_cause == 3'(CAUSE_SET_FULL))
@@ -437,22 +474,72 @@ module checkpoint_alias_tb;
     if (window_regs.exists(cycle - 2) && window_regs[cycle - 2] &&
         model.register_errors == register_errors_before[cycle - 2])
       bundles_ok++;
-    if (window_store.exists(cycle - 4) && obs_trap[cycle] == 0)
+    if (window_store.exists(cycle - 1))
       memops_ok++;
-    if (window_load.exists(cycle - 5) && fwd_valid && obs_trap[cycle] == 0 && obs_trap[cycle - 1] == 0)
+    if (window_load.exists(cycle - 5) && fwd_valid && model.forward_errors == forward_errors_seen)
       memops_ok++;
+    forward_errors_seen = model.forward_errors;
+
+    // Any trap from the window's first cycle plus 4 to its last plus 5 voids the memory figure
+    if (window_start >= 0 && cycle >= window_start + 4 && cycle <= window_start + WINDOW - 1 + 5 && obs_trap[cycle] != 0)
+      window_trapped = 1;
   endfunction
 
   // Check the bench's own obligations on the inputs of the ending cycle
   function automatic void check_front_end();
+    bit open_op;
     if (!model.ready || core_reset_wait)
       return;
-    if (cin.commit && !cin.rollback && cycle - last_mem <= 5 && last_rollback <= last_mem && !allow_rule_break)
-      bench_fail($sformatf("bench presented a commit %0d cycles after a memory op", cycle - last_mem));
+    open_op = cin.mem_valid && cin.mem_region == model.open_region;
+    if (!allow_rule_break) begin
+      if (cin.mem_valid && cin.mem_mask == 0)
+        bench_fail("bench presented a memory op with an empty mask");
+      if (cin.commit && !cin.rollback && open_op)
+        bench_fail("bench presented an op of the open region in its commit cycle");
+      if (cin.commit && !cin.rollback && cycle - last_open_mem <= 5 && last_rollback < last_open_mem)
+        bench_fail($sformatf("bench presented a commit %0d cycles after an op of the open region", cycle - last_open_mem));
+      if (open_op && next_presented)
+        bench_fail("bench presented an op of the open region after one of the next region");
+      if (cin.commit && !cin.rollback && region_trapped[model.open_region])
+        bench_fail("bench committed a region in which a trap was reported");
+    end
+
+    // Follow the open region as the block sees it: a commit flips it, a rollback keeps it
     if (cin.mem_valid)
       last_mem = cycle;
-    if (cin.rollback)
+    if (open_op)
+      last_open_mem = cycle;
+    if (cin.mem_valid && !open_op) begin
+      next_presented = 1;
+      last_next_mem = cycle;
+      next_ops_count++;
+    end
+    if (cin.rollback) begin
       last_rollback = cycle;
+      next_presented = 0;
+      region_trapped[0] = 0;
+      region_trapped[1] = 0;
+    end else if (cin.commit) begin
+      last_open_mem = next_presented ? last_next_mem : -100;
+      next_presented = 0;
+      region_trapped[model.open_region] = 0;
+    end
+    if (cin.rollback || cin.commit)
+      op_next = 0;
+  endfunction
+
+  // Forget the front end's region state with the block's
+  function automatic void front_end_reset();
+    op_next = 0;
+    region_trapped[0] = 0;
+    region_trapped[1] = 0;
+    traps_counted = model.reported_traps;
+    next_presented = 0;
+    last_open_mem = -100;
+    last_next_mem = -100;
+    gen_state = 0;
+    gen_rollback_at = -1;
+    trap_seen = 0;
   endfunction
 
   // Core-clock loop: step the model with each cycle's inputs and check the outputs
@@ -482,11 +569,14 @@ module checkpoint_alias_tb;
       if (core_reset_wait) begin
         if (!fe_ready) begin
           core_reset_wait = 0;
+          ready_fall_cycle = cycle;
           model.core_reset();
+          front_end_reset();
         end else if (cycle - reset_pin_cycle > 4) begin
           bench_fail("fe_ready still high 4 cycles after core_rst_n fell");
           core_reset_wait = 0;
           model.core_reset();
+          front_end_reset();
         end
       end
       if (checking && !core_reset_wait) begin
@@ -527,7 +617,7 @@ module checkpoint_alias_tb;
 
   // Present a commit as soon as the region rule allows
   task automatic commit_region();
-    while (cycle - last_mem < 6 || (cin.mem_valid && !cin.mem_store) || cin.mem_valid)
+    while (cycle - last_open_mem < 6 || (cin.mem_valid && cin.mem_region == model.open_region))
       next();
     cin.commit = 1;
     next();
@@ -1854,6 +1944,7 @@ module checkpoint_alias_tb;
       op_store(a, 8'hFF, rand64(), 1);
       next(6);
       cin.commit = 1;
+      op_next = 1;
       op_store(next_region, 8'hFF, rand64(), 1);
       c = cycle;
       next();
@@ -2055,6 +2146,12 @@ module checkpoint_alias_tb;
 
     test_hash_sets();
 
+    quiesce_under_loads(5, 0);
+    quiesce_under_loads(5, 1);
+    quiesce_under_loads(0, 0);
+    quiesce_under_loads(0, 1);
+    quiesce_two_regions();
+
     start_case("quiesce_boundary_op");
     begin
       longint c;
@@ -2070,6 +2167,7 @@ module checkpoint_alias_tb;
 
       // Present a load with the commit, so it belongs to the next region and traps
       cin.commit = 1;
+      op_next = 1;
       op_load(a, 8'hFF, 0);
       c = cycle;
       next();
@@ -2145,6 +2243,81 @@ module checkpoint_alias_tb;
       apb_release_record();
       bg_regs = 0;
     end
+  endtask
+
+  // A seed written while regions of protected loads alone run at full rate. The long fourth region
+  // holds its boundary until the change has surely reached the core.
+  task automatic quiesce_under_loads(int gap, bit by_rollback);
+    int lengths [$];
+    logic [31:0] seed_value;
+    longint boundary;
+    realtime boundary_time;
+    realtime clear_time;
+    bit applied;
+    string name;
+    string spacing;
+    string boundary_kind;
+    spacing = (gap == 0) ? "overlap" : "gap";
+    boundary_kind = by_rollback ? "rollback" : "commit";
+    name = $sformatf("loads_only_quiesce_%s_%s", spacing, boundary_kind);
+    start_case(name);
+    drain_all();
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 16; i++)
+        stream_addr[p][i] = fresh_addr((2 * i + p) % 32);
+    lengths = '{16, 16, 16, 100};
+    for (int i = 0; i < 80; i++)
+      lengths.push_back(16);
+    seed_value = rand32();
+    applied = 0;
+    boundary = -1;
+    fork
+      region_stream(lengths, gap, STREAM_LOADS, by_rollback ? 3 : -1);
+      begin
+        realtime written;
+        logic [31:0] status;
+        while (stream_ops < 52)
+          next();
+        apb_write(REG_SEED, seed_value);
+        written = $realtime;
+        while ($realtime < written + 60.0)
+          next();
+        if (stream_ops >= 48 + 94)
+          bench_fail($sformatf("%s: the seed write ended too late for the long region", name));
+        model.config_arrived();
+
+        // Wait for the boundary that ends the long region, then for the change to apply
+        while (stream_ops < 48 + 100 || stream_boundary < 0 || cycle - stream_boundary > 6)
+          next();
+        boundary = stream_boundary;
+        boundary_time = $realtime;
+        $display("[%0t] %s: region boundary in cycle %0d with the change waiting", $time, name, boundary);
+        while (!applied && $realtime - boundary_time < 1000.0) begin
+          apb_read(REG_STATUS, status);
+          if (!status[0]) begin
+            applied = 1;
+            clear_time = $realtime;
+          end
+        end
+        if (!applied) begin
+          bench_fail($sformatf("%s: CFG_PENDING still set %0.0f ns after the boundary under load traffic",
+                               name, $realtime - boundary_time));
+        end else begin
+          $display("[%0t] %s: CFG_PENDING read 0 %0.0f ns after the boundary", $time, name, clear_time - boundary_time);
+          model.config_applied();
+        end
+      end
+    join
+    if (!by_rollback && boundary >= 0)
+      expect_trap($sformatf("%s: first op from the commit traps QUIESCE", name), boundary + 4, CAUSE_QUIESCE);
+    if (!by_rollback && boundary >= 0 && gap == 0)
+      expect_quiet($sformatf("%s: next region's ops before the commit are served", name), boundary - 5, boundary + 3);
+    next(10);
+    if (!applied) begin
+      apb_wait_config($sformatf("%s: change after the traffic", name));
+      model.config_applied();
+    end
+    set_full_check($sformatf("%s: new seed", name));
   endtask
 
   // Nine addresses of one set under seeds that use every rotation in every group
@@ -2326,6 +2499,321 @@ module checkpoint_alias_tb;
     random_stop = cycle;
     next(40);
     bg_random = 0;
+    rollback_region();
+    drain_all();
+
+    short_core_resets();
+    core_reset_record();
+  endtask
+
+  // Pulse core_rst_n low for exactly four cycles, starting offset ns after a pclk edge
+  task automatic short_core_reset(real offset);
+    @(posedge pclk);
+    #(offset);
+    core_reset_assert();
+    #(4.0 * period_ns);
+    core_reset_release();
+  endtask
+
+  // Report how fast fe_ready fell and rose around a short clk_core reset
+  task automatic report_ready(string name, longint released);
+    longint pin_cycle;
+    pin_cycle = reset_pin_cycle;
+    wait_ready();
+    $display("[%0t] %s: fe_ready fell %0d cycles after the pin and rose %0d cycles after the release",
+             $time, name, ready_fall_cycle - pin_cycle, cycle - released);
+    if (ready_fall_cycle - pin_cycle > 3)
+      bench_fail($sformatf("%s: fe_ready fell %0d cycles after core_rst_n", name, ready_fall_cycle - pin_cycle));
+    if (cycle - released > 64)
+      bench_fail($sformatf("%s: fe_ready rose %0d cycles after core_rst_n", name, cycle - released));
+  endtask
+
+  // Short clk_core resets at twelve phases of pclk, in random traffic and while a seed change crosses
+  task automatic short_core_resets();
+    for (int n = 0; n < 24; n++) begin
+      real offset;
+      bit with_write;
+      longint released;
+      string name;
+      logic [31:0] seed_value;
+      with_write = n >= 12;
+      offset = real'(n % 12) * 10.0 / 12.0;
+      name = $sformatf("short_core_reset offset %0.2f ns", offset);
+      if (with_write)
+        name = {name, " behind a seed write"};
+      start_case(name);
+      if (!with_write) begin
+        random_start();
+        next(120 + 7 * n);
+        short_core_reset(offset);
+        released = cycle;
+        report_ready(name, released);
+        next(100);
+        random_end();
+      end else begin
+
+        // Keep a committed store in the table, so the change waits while loads go on in one region
+        bit stop;
+        drain_mode = DRAIN_HOLD;
+        cin.drain_ready = 0;
+        bg_regs = 1;
+        op_store(fresh_addr(), 8'hFF, rand64(), 0);
+        next();
+        commit_region();
+        stop = 0;
+        seed_value = rand32();
+        fork
+          while (!stop) begin
+            if (model.ready)
+              op_load(fresh_addr(), 8'hFF, chance(50));
+            next();
+          end
+          begin
+            apb_write(REG_SEED, seed_value);
+            repeat (n % 4) @(posedge pclk);
+            short_core_reset(offset);
+            released = cycle;
+            report_ready(name, released);
+            stop = 1;
+          end
+        join
+
+        // A record held from the previous case reads empty once CORE_READY reads 1 again
+        begin
+          logic [31:0] status;
+          #30;
+          apb_read(REG_STATUS, status);
+          $display("[%0t] %s: STATUS %h after fe_ready rose", $time, name, status);
+          if (status[3] && (status[1] || status[2]))
+            bench_fail($sformatf("%s: the trap record survived the clk_core reset (STATUS %h)", name, status));
+          model.record_valid = 0;
+          model.record_overrun = 0;
+          model.record_known = 1;
+        end
+        drain_mode = DRAIN_HIGH;
+        apb_wait_config($sformatf("%s: seed %h", name, seed_value));
+        set_full_check(name);
+        bg_regs = 0;
+      end
+    end
+  endtask
+
+  // Hold a trap record, then reset clk_core alone; the record must read empty once CORE_READY is 1 again
+  task automatic core_reset_record();
+    for (int n = 0; n < 18; n++) begin
+      logic [47:3] a;
+      longint t;
+      realtime trap_time;
+      realtime rise_time;
+      realtime delay;
+      bit copied;
+      bit with_write;
+      bit long_reset;
+      bit seen_low;
+      bit done;
+      string name;
+      string state;
+      string length;
+      with_write = n >= 12;
+      copied = n < 6 || with_write;
+      long_reset = n % 2 == 1 && !with_write;
+      delay = with_write ? 5.0 * (n - 12) : copied ? 7.0 * n : 6.0 * (n - 6);
+      state = with_write ? "copied, seed write" : copied ? "copied" : "in flight";
+      length = long_reset ? "60-cycle" : "4-cycle";
+      name = $sformatf("core_reset_with_record %s, %s reset, delay %0.0f ns", state, length, delay);
+      start_case(name);
+      next(40);
+      model.record_known = 1;
+      apb_release_record();
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      t = cycle;
+      next(4);
+      trap_time = $realtime;
+      next();
+      rollback_region();
+      expect_trap(name, t + 4, CAUSE_ALIAS);
+      if (copied)
+        apb_check_record($sformatf("%s: record held", name));
+      rise_time = 0;
+      seen_low = 0;
+      done = 0;
+      fork
+        begin
+
+          // A seed write just before the reset lets the core take its configuration at once
+          if (with_write) begin
+            apb_write(REG_SEED, rand32());
+            #(delay);
+          end else if (copied) begin
+            #(delay);
+          end else if (delay > $realtime - trap_time) begin
+            #(delay - ($realtime - trap_time));
+          end
+          core_reset_assert();
+          #((long_reset ? 60.0 : 4.0) * period_ns);
+          core_reset_release();
+          wait_ready();
+          rise_time = $realtime;
+        end
+        begin
+          logic [31:0] status;
+          for (int poll = 0; poll < 40 && !done; poll++) begin
+            realtime start;
+            start = $realtime;
+            apb_read(REG_STATUS, status);
+            if (!status[3])
+              seen_low = 1;
+            if (status[3] && (seen_low || (rise_time > 0 && start >= rise_time + 30.0))) begin
+              done = 1;
+              $display("[%0t] %s: CORE_READY reads 1 again (low seen: %0d), TRAP_VALID %0d OVERRUN %0d",
+                       $time, name, seen_low, status[1], status[2]);
+              if (status[1] || status[2])
+                bench_fail($sformatf("%s: the trap record survived the clk_core reset (STATUS %h)", name, status));
+            end
+          end
+          if (!done)
+            bench_fail($sformatf("%s: CORE_READY never read 1 again", name));
+        end
+      join
+      apb_expect(REG_TRAP_CAUSE, 32'h0);
+      apb_expect(REG_TRAP_ADDR_LO, 32'h0);
+      apb_expect(REG_TRAP_ADDR_HI, 32'h0);
+
+      // The next trap is held as usual
+      model.record_valid = 0;
+      model.record_overrun = 0;
+      model.record_known = 1;
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'h0F, rand64(), 1);
+      next(6);
+      rollback_region();
+      apb_check_record($sformatf("%s: next trap", name));
+      apb_release_record();
+    end
+  endtask
+
+  // Pulse presetn low for exactly four pclk cycles at a given time
+  task automatic short_apb_reset(realtime at);
+    if (at > $realtime)
+      #(at - $realtime);
+    presetn = 0;
+    #40;
+    presetn = 1;
+  endtask
+
+  // After a pclk reset the record reads empty, stays empty, takes the next trap and the configuration still arrives
+  task automatic check_after_apb_reset(string name, bit may_hold = 0, logic [47:3] trap_addr = '0);
+    logic [31:0] status;
+    bit held;
+    while (apb_pready !== 1)
+      next();
+    next(2);
+    held = 0;
+    for (int i = 0; i < 6; i++) begin
+      apb_read(REG_STATUS, status);
+      if (i == 0 && may_hold && status[1] && !status[2])
+        held = 1;
+      if (status[1] != held || status[2])
+        bench_fail($sformatf("%s: STATUS %h after the pclk reset, trap record expected %s", name, status,
+                             held ? "held throughout" : "empty"));
+    end
+    if (held) begin
+      logic [47:0] byte_addr;
+      byte_addr = {trap_addr, 3'b000};
+      $display("[%0t] %s: the trap reported at the reset was held", $time, name);
+      apb_expect(REG_TRAP_CAUSE, 32'(CAUSE_ALIAS));
+      apb_expect(REG_TRAP_ADDR_LO, byte_addr[31:0]);
+      apb_expect(REG_TRAP_ADDR_HI, {16'h0, byte_addr[47:32]});
+      model.record_valid = 1;
+      apb_release_record();
+    end
+    apb_expect(REG_TRAP_CAUSE, 32'h0);
+    apb_expect(REG_TRAP_ADDR_LO, 32'h0);
+    apb_expect(REG_TRAP_ADDR_HI, 32'h0);
+    apb_wait_config($sformatf("%s: reset values", name));
+    begin
+      logic [47:3] a;
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'h0F, rand64(), 1);
+      next(6);
+      rollback_region();
+      apb_check_record($sformatf("%s: next trap held", name));
+      apb_release_record();
+    end
+    apb_write(REG_SEED, rand32());
+    apb_wait_config($sformatf("%s: seed written after the reset", name));
+    set_full_check(name);
+  endtask
+
+  // pclk resets around the copy of a trap record, while it is held, and around its release
+  task automatic short_apb_resets();
+    real offsets [$];
+    offsets = '{-10.0, -5.0, 0.0, 1.0, 2.0, 3.0, 4.0, 5.0, 6.0, 7.0, 8.0, 10.0, 12.5, 15.0, 20.0, 25.0, 30.0, 40.0, 50.0,
+                100.0, 300.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0};
+    bg_regs = 1;
+    drain_mode = DRAIN_HIGH;
+    foreach (offsets[n]) begin
+      logic [47:3] a;
+      realtime store_time;
+      string name;
+      name = $sformatf("short_apb_reset %0.0f ns after the trap, phase %0d", offsets[n], n % 9);
+      start_case(name);
+      drain_all();
+
+      // Move the trap against pclk by a whole number of core cycles
+      next(n % 9);
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      store_time = $realtime;
+      next();
+      fork
+        short_apb_reset(store_time + 3.5 * period_ns + offsets[n]);
+        begin
+          next(4);
+          rollback_region();
+        end
+      join
+      model.apb_reset();
+
+      // A trap reported while presetn is low or within 50 ns after may be held
+      check_after_apb_reset(name, offsets[n] <= 0.0, a);
+    end
+
+    for (int n = 1; n <= 8; n++) begin
+      logic [47:3] a;
+      logic [31:0] rdata;
+      logic slverr;
+      logic ready;
+      realtime start;
+      string name;
+      name = $sformatf("short_apb_reset %0d ns after a TRAP_CLEAR's setup phase", 5 * n - 15);
+      start_case(name);
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      next(6);
+      rollback_region();
+      apb_check_record($sformatf("%s: record held", name));
+      @(negedge pclk);
+      start = $realtime;
+      fork
+        apb_transfer(1, REG_TRAP_CLEAR, 32'h1, rdata, slverr, ready);
+        short_apb_reset(start + 10.0 + 5.0 * n - 15.0);
+      join
+      model.apb_reset();
+      check_after_apb_reset(name);
+    end
+    bg_regs = 0;
   endtask
 
   task automatic test_apb_reset();
@@ -2435,14 +2923,102 @@ module checkpoint_alias_tb;
     random_run(1200);
     apb_check_record("record after the pclk reset");
     apb_release_record();
+
+    short_apb_resets();
+  endtask
+
+  // Present regions of memory ops back to back, with reads and writes in every cycle. Each region
+  // ends six cycles after its last op, in a rollback for region number rollback_at and in a commit
+  // otherwise, and the next region's ops follow after gap idle cycles (0 presents them before the
+  // boundary). The workload window opens at op number window_op.
+  task automatic region_stream(int lengths [$], int gap, int kind, int rollback_at = -1, int window_op = -1);
+    longint ends [$];
+    int end_region [$];
+    bit trapped [int];
+    int region;
+    int position;
+    int open_index;
+    int total;
+    longint idle_until;
+    total = 0;
+    foreach (lengths[i])
+      total += lengths[i];
+    region = 0;
+    position = 0;
+    open_index = 0;
+    idle_until = cycle;
+    stream_ops = 0;
+    stream_boundary = -1;
+    while (stream_ops < total || ends.size() != 0) begin
+      int boundary;
+      boundary = 0;
+      for (int port = 0; port < 4; port++)
+        reg_read(port, int'(rand32() % NUM_REGS));
+      reg_write(0, int'(rand32() % NUM_REGS), rand64());
+      reg_write(1, int'(rand32() % NUM_REGS), rand64());
+
+      // A region with a reported trap ends in a rollback
+      for (int p = 0; p < 2; p++)
+        if (region_trapped[p])
+          trapped[(p == model.open_region) ? open_index : open_index + 1] = 1;
+
+      // End the oldest region
+      if (ends.size() != 0 && ends[0] == cycle) begin
+        boundary = (end_region[0] == rollback_at || trapped.exists(end_region[0])) ? 2 : 1;
+        if (boundary == 2)
+          cin.rollback = 1;
+        else
+          cin.commit = 1;
+        stream_boundary = cycle;
+        ends.pop_front();
+        end_region.pop_front();
+      end
+      if (window_op >= 0 && stream_ops == window_op && window_start < 0) begin
+        window_active = 1;
+        window_start = cycle;
+      end
+      if (window_active && cycle == window_start + WINDOW)
+        window_active = 0;
+
+      // Present the next op, of the open region or of the one after it
+      if (stream_ops < total && cycle >= idle_until) begin
+        op_next = region != open_index;
+        if (kind == STREAM_WORKLOAD) begin
+          if (stream_ops % 2 == 0)
+            op_store(stream_addr[0][(region % 2) * 8 + (position / 2) % 8], 8'hFF, rand64(), 1);
+          else
+            op_load(stream_addr[1][(position / 2) % 8], (position % 6 == 1) ? 8'hFF : 8'h0F, (position % 4) == 1);
+        end else begin
+          op_load(stream_addr[region % 2][position % 16], 8'hFF, 1);
+        end
+        stream_ops++;
+        position++;
+        if (position == lengths[region]) begin
+          ends.push_back(cycle + 6);
+          end_region.push_back(region);
+          idle_until = cycle + 1 + gap;
+          region++;
+          position = 0;
+        end
+      end
+
+      // A rollback restarts at the open region, so the ops that follow carry its parity
+      if (boundary == 1)
+        open_index++;
+      if (boundary == 2) begin
+        open_index = region;
+        trapped.delete();
+      end
+      next();
+    end
+    window_active = 0;
   endtask
 
   // Sustained workload and throughput window
   task automatic test_workload();
     logic [47:3] committed_addr [8];
-    logic [47:3] store_addr [8];
-    logic [47:3] load_addr [8];
     int used_sets [$];
+    int lengths [$];
 
     foreach (committed_addr[i]) begin
       int set;
@@ -2450,17 +3026,17 @@ module checkpoint_alias_tb;
       used_sets.push_back(set);
       committed_addr[i] = fresh_addr(set);
     end
-    foreach (store_addr[i]) begin
+    for (int i = 0; i < 16; i++) begin
       int set;
       set = free_set(used_sets);
       used_sets.push_back(set);
-      store_addr[i] = fresh_addr(set);
+      stream_addr[0][i] = fresh_addr(set);
     end
-    foreach (load_addr[i]) begin
+    for (int i = 0; i < 8; i++) begin
       int set;
       set = free_set(used_sets);
       used_sets.push_back(set);
-      load_addr[i] = fresh_addr(set);
+      stream_addr[1][i] = fresh_addr(set);
     end
 
     start_case("workload_fill");
@@ -2472,41 +3048,598 @@ module checkpoint_alias_tb;
     end
     commit_region();
     next(10);
+    bg_regs = 0;
 
+    // Regions of 16 ops, each committed six cycles after its last op while the next one goes on
     start_case("workload_window");
     drain_mode = DRAIN_HIGH;
     cin.drain_ready = 1;
-    window_active = 1;
-    window_start = cycle;
-    for (int i = 0; i < WINDOW; i++) begin
-      for (int port = 0; port < 4; port++)
-        reg_read(port, int'(rand32() % NUM_REGS));
-      reg_write(0, int'(rand32() % NUM_REGS), rand64());
-      reg_write(1, int'(rand32() % NUM_REGS), rand64());
-      if (i % 2 == 0)
-        op_store(store_addr[(i / 2) % 8], 8'hFF, rand64(), 1);
-      else
-        op_load(load_addr[(i / 2) % 8], (i % 6 == 1) ? 8'hFF : 8'h0F, (i % 4) == 1);
-      next();
-    end
-    window_active = 0;
+    for (int i = 0; i < 12; i++)
+      lengths.push_back(16);
+    region_stream(lengths, 0, STREAM_WORKLOAD, -1, 32);
     next(8);
+    if (window_trapped) begin
+      $display("[%0t] a trap in the window voids the memory figure", $time);
+      memops_ok = 0;
+    end
     $display("FIGURE bundles_per_kcycle %0d", bundles_ok * 1000 / WINDOW);
     $display("FIGURE memops_per_kcycle %0d", memops_ok * 1000 / WINDOW);
     $display("FIGURE drains_per_kcycle %0d", drains_in_window * 1000 / WINDOW);
     if (bundles_ok < WINDOW || memops_ok < WINDOW || drains_in_window < WINDOW)
       bench_fail($sformatf("workload window below one per cycle: bundles %0d memops %0d drains %0d of %0d",
                            bundles_ok, memops_ok, drains_in_window, WINDOW));
-    commit_region();
 
     start_case("workload_mixed");
+    bg_regs = 1;
     random_run(2400);
     bg_regs = 0;
     drain_all();
   endtask
 
+  // Directed cases: the open region and the next one
+
+  task automatic test_overlap();
+    logic [47:3] a;
+    logic [47:3] b;
+    logic [63:0] value;
+    logic [63:0] older;
+    longint t;
+    longint c;
+    bg_regs = 1;
+    drain_mode = DRAIN_HIGH;
+
+    start_case("open_load_next_store");
+    a = fresh_addr();
+    value = rand64();
+    op_load(a, 8'h0F, 1);
+    next(3);
+    op_next = 1;
+    op_store(a, 8'h3C, value, 1);
+    t = cycle;
+    next();
+    op_next = 1;
+    load_from("next region load after its own store", a, 8'hFF, 8'h3C, value);
+    next();
+    expect_quiet("no alias across the boundary", t + 4, t + 5);
+    check_pending_loads();
+    commit_region();
+    load_from("store buffered across the commit", a, 8'h0C, 8'h3C, value);
+    next();
+    check_pending_loads();
+    rollback_region();
+
+    start_case("open_load_next_covered_load");
+    a = fresh_addr();
+    op_load(a, 8'hFF, 1);
+    next();
+    op_next = 1;
+    op_load(a, 8'h0F, 1);
+    next();
+    commit_region();
+    op_store(a, 8'h01, rand64(), 1);
+    t = cycle;
+    next();
+    expect_trap("next region's covered load was logged", t + 4, CAUSE_ALIAS);
+    rollback_region();
+
+    start_case("open_store_next_covering_store");
+    begin
+      int set;
+      drain_mode = DRAIN_LOW;
+      set = unused_set();
+      for (int i = 0; i < 6; i++) begin
+        op_store(fresh_addr(set), 8'hFF, rand64(), 0);
+        next();
+      end
+      a = fresh_addr(set);
+      older = rand64();
+      value = rand64();
+      op_store(a, 8'h0F, older, 0);
+      next();
+      op_next = 1;
+      op_store(a, 8'hFF, value, 0);
+      next();
+      op_next = 1;
+      load_from("next region load sees its covering store", a, 8'hFF, 8'hFF, value);
+      next();
+      op_next = 1;
+      op_store(fresh_addr(set), 8'hFF, rand64(), 0);
+      t = cycle;
+      next();
+      expect_trap("covering store took a way of its own", t + 4, CAUSE_SET_FULL);
+      commit_region();
+      rollback_region();
+      load_from("open region's store keeps its entry", a, 8'hFF, 8'h0F, older);
+      next();
+      check_pending_loads();
+      drain_mode = DRAIN_HIGH;
+      drain_all();
+    end
+
+    start_case("open_store_next_load");
+    a = fresh_addr();
+    value = rand64();
+    drain_mode = DRAIN_LOW;
+    op_store(a, 8'hF0, value, 1);
+    next();
+    op_next = 1;
+    load_from("next region load forwards from the open region's store", a, 8'hFF, 8'hF0, value);
+    next();
+    op_next = 1;
+    load_from("next region load, upper half", a, 8'hC0, 8'hF0, value);
+    next();
+    check_pending_loads();
+    commit_region();
+    commit_region();
+    drain_mode = DRAIN_HIGH;
+    drain_all();
+
+    // Next region's op in every cycle from c-5 to c, against a commit at the minimum distance
+    start_case("commit_with_next_store_0_to_6_cycles_before");
+    for (int distance = 0; distance <= 6; distance++) begin
+      logic [47:3] open_addr;
+      longint s;
+      open_addr = fresh_addr();
+      a = fresh_addr();
+      value = rand64();
+      op_store(open_addr, 8'hFF, rand64(), 1);
+      s = cycle;
+      c = s + ((distance == 6) ? 7 : 6);
+      next();
+      wait_cycle(c - distance);
+      op_next = 1;
+      op_store(a, 8'hFF, value, 1);
+      if (distance == 0)
+        cin.commit = 1;
+      next();
+      wait_cycle(c);
+      if (distance != 0) begin
+        cin.commit = 1;
+        next();
+      end
+      load_from($sformatf("next store at c-%0d is buffered after the commit", distance), a, 8'hFF, 8'hFF, value);
+      next();
+      wait_cycle(c + 8);
+      rollback_region();
+      load_from($sformatf("next store at c-%0d is gone after the rollback", distance), a, 8'hFF, 8'h00, 64'h0);
+      next();
+      check_pending_loads();
+      next(8);
+    end
+
+    start_case("commit_with_next_load_0_to_6_cycles_before");
+    for (int distance = 0; distance <= 6; distance++) begin
+      longint s;
+      a = fresh_addr();
+      b = fresh_addr();
+      op_load(b, 8'hFF, 1);
+      s = cycle;
+      c = s + ((distance == 6) ? 7 : 6);
+      next();
+      wait_cycle(c - distance);
+      op_next = 1;
+      op_load(a, 8'hFF, 1);
+      if (distance == 0)
+        cin.commit = 1;
+      next();
+      wait_cycle(c);
+      if (distance != 0) begin
+        cin.commit = 1;
+        next();
+      end
+      op_store(b, 8'hFF, rand64(), 1);
+      next();
+      op_store(a, 8'h80, rand64(), 1);
+      t = cycle;
+      next();
+      expect_quiet($sformatf("open region's load entry cleared at the commit, next load at c-%0d", distance), c + 1, t + 3);
+      expect_trap($sformatf("next load at c-%0d keeps its entry", distance), t + 4, CAUSE_ALIAS);
+      rollback_region();
+    end
+
+    start_case("commit_with_next_ops_in_every_stage");
+    begin
+      logic [47:3] next_addr [6];
+      logic [63:0] next_data [6];
+      longint s;
+      drain_mode = DRAIN_RANDOM;
+      drain_low_pct = 40;
+      op_store(fresh_addr(), 8'hFF, rand64(), 1);
+      s = cycle;
+      next();
+      foreach (next_addr[i]) begin
+        next_addr[i] = fresh_addr();
+        next_data[i] = rand64();
+      end
+      for (int i = 0; i < 6; i++) begin
+        op_next = 1;
+        if (i % 2 == 0)
+          op_store(next_addr[i], 8'hFF, next_data[i], 1);
+        else
+          op_load(next_addr[i], 8'hFF, 1);
+        if (i == 5)
+          cin.commit = 1;
+        next();
+      end
+      c = cycle - 1;
+      for (int i = 0; i < 6; i++) begin
+        if (i % 2 == 0)
+          load_from("next store of the stage sweep", next_addr[i], 8'hFF, 8'hFF, next_data[i]);
+        else
+          op_store(next_addr[i], 8'h01, rand64(), 0);
+        next();
+      end
+      check_pending_loads();
+      commit_region();
+      drain_mode = DRAIN_HIGH;
+      drain_all();
+    end
+
+    start_case("rollback_with_two_regions");
+    begin
+      logic [47:3] committed;
+      logic [47:3] open_store;
+      logic [47:3] open_load;
+      logic [47:3] next_store;
+      logic [47:3] next_load;
+      logic [63:0] committed_value;
+      drain_mode = DRAIN_LOW;
+      committed = fresh_addr();
+      open_store = fresh_addr();
+      open_load = fresh_addr();
+      next_store = fresh_addr();
+      next_load = fresh_addr();
+      committed_value = rand64();
+      op_store(committed, 8'hFF, committed_value, 0);
+      next();
+      commit_region();
+      op_store(open_store, 8'h0F, rand64(), 1);
+      next();
+      op_load(open_load, 8'hFF, 1);
+      next();
+      op_store(committed, 8'hF0, rand64(), 1);
+      next();
+      op_next = 1;
+      op_store(open_store, 8'hFF, rand64(), 1);
+      next();
+      op_next = 1;
+      op_store(next_store, 8'hFF, rand64(), 1);
+      next();
+      op_next = 1;
+      op_load(next_load, 8'hFF, 1);
+      next();
+      rollback_region();
+      load_from("rollback keeps the committed store", committed, 8'hFF, 8'hFF, committed_value);
+      next();
+      load_from("rollback drops both regions' stores", open_store, 8'hFF, 8'h00, 64'h0);
+      next();
+      load_from("rollback drops the next region's store", next_store, 8'hFF, 8'h00, 64'h0);
+      next();
+      op_store(open_load, 8'hFF, rand64(), 1);
+      t = cycle;
+      next();
+      op_store(next_load, 8'hFF, rand64(), 1);
+      next();
+      expect_quiet("both regions' load entries cleared", t + 4, t + 5);
+      check_pending_loads();
+      rollback_region();
+      drain_mode = DRAIN_HIGH;
+      drain_all();
+    end
+
+    start_case("next_region_without_store");
+    begin
+      logic [47:3] first;
+      logic [47:3] second;
+      drain_mode = DRAIN_HOLD;
+      cin.drain_ready = 0;
+      first = fresh_addr();
+      second = fresh_addr();
+      op_store(first, 8'hFF, rand64(), 1);
+      next();
+      op_store(second, 8'hFF, rand64(), 1);
+      next();
+      for (int i = 0; i < 6; i++) begin
+        op_next = 1;
+        op_load(fresh_addr(), 8'hFF, 1);
+        if (i == 5)
+          cin.commit = 1;
+        next();
+      end
+      commit_region();
+      op_store(fresh_addr(), 8'hFF, rand64(), 1);
+      next();
+      commit_region();
+      drain_mode = DRAIN_RANDOM;
+      drain_low_pct = 30;
+      drain_all();
+
+      // First store of the next region after the commit, then rolled back or committed
+      for (int variant = 0; variant < 2; variant++) begin
+        logic [47:3] late;
+        drain_mode = DRAIN_HOLD;
+        cin.drain_ready = 0;
+        late = fresh_addr();
+        op_store(first, 8'hFF, rand64(), 1);
+        next();
+        op_next = 1;
+        op_load(second, 8'hFF, 1);
+        next();
+        commit_region();
+        op_store(late, 8'hFF, rand64(), 1);
+        next();
+        if (variant == 0)
+          rollback_region();
+        else
+          commit_region();
+        drain_mode = DRAIN_HIGH;
+        drain_all();
+      end
+    end
+
+    start_case("next_store_set_full_before_commit");
+    for (int variant = 0; variant < 2; variant++) begin
+      int set;
+      logic [47:3] ninth;
+      drain_mode = DRAIN_LOW;
+      set = unused_set();
+      for (int i = 0; i < 8; i++) begin
+        op_store(fresh_addr(set), 8'hFF, rand64(), 1);
+        next();
+      end
+      ninth = fresh_addr(set);
+      op_next = 1;
+      op_store(ninth, 8'hFF, rand64(), 1);
+      t = cycle;
+      next();
+      op_next = 1;
+      load_from("store refused by a full set", ninth, 8'hFF, 8'h00, 64'h0);
+      next();
+      expect_trap("next region's store finds the set full", t + 4, CAUSE_SET_FULL);
+      check_pending_loads();
+      if (variant == 0)
+        commit_region();
+      rollback_region();
+      drain_mode = DRAIN_HIGH;
+      drain_all();
+    end
+
+    start_case("next_store_buffer_full_before_commit");
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [47:3] extra;
+      drain_mode = DRAIN_LOW;
+      a = fresh_addr();
+      extra = fresh_addr();
+      for (int i = 0; i < SLOTS; i++) begin
+        op_store(a, 8'hFF, rand64(), 0);
+        next();
+      end
+      op_next = 1;
+      op_store(extra, 8'hFF, rand64(), 0);
+      t = cycle;
+      next();
+      expect_trap("next region's store finds the buffer full", t + 4, CAUSE_BUFFER_FULL);
+      if (variant == 0) begin
+        commit_region();
+        rollback_region();
+      end else begin
+        rollback_region();
+      end
+      load_from("store refused by a full buffer", extra, 8'hFF, 8'h00, 64'h0);
+      next();
+      check_pending_loads();
+      drain_mode = DRAIN_HIGH;
+      drain_all();
+    end
+
+    start_case("next_region_alias_before_commit");
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [47:3] open_addr;
+      logic [63:0] open_value;
+      drain_mode = DRAIN_LOW;
+      open_addr = fresh_addr();
+      open_value = rand64();
+      a = fresh_addr();
+      op_store(open_addr, 8'hFF, open_value, 1);
+      next();
+      op_next = 1;
+      op_load(a, 8'hFF, 1);
+      next();
+      op_next = 1;
+      op_store(a, 8'h10, rand64(), 1);
+      t = cycle;
+      next();
+      op_next = 1;
+      op_store(fresh_addr(), 8'hFF, rand64(), 1);
+      next();
+      expect_trap("next region's alias reported before the commit", t + 4, CAUSE_ALIAS);
+      if (variant == 0) begin
+        commit_region();
+        rollback_region();
+        load_from("commit then rollback keeps the open region", open_addr, 8'hFF, 8'hFF, open_value);
+      end else begin
+        rollback_region();
+        load_from("rollback at once drops the open region", open_addr, 8'hFF, 8'h00, 64'h0);
+      end
+      next();
+      check_pending_loads();
+      drain_mode = DRAIN_HIGH;
+      drain_all();
+    end
+
+    start_case("drain_order_across_boundary");
+    for (int round = 0; round < 4; round++) begin
+      logic [47:3] addresses [8];
+      foreach (addresses[i])
+        addresses[i] = fresh_addr();
+      drain_mode = DRAIN_RANDOM;
+      drain_low_pct = 20 + 20 * round;
+      for (int i = 0; i < 12; i++) begin
+        safe_store(addresses[i % 8], random_mask(), rand64(), i[0]);
+        next();
+      end
+
+      // The next region's stores start right after the open region's last op; the commit comes in the sixth
+      for (int i = 0; i < 6 + 2 * round; i++) begin
+        op_next = i <= 5;
+        safe_store(addresses[(i + 3) % 8], 8'hFF, rand64(), 0);
+        if (i == 5)
+          cin.commit = 1;
+        next();
+      end
+      for (int i = 0; i < 10; i++) begin
+        op_store(addresses[i % 8], 8'hFF, rand64(), 1);
+        next();
+      end
+      commit_region();
+      next(4);
+    end
+    drain_mode = DRAIN_HIGH;
+    drain_all();
+
+    // The next region's register writes start in the commit cycle, so a later rollback restores the commit's state
+    start_case("r20_next_region_register_writes");
+    bg_regs = 0;
+    begin
+      logic [63:0] open_value;
+      logic [63:0] before_value;
+      before_value = model.work[41];
+      open_value = rand64();
+      reg_write(0, 40, open_value);
+      op_store(fresh_addr(), 8'hFF, rand64(), 1);
+      next();
+      for (int i = 1; i <= 6; i++) begin
+        op_next = 1;
+        op_store(fresh_addr(), 8'hFF, rand64(), 1);
+        if (i == 6) begin
+          cin.commit = 1;
+          reg_write(1, 41, rand64());
+        end
+        next();
+      end
+      reg_write(0, 40, rand64());
+      next(4);
+      rollback_region();
+      reg_read(0, 40);
+      reg_read(1, 41);
+      t = cycle;
+      next(3);
+      if (obs_rd[t + 2][0] != open_value || obs_rd[t + 2][1] != before_value)
+        bench_fail($sformatf("r20: registers after the next region's rollback read %h %h, expected %h %h",
+                             obs_rd[t + 2][0], obs_rd[t + 2][1], open_value, before_value));
+    end
+    bg_regs = 1;
+    drain_all();
+
+    start_case("random_overlap");
+    overlap_pct = 70;
+    random_run(3000);
+    overlap_pct = 40;
+    bg_regs = 0;
+  endtask
+
+  // A configuration change waits while two regions are open. The next region's ops before the
+  // commit are served and keep their entries; it is then committed with no later op, or an op of
+  // it traps QUIESCE and both regions are rolled back.
+  task automatic quiesce_two_regions();
+    logic [47:3] addresses [4];
+    logic [47:3] next_addr;
+    logic [63:0] next_value;
+    logic [31:0] seeds [2];
+    longint c;
+    longint t_quiesce;
+    seeds[0] = 32'h1A2B_3C4D;
+    seeds[1] = 32'h0;
+    for (int variant = 0; variant < 2; variant++) begin
+      start_case(variant == 0 ? "quiesce_with_two_regions_commit" : "quiesce_with_two_regions_rollback");
+      foreach (addresses[i])
+        addresses[i] = fresh_addr();
+      next_addr = fresh_addr();
+      next_value = rand64();
+      bg_regs = 1;
+      drain_mode = DRAIN_HOLD;
+      cin.drain_ready = 0;
+      op_store(addresses[0], 8'hFF, rand64(), 0);
+      next();
+      commit_region();
+      apb_write(REG_SEED, seeds[variant]);
+      next(150);
+      model.config_arrived();
+
+      op_store(addresses[1], 8'hFF, rand64(), 1);
+      next();
+      op_load(addresses[2], 8'hFF, 1);
+      next();
+      op_next = 1;
+      op_store(next_addr, 8'hFF, next_value, 1);
+      next();
+      op_next = 1;
+      op_load(addresses[3], 8'hFF, 1);
+      next(4);
+      cin.commit = 1;
+      if (variant == 1) begin
+        op_next = 1;
+        op_load(next_addr, 8'hFF, 0);
+      end
+      c = cycle;
+      next();
+      expect_quiet("next region's ops before the commit are served", c - 3, c + 3);
+      if (variant == 0) begin
+
+        // Commit the next region too; its store drains, and an op after that commit traps QUIESCE
+        commit_region();
+        load_from("quiesced load forwards from the committed next-region store", next_addr, 8'hFF, 8'hFF, next_value);
+        t_quiesce = cycle;
+        next();
+        expect_trap("op after the next region's commit traps QUIESCE", t_quiesce + 4, CAUSE_QUIESCE);
+        check_pending_loads();
+        rollback_region();
+      end else begin
+        expect_trap("op in the commit cycle traps QUIESCE", c + 4, CAUSE_QUIESCE);
+        load_from("quiesced load still forwards", next_addr, 8'hFF, 8'hFF, next_value);
+        next();
+        op_store(addresses[3], 8'h01, rand64(), 1);
+        next();
+        check_pending_loads();
+        rollback_region();
+      end
+      drain_mode = DRAIN_HIGH;
+      next(30);
+      apb_wait_config("change applied after two regions");
+      set_full_check($sformatf("seed %h after two regions", seeds[variant]));
+      apb_check_record("record after the two-region change");
+      apb_release_record();
+      bg_regs = 0;
+    end
+  endtask
+
+  // Eight stores fill one set under the applied seed, and the ninth traps SET_FULL
+  task automatic set_full_check(string name);
+    int set;
+    longint t;
+    drain_all();
+    rollback_region();
+    set = int'(rand32() % 32);
+    for (int i = 0; i < 8; i++) begin
+      op_store(fresh_addr(set), 8'hFF, rand64(), 0);
+      next();
+    end
+    op_store(fresh_addr(set), 8'hFF, rand64(), 0);
+    t = cycle;
+    next();
+    expect_trap($sformatf("%s: ninth store in set %0d", name, set), t + 4, CAUSE_SET_FULL);
+    rollback_region();
+    next(4);
+  endtask
+
   // Random legal traffic for a number of cycles, then a clean end
   task automatic random_run(int cycles);
+    random_start();
+    next(cycles);
+    random_end();
+  endtask
+
+  task automatic random_start();
     pool.delete();
     for (int group = 0; group < 3; group++) begin
       int set;
@@ -2524,7 +3657,9 @@ module checkpoint_alias_tb;
     trap_seen = 0;
     random_stop = -1;
     bg_random = 1;
-    next(cycles);
+  endtask
+
+  task automatic random_end();
     random_stop = cycle;
     next(10);
     bg_random = 0;
@@ -2550,11 +3685,61 @@ module checkpoint_alias_tb;
 
   // Break the region rule on purpose; the design's own assertion should fail this run
   task automatic test_rule_break();
-    start_case("commit_three_cycles_after_a_store");
+    int variant;
+    if (!$value$plusargs("break=%d", variant))
+      variant = 0;
     allow_rule_break = 1;
-    op_store(fresh_addr(), 8'hFF, rand64(), 1);
-    next(3);
-    cin.commit = 1;
+    case (variant)
+      0: begin
+        start_case("commit_three_cycles_after_a_store");
+        op_store(fresh_addr(), 8'hFF, rand64(), 1);
+        next(3);
+        cin.commit = 1;
+      end
+      1: begin
+        start_case("open_region_op_one_cycle_before_the_commit");
+        op_store(fresh_addr(), 8'hFF, rand64(), 1);
+        next(6);
+        op_load(fresh_addr(), 8'hFF, 1);
+        next();
+        cin.commit = 1;
+      end
+      2: begin
+        start_case("commit_five_cycles_after_an_open_region_op");
+        op_store(fresh_addr(), 8'hFF, rand64(), 1);
+        next();
+        op_next = 1;
+        op_store(fresh_addr(), 8'hFF, rand64(), 1);
+        next(4);
+        cin.commit = 1;
+      end
+      4: begin
+        logic [47:3] a;
+        start_case("commit_of_a_region_with_a_reported_trap");
+        a = fresh_addr();
+        op_load(a, 8'hFF, 1);
+        next();
+        op_store(a, 8'hFF, rand64(), 1);
+        next(6);
+        cin.commit = 1;
+      end
+      3: begin
+        start_case("open_region_op_after_a_next_region_op");
+        op_store(fresh_addr(), 8'hFF, rand64(), 1);
+        next();
+        op_next = 1;
+        op_load(fresh_addr(), 8'hFF, 1);
+        next();
+        op_next = 0;
+        op_load(fresh_addr(), 8'hFF, 1);
+      end
+      default: bench_fail($sformatf("unknown rule break %0d", variant));
+    endcase
+
+    // The outcome of a broken rule is not specified, so only the design's own report counts
+    next();
+    checking = 0;
+    $display("[%0t] rule %0d broken in cycle %0d; the design's assertion must fail this run", $time, variant, cycle - 1);
     next(10);
     allow_rule_break = 0;
   endtask
@@ -2577,6 +3762,18 @@ module checkpoint_alias_tb;
     ready_late_reported = 0;
     last_mem = -100;
     last_rollback = -200;
+    op_next = 0;
+    next_presented = 0;
+    last_open_mem = -100;
+    last_next_mem = -100;
+    region_trapped[0] = 0;
+    region_trapped[1] = 0;
+    traps_counted = 0;
+    next_ops_count = 0;
+    window_start = -1;
+    window_trapped = 0;
+    forward_errors_seen = 0;
+    overlap_pct = 40;
     bg_regs = 0;
     bg_random = 0;
     drain_mode = DRAIN_HIGH;
@@ -2606,11 +3803,15 @@ module checkpoint_alias_tb;
       "forward": test_forward();
       "alias": test_alias();
       "drain": test_drain();
-      "region": test_region();
+      "region": begin
+        test_region();
+        test_overlap();
+      end
       "config": test_config();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "random": test_random();
+      "overlap": test_overlap();
       "rule_break": test_rule_break();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2621,6 +3822,7 @@ module checkpoint_alias_tb;
     $display("[%0t] traps by cause (1 to 6): %0d %0d %0d %0d %0d %0d, loads in the free drain window: %0d",
              $time, model.cause_count[1], model.cause_count[2], model.cause_count[3], model.cause_count[4],
              model.cause_count[5], model.cause_count[6], model.ambiguous_fwd);
+    $display("[%0t] %0d ops presented for the next region before the open one ended", $time, next_ops_count);
     $display("FIGURE cycles %0d", cycle);
 
     // Print the latencies only from runs that saw traps and loads
