@@ -181,9 +181,10 @@ the second review did not hold, and are listed after the table.
      - The last memory operation of a region is presented in cycle 0, its
        traps are known in cycle 5, and the commit comes in cycle 6 at the
        earliest. The next region's operations had to wait for the commit, so
-       every region end cost 5 memory cycles: with regions of 16 operations
-       the block served 16 operations in 21 cycles, 762 per 1,000 cycles,
-       against the requirement of one per cycle.
+       every region end cost 5 memory cycles. With regions of 16 operations
+       the workload window on the RTL before the change served 96
+       operations in 128 cycles (``memops_per_kcycle`` 750), against the
+       requirement of one per cycle.
      - serious
      - Every operation carries the parity of its region (``mem_region``).
        The next region's operations enter before the open region commits,
@@ -205,7 +206,7 @@ the second review did not hold, and are listed after the table.
        that stays set until a configuration is taken. The specification
        named toggles and now describes the levels.
      - short-reset sweeps of both domains in ``core_reset`` and
-       ``apb_reset``
+       ``apb_reset``, which pass on the RTL before and after this change
    * - R19
      - A change waits for an empty table. Under regions of protected loads
        alone the buffer is empty, so nothing traps QUIESCE, and each next
@@ -216,7 +217,8 @@ the second review did not hold, and are listed after the table.
        starts QUIESCE at a rollback, which the RTL did not do. The RTL now
        does.
      - load-only QUIESCE cases in ``config``, with a commit and with a
-       rollback as the boundary
+       rollback as the boundary (the rollback case fails on the RTL before
+       the fix)
    * - R20
      - With two regions in flight, a next-region register write presented
        before the open region's commit is copied into the shadow by that
@@ -280,9 +282,12 @@ the second review did not hold, and are listed after the table.
        alone is reset. The interface says that the record reads empty by the
        time ``CORE_READY`` reads 1 again, but the pclk copy stayed.
      - moderate
-     - The pclk copy is cleared while the synchronized ready of the core is
-       0.
-     - record cases after a clk_core reset alone in ``core_reset``
+     - The pclk copy is cleared while pclk sees the core not ready, and
+       the core stays not ready until pclk has answered that it saw this,
+       because a reset of 4 cycles can end between two pclk edges.
+     - record cases after a clk_core reset alone, with resets of 4 cycles
+       at 12 pclk phases, in ``core_reset``; they fail on the RTL before
+       the fix
    * - R27
      - A trap is reported a few ns before ``presetn`` falls and is held in
        clk_core, but pclk has not copied it. After the pclk reset pclk
@@ -291,7 +296,9 @@ the second review did not hold, and are listed after the table.
      - A pclk reset leaves the record's taken level set, so the core drops
        a record that was never shown, and the handshake then returns to
        idle.
-     - short ``presetn`` pulses around a record copy in ``apb_reset``
+     - short ``presetn`` pulses around a record copy in ``apb_reset``,
+       which pass on the RTL before the fix as well, so no test shows this
+       case yet
 
 Two findings did not hold. ``STATUS.CFG_PENDING`` was said to read 0 for
 one pclk cycle when the synchronized acknowledge resolves before the

@@ -141,15 +141,19 @@ the port interface document states exactly:
 
 * Nothing is presented on ``ex_``, ``mem_`` or ``fe_`` while ``fe_ready`` is
   low. The block ignores such requests.
-* A commit comes only after the region's last memory operation has returned
-  its result, and the next region's operations start with the commit.
+* Each memory operation carries its region's parity on ``mem_region``. A
+  commit comes 6 or more cycles after the last memory operation of the
+  region that it closes. The next region's memory operations may enter
+  before that commit, and its register writes come in the commit cycle or
+  later.
+* A region in which a trap was reported is rolled back, never committed.
 * A memory operation addresses one doubleword, with a mask that is never
   empty.
 * The L1 returns a drained store's bytes to loads presented three cycles
   after the cycle in which it accepted the store, or later.
 * ``scan_en`` and ``test_mode`` are 0 in functional operation.
 
-The RTL asserts the region order and the mask rule in simulation. Keep the
+The RTL asserts the region rules and the mask rule in simulation. Keep the
 block's RTL, with its assertions, in chip simulations.
 
 pclk domain

@@ -485,14 +485,15 @@ checks them with assertions in simulation and reports a violation as an
 error. The outcome of a violation is not specified.
 
 * A commit presented in cycle c requires that no operation of the open
-  region was presented in cycles c-5 to c. An operation in those cycles is
+  region was presented in cycles c-5 to c-1. An operation in those cycles is
   allowed only if a rollback was presented after it and before c. The last
   operation of the open region is thus presented in c-6 or earlier, after
   its traps have been reported.
 * Once an operation of the next region has been presented, no operation of
   the open region follows it before the next commit or rollback.
-  Operations presented in a commit cycle belong to the regions after the
-  committed one.
+  An operation presented in a commit cycle belongs to a region after the
+  committed one, so one that carries the committed region's parity starts
+  the region after the next.
 * A commit never closes a region in which a trap was reported since the
   last rollback.
 * ``mem_mask`` is never 0 while ``mem_valid`` is 1.
@@ -567,9 +568,10 @@ store has been released and the table is empty. The configuration then
 applies, and operations are served under it. If the table's last entry is
 cleared at the end of cycle e, by a release or by a commit or rollback
 acting in e, operations presented up to e trap QUIESCE, those presented in
-e+1 to e+4 either trap QUIESCE or are served under the new configuration
-(the order is free), and those presented in e+5 or later are served under
-it. An operation that traps QUIESCE is not logged, takes no
+e+1 to e+4 either trap QUIESCE or are served under the new configuration,
+and those presented in e+5 or later are served under it. Once an operation
+has been served under the new configuration, every later one is served
+under it too. An operation that traps QUIESCE is not logged, takes no
 slot and does not count as in flight, so the change also applies under
 traffic of protected loads alone, with no store buffered. Operations of the
 next region that were presented before that commit are served as usual and

@@ -62,6 +62,7 @@ module apb_regs (
   logic        held_pclk;
   logic        overrun_pclk;
   logic        ready_pclk;
+  logic        core_reset_seen;
 
   // clk_core side
   logic        request_core;
@@ -76,6 +77,9 @@ module apb_regs (
   logic        trap_overrun;
   logic        slot_busy;
   logic        trap_record;
+  logic        reset_seen_core;
+  logic        record_cleared;
+  logic        cfg_applied;
   logic [2:0]  record_cause;
   logic [47:3] record_addr;
 
@@ -127,6 +131,12 @@ module apb_regs (
     .clk (clk_core),
     .d   (trap_taken),
     .q   (taken_core)
+  );
+
+  sync_cell u_reset_seen_sync (
+    .clk (clk_core),
+    .d   (core_reset_seen),
+    .q   (reset_seen_core)
   );
 
   // Decode the APB phases
@@ -232,6 +242,15 @@ module apb_regs (
     end
   end
 
+  // Tell the core that pclk has seen it not ready, and so has emptied the record
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
+      core_reset_seen <= 1'b1;
+    end else begin
+      core_reset_seen <= !ready_pclk;
+    end
+  end
+
   // Show OVERRUN one cycle after the copy, when its synchronizer has caught up with the record
   assign overrun_visible = overrun_pclk & trap_full & trap_settled;
 
@@ -264,15 +283,27 @@ module apb_regs (
   // Apply the waiting configuration
   always_ff @(posedge clk_core) begin
     if (!core_rst_n_sync) begin
-      cfg_loaded <= 1'b0;
+      cfg_applied <= 1'b0;
       cfg_alias_en <= 1'b1;
       cfg_seed <= '0;
     end else if (cfg_apply) begin
-      cfg_loaded <= 1'b1;
+      cfg_applied <= 1'b1;
       cfg_alias_en <= wait_alias_en;
       cfg_seed <= wait_seed;
     end
   end
+
+  // Hold the core not ready until pclk has seen it so, because a reset shorter than a
+  // pclk cycle would otherwise leave the old trap record readable
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n_sync) begin
+      record_cleared <= 1'b0;
+    end else begin
+      record_cleared <= record_cleared | reset_seen_core;
+    end
+  end
+
+  assign cfg_loaded = cfg_applied & record_cleared;
 
   // Record a trap while the slot is free, else count an overrun
   assign slot_busy = trap_held | taken_core;

@@ -101,7 +101,7 @@ module region_ctrl
   logic armed;
   logic trap_fire;
 
-  assign trap_fire = (match_trap | table_trap) & armed & ~rollback_now;
+  assign trap_fire = (match_trap | table_trap) & (armed | commit_accept) & ~rollback_now;
   assign trap_push = trap_fire;
   assign trap_cause = match_trap ? CAUSE_FALSE_MATCH : table_cause;
   assign trap_addr = match_trap ? match_addr : table_addr;
@@ -112,7 +112,7 @@ module region_ctrl
       fe_trap <= 1'b0;
       fe_trap_cause <= CAUSE_NONE;
     end else begin
-      armed <= commit_q | rollback_q | (armed & ~trap_fire);
+      armed <= (armed | commit_accept | rollback_now) & ~trap_fire;
       fe_trap <= trap_fire;
       fe_trap_cause <= trap_fire ? trap_cause : CAUSE_NONE;
     end

@@ -107,8 +107,8 @@ reason = "the trap record is held in clk_core until pclk acknowledges it, and pc
 # Crossings from pclk to clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.cfg_request*", "u_apb.trap_taken*"]
-reason = "configuration request and trap-record taken levels, each held until answered and read through a two-flop synchronizer on clk_core"
+from = ["u_apb.cfg_request*", "u_apb.trap_taken*", "u_apb.core_reset_seen*"]
+reason = "configuration request, trap-record taken and core-reset-seen levels, each held until answered and read through a two-flop synchronizer on clk_core"
 
 [[crossing]]
 scheme = "qualified"
