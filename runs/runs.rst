@@ -70,6 +70,16 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 9,896
 
+   * - `06 <06_overflow_and_scan_order.rst>`_
+     - b16bb00, netlist of run 04
+     - detailed route, flow reports only
+     - +44.4
+     - 0
+     - +9.2
+     - 0 after global route and after repair
+     - 0
+     - not recorded
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).
