@@ -12,37 +12,37 @@ copies.
 
 <img src="doc/img/placement.png" width="320" alt="placed layout of checkpoint_alias">
 
-The picture shows the placement of run 02 (L-shaped core, register file in
+The picture shows the placement of run 07 (L-shaped core, register file in
 the west half, alias ways and store-buffer macros in the south-east quarter),
 drawn by `make layout-picture` and scaled down.
 
-**Status: SIGNOFF PASS.** The whole sign-off run on the committed state
-(run 05: commit cd2bf97, on the layout rebuilt from an empty build folder at
-commit 3f3e3a1) passed all 29 checks that apply, and the project's own
-checks passed on the same layout. The steps were run one by one (`make
-layout`, the whole run, `make own-checks`), not yet as one `make signoff`
-from a fresh clone. The RTL is frozen, with the outline fixed at a side of
-164.16 um.
+**Status: SIGNOFF PASS.** The whole sign-off run of commit da8f64d (run 07)
+passed all 28 checks that apply, and the project's own checks passed on the
+same layout. Memory operations carry their region's parity (`mem_region`),
+so the next region's operations enter before the open region commits and a
+region end costs no memory cycle. The steps were run one by one (`make
+layout`, the whole run, `make own-checks`), not as one `make signoff` from a
+fresh clone. The outline is fixed at a side of 164.16 um.
 
 ## Targets
 
-Figures come from run 04 (layout of commit 3f3e3a1, whole sign-off run),
+Figures come from run 07 (layout and whole sign-off run of commit da8f64d),
 unless a row says otherwise. Figures that rest on the macros' typical-only
 views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.111 ns, 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +57.0 ps (SS), hold +6.8 ps (FF), in func and shift; paths through the macros are estimates | sign-off slack, run 04 |
-| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.31 ns in shift (SS), hold +6.8 ps (FF) | sign-off slack, run 04 |
-| Modes | func and shift, full scan, clock gating | 16 chains (15 on clk_core, 1 on pclk) shift correctly in simulation; 100 clock gates | `make scan-sim`, run 04 |
-| Port budgets | per edge, from the mean clock arrival | met; port registers within 14 ps of the mean arrival | sign-off sdc and clocks, run 04 |
-| SLVT share | at most 28% of instances | 0.5% (physical-only cells aside) | `make cell-usage`, run 04 |
-| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | `make cell-usage`, run 04 |
-| Outline | L-shaped, 46% starting utilization | side 164.16 um, 45.4% at the floorplan, 50.7% of the L core when routed, frozen | run 04 |
-| Size | about 48,000 instances | 48,986 placed cells without fill and taps (corrected planned size) | sign-off placement, run 04 |
-| Signal routing | M1 to M7 | M2 to M7, 0 router markers, DRC clean | sign-off routing and drc, run 04 |
-| Static IR drop | 3% per rail | VDD 0.89%, VSS 0.97% (estimate) | sign-off ir, run 04 |
-| Throughput | 1000 bundles, memory operations and drains per kilocycle | 1000, 1000, 1000 | bench `workload` |
+| clk_core at SS, 0.63 V, 100 C | 1.111 ns, 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +67.9 ps (SS), hold +7.3 ps (FF), in func and shift; paths through the macros are estimates | sign-off slack, run 07 |
+| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.33 ns in shift (SS), hold +7.3 ps (FF) | sign-off slack, run 07 |
+| Modes | func and shift, full scan, clock gating | 16 chains (15 on clk_core, 1 on pclk) shift correctly in simulation | `make scan-sim`, run 07 |
+| Port budgets | per edge, from the mean clock arrival | met; port registers within 8.8 ps of the mean arrival | sign-off sdc and clocks, run 07 |
+| SLVT share | at most 28% of instances | 0.3% (physical-only cells aside) | `make cell-usage`, run 07 |
+| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | `make cell-usage`, run 07 |
+| Outline | L-shaped, 46% starting utilization | side 164.16 um, frozen; 51.5% of the L core when routed | `make check-targets`, run 07 |
+| Size | about 48,000 instances | 49,005 placed cells without fill and taps (corrected planned size) | sign-off placement, run 07 |
+| Signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router markers, DRC clean | sign-off routing and drc, run 07 |
+| Static IR drop | 3% per rail | VDD 1.31%, VSS 1.40% (estimate) | sign-off ir, run 07 |
+| Throughput | 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations | 1000, 1000, 1000 | bench `workload`, run 07 |
 | Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | bench figures, sign-off goals |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
@@ -50,21 +50,39 @@ The routed layout is in `doc/img/layout.png` (M8 supply straps on top).
 
 ## What is closed and open
 
-Closed: the specification and its port interface, the review table and the
-protocol model report (all in `doc/`), the Murphi models (`make model`), full
-RTL at 56 registers (frozen), reference model and self-checking testbench
-(11 runs; coverage 100% of lines and 99.3% of branches; mutants 90% and 100%
-in control logic), synthesis, placement, clock trees, routing and GDS at
-full size with equivalence proved, timing in both modes at all three
-corners, DRC, LVS, static IR drop, the scan shift and four-state
-simulations, the cell-usage report, the floorplan and port-register checks,
-the hand-off views (`make handoff`), and CI.
+Closed: the specification and its port interface with two regions in
+flight, the design review in two rounds (R1 to R27, in `doc/`), the Murphi
+models (`make model`, five runs and seven seeded faults), the RTL at 56
+registers, the reference model and self-checking testbench (11 runs;
+coverage 100% of lines and 99.4% of branches; mutants 86.7% and 100% in
+control logic), synthesis, placement with zero global-route overflow, clock
+trees, routing and GDS at full size with equivalence proved, timing in both
+modes at all three corners, DRC, LVS, static IR drop, the scan shift and
+four-state simulations, the cell-usage report, the floorplan and
+port-register checks, the hand-off views (`make handoff`), and CI.
 
-Open: `make signoff` as one command from a fresh clone; global routing
-leaves 12 tracks of overflow over the alias macros since the grid was
-densified, which the detailed router clears; three mutants survive that no
-zero-delay test can show (two clock inversions and one reset value of a bit
-read only when valid).
+Open:
+
+- `make signoff` has not been run as one command from a fresh clone.
+- Four mutants survive: two clock inversions that no zero-delay test can
+  show, the owner bit that a takeover clears (`takeover_slot[2]` stuck at
+  0) and the region bit of one entry in the commit (`entry_region[214]`
+  stuck at 1).
+- Regions of fewer than 5 memory operations leave 5 - m idle memory cycles
+  each, because a one-bit parity holds only two uncommitted regions (design
+  review R25).
+- No test shows R27 (a trap record held in clk_core but not yet copied,
+  shown again after a pclk reset): the short `presetn` sweep passes on the
+  RTL before the fix too.
+- The four-state check finds 799 data-path flops unknown when `fe_ready`
+  rises (no reset by design, among them the 256 region bits of the table);
+  none reached an output in its stimulus.
+- The Murphi models are cut to three memory operations a run and leave out
+  slot reuse and BUFFER_FULL.
+- A continuous stream of forwarding loads holds the drain back for as long
+  as it lasts, since the buffer read goes to the load.
+- The DRC deck runs on 58 of the die's 289 windows, as sign-off samples
+  large dies. The shift-mode SDC is not in the hand-off set.
 
 ## Use
 
