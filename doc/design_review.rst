@@ -165,7 +165,7 @@ A second reading of the plan raised three cases, R17 to R19. The fix of R17
 changed the architecture, so the changed specification and port interface
 were reviewed again by working cases through them, from the requirements and
 those two documents alone. That review gave R20 to R25. R26 and R27 were
-found by reasoning about the crossings while R19 was checked. Two findings of
+found by reasoning about the crossings while R18 was checked. Two findings of
 the second review did not hold, and are listed after the table.
 
 .. list-table::

@@ -1616,7 +1616,243 @@ module checkpoint_alias_tb;
       drain_all();
     end
 
+    test_takeover_release();
+    test_takeover_neighbours();
+    test_commit_sweep();
     bg_regs = 0;
+  endtask
+
+  // Directed cases: entry ownership after a takeover
+
+  task automatic test_takeover_release();
+    start_case("takeover_owner_release");
+    drain_all();
+
+    // Step the older store's slot by three per pass, so sixteen passes place it at every slot modulo 16
+    for (int pass = 0; pass < 16; pass++) begin
+      logic [47:3] a;
+      logic [63:0] older_data;
+      logic [63:0] newer_data;
+      bit older_sent;
+      longint h;
+      longint t;
+
+      a = fresh_addr();
+      older_data = rand64();
+      newer_data = rand64();
+      op_store(fresh_addr(), 8'hFF, rand64(), 0);
+      next();
+      op_store(a, 8'h3C, older_data, 1);
+      next();
+      op_store(a, 8'hFF, newer_data, 1);
+      t = cycle;
+      next();
+      expect_quiet($sformatf("takeover pass %0d", pass), t, t + 5);
+      commit_region();
+
+      // Drain up to and including the older store, then hold the newer one
+      drain_mode = DRAIN_HOLD;
+      older_sent = 0;
+      h = -1;
+      while (!older_sent) begin
+        cin.drain_ready = drain_valid;
+        if (drain_valid && drain_addr == a) begin
+          older_sent = 1;
+          h = cycle;
+          if (drain_mask != 8'h3C)
+            bench_fail($sformatf("takeover pass %0d: first drain of the address has mask %h", pass, drain_mask));
+        end
+        next();
+        if (cycle > t + 200) begin
+          bench_fail($sformatf("takeover pass %0d: older store never offered", pass));
+          older_sent = 1;
+        end
+      end
+      cin.drain_ready = 0;
+
+      // Load after the older store's release, while the newer one waits
+      wait_cycle(h + 8);
+      load_from($sformatf("takeover pass %0d, after the older release", pass), a, 8'hFF, 8'hFF, newer_data);
+      next(3);
+      if (!drain_valid || drain_addr != a || drain_mask != 8'hFF)
+        bench_fail($sformatf("takeover pass %0d: newer store not offered after the older release", pass));
+      check_pending_loads();
+      drain_mode = DRAIN_HIGH;
+      drain_all();
+    end
+  endtask
+
+  // Keep a store's entry owned while the store four slots later is taken over, around the whole buffer
+  task automatic test_takeover_neighbours();
+    start_case("takeover_neighbour_release");
+
+    // Shift the pattern by one slot per pass, so every slot is a plain store in four of the eight passes
+    for (int pass = 0; pass < 8; pass++) begin
+      logic [47:3] chain [4];
+      logic [47:3] plain [$];
+      int count;
+
+      drain_all();
+      foreach (chain[j])
+        chain[j] = fresh_addr(j);
+      plain.delete();
+      count = 0;
+
+      // Alternate four plain stores with four links of the chains, each link covering the one eight slots back
+      for (int k = 0; k < 248; k++) begin
+        int phase;
+        phase = (k + pass) % 8;
+        if (phase < 4) begin
+          plain.push_back(fresh_addr(4 + count % 28));
+          count++;
+          op_store(plain[$], 8'hFF, rand64(), 0);
+        end else begin
+          op_store(chain[phase - 4], 8'hFF, rand64(), 0);
+        end
+        next();
+      end
+      commit_region();
+      drain_all();
+
+      // Load every address once all stores are released
+      foreach (plain[i]) begin
+        load_from($sformatf("neighbour pass %0d, plain store %0d", pass, i), plain[i], 8'hFF, 8'h00, 64'h0);
+        next();
+      end
+      foreach (chain[j]) begin
+        load_from($sformatf("neighbour pass %0d, chain %0d", pass, j), chain[j], 8'hFF, 8'h00, 64'h0);
+        next();
+      end
+      check_pending_loads();
+    end
+  endtask
+
+  // Directed cases: commit over every entry of the table
+
+  // Empty the table, then bring the open region to a given parity with an empty commit
+  task automatic sweep_start(string name, bit parity);
+    drain_all();
+    for (int s = 0; s < 32; s++)
+      if (model.set_count(5'(s)) != 0)
+        bench_fail($sformatf("%s: set %0d not empty at the start", name, s));
+    if (model.open_region != parity)
+      commit_region();
+    $display("[%0t] %s, open parity %0d", $time, name, model.open_region);
+  endtask
+
+  // Log loads of the next region in every set, commit, and check that the entries stay
+  task automatic commit_keeps_next_loads(bit parity, int open_loads, int next_loads);
+    string name;
+    logic [47:3] opened [32];
+    logic [47:3] kept [32][8];
+    logic [63:0] opened_data [32];
+    longint first;
+    longint t;
+
+    name = $sformatf("commit keeps next loads, parity %0d, %0d open and %0d next per set", parity, open_loads,
+                     next_loads);
+    sweep_start(name, parity);
+
+    // Fill the low ways with open-region loads, the rest with next-region loads
+    for (int s = 0; s < 32; s++) begin
+      opened[s] = fresh_addr(s);
+      for (int w = 0; w < next_loads; w++)
+        kept[s][w] = fresh_addr(s);
+    end
+    first = cycle;
+    for (int s = 0; s < 32 && open_loads > 0; s++) begin
+      op_load(opened[s], 8'hFF, 1);
+      next();
+    end
+    op_next = 1;
+    for (int w = 0; w < next_loads; w++)
+      for (int s = 0; s < 32; s++) begin
+        op_load(kept[s][w], 8'hFF, 1);
+        next();
+      end
+    op_next = 0;
+    commit_region();
+    expect_quiet(name, first + 4, cycle + 4);
+
+    // Store over every kept load: the first one reports, the later ones are suppressed and not buffered
+    t = cycle;
+    for (int w = 0; w < next_loads; w++)
+      for (int s = 0; s < 32; s++) begin
+        op_store(kept[s][w], 8'hFF, rand64(), 1);
+        next();
+      end
+    expect_trap($sformatf("%s, first store over a kept load", name), t + 4,
+                next_loads == 8 ? CAUSE_SET_FULL : CAUSE_ALIAS);
+
+    // Store where the open-region loads were, which the commit cleared, so these stores are buffered
+    for (int s = 0; s < 32 && open_loads > 0; s++) begin
+      opened_data[s] = rand64();
+      op_store(opened[s], 8'hFF, opened_data[s], 1);
+      next();
+    end
+
+    // Read every address back
+    for (int w = 0; w < next_loads; w++)
+      for (int s = 0; s < 32; s++) begin
+        load_from($sformatf("%s, set %0d way %0d", name, s, w + open_loads), kept[s][w], 8'hFF, 8'h00, 64'h0);
+        next();
+      end
+    for (int s = 0; s < 32 && open_loads > 0; s++) begin
+      load_from($sformatf("%s, set %0d way 0 cleared", name, s), opened[s], 8'hFF, 8'hFF, opened_data[s]);
+      next();
+    end
+    check_pending_loads();
+    rollback_region();
+  endtask
+
+  // Log loads of the open region in every way of every set, commit, and check that the entries went
+  task automatic commit_clears_open_loads(bit parity);
+    string name;
+    logic [47:3] cleared [32][8];
+    logic [63:0] data [32][8];
+    longint first;
+
+    name = $sformatf("commit clears open loads, parity %0d", parity);
+    sweep_start(name, parity);
+    for (int s = 0; s < 32; s++)
+      for (int w = 0; w < 8; w++) begin
+        cleared[s][w] = fresh_addr(s);
+        data[s][w] = rand64();
+      end
+    first = cycle;
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 32; s++) begin
+        op_load(cleared[s][w], 8'hFF, 1);
+        next();
+      end
+    commit_region();
+
+    // Store over every cleared load in the following region, then read every store back
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 32; s++) begin
+        op_store(cleared[s][w], 8'hFF, data[s][w], 1);
+        next();
+      end
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 32; s++) begin
+        load_from($sformatf("%s, set %0d way %0d", name, s, w), cleared[s][w], 8'hFF, 8'hFF, data[s][w]);
+        next();
+      end
+    expect_quiet(name, first + 4, cycle + 5);
+    check_pending_loads();
+    rollback_region();
+  endtask
+
+  task automatic test_commit_sweep();
+    start_case("commit_keeps_next_loads");
+    for (int p = 0; p < 2; p++) begin
+      commit_keeps_next_loads(p[0], 0, 7);
+      commit_keeps_next_loads(p[0], 1, 7);
+      commit_keeps_next_loads(p[0], 0, 8);
+    end
+    start_case("commit_clears_open_loads");
+    commit_clears_open_loads(0);
+    commit_clears_open_loads(1);
   endtask
 
   // Directed cases: drain
