@@ -596,10 +596,10 @@ Over one alias macro a rail's current meets 5 M5, 3 or 4 M6 and 1 M7 straps
 and 3 M8 pins, and no point lies more than 2.7 um from an M8 pin. The macro
 M6 straps are 4.8 um apart because M6 is the only layer on which the nets
 between the two alias groups cross the back-to-back columns. At 2.4 um the
-straps took a third of its tracks there, and global routing overflowed. A
-drop analysis of the routed layout before fill, with the sign-off powers and
-sheet resistances, gives 9.2 mV on VDD and 9.8 mV on VSS against the 21 mV
-limit, where the 2.4 um pitch gave 6.5 and 7.1 mV.
+straps took a third of its tracks there, and global routing overflowed.
+Sign-off reads 9.2 mV on VDD and 9.8 mV on VSS at this pitch against the
+21 mV limit (run 07, estimates), where the 2.4 um pitch gave 6.2 and 6.8 mV
+(run 04).
 
 Cell list and budgets
 =====================

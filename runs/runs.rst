@@ -90,6 +90,16 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,055
 
+   * - `08 <08_fresh_clone_signoff.rst>`_
+     - c542b7e
+     - ``make signoff`` from a fresh clone
+     - +67.9
+     - 0
+     - +7.3
+     - 0 after global route and after repair
+     - 0
+     - 10,055
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).
