@@ -296,9 +296,9 @@ the second review did not hold, and are listed after the table.
      - A pclk reset leaves the record's taken level set, so the core drops
        a record that was never shown, and the handshake then returns to
        idle.
-     - short ``presetn`` pulses around a record copy in ``apb_reset``,
-       which pass on the RTL before the fix as well, so no test shows this
-       case yet
+     - ``apb_reset_before_copy`` in ``apb_reset``, a trap 0 to 12 ns
+       before ``presetn`` falls, which fails on the RTL without the fix at
+       offsets up to 8.5 ns
 
 Two findings did not hold. ``STATUS.CFG_PENDING`` was said to read 0 for
 one pclk cycle when the synchronized acknowledge resolves before the

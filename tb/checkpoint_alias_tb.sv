@@ -219,6 +219,17 @@ module checkpoint_alias_tb;
     forever #5 pclk = ~pclk;
   end
 
+  // Note each pclk rising edge, so a trap can be placed against pclk
+  realtime pclk_rise;
+
+  initial begin
+    pclk_rise = 0.0;
+    forever begin
+      @(posedge pclk);
+      pclk_rise = $realtime;
+    end
+  end
+
   // Find a fresh doubleword address, in a given set when set >= 0
   function automatic logic [47:3] fresh_addr(int set = -1, logic [31:0] seed_value = model.seed);
     logic [47:3] addr;
@@ -3052,6 +3063,83 @@ module checkpoint_alias_tb;
     bg_regs = 0;
   endtask
 
+  // A trap reported just before presetn falls must not survive a pclk reset. The trap pulse starts
+  // just after a pclk edge, so for offsets below about 8 ns its held level and the reset pass their
+  // synchronizers at the same pclk edges and the APB side never copies the record before the reset.
+  task automatic apb_reset_before_copy();
+    bg_regs = 1;
+    drain_mode = DRAIN_HIGH;
+    for (int n = 0; n <= 24; n++) begin
+      logic [47:3] a;
+      logic [31:0] status;
+      real offset;
+      real phase;
+      realtime trap_end;
+      realtime rise_time;
+      longint t;
+      int tries;
+      string name;
+      offset = 0.5 * n;
+      name = $sformatf("apb_reset_before_copy %0.1f ns after the trap pulse", offset);
+      start_case(name);
+      drain_all();
+
+      // Start from an empty, released record
+      apb_release_record();
+
+      // Wait for a cycle whose trap pulse starts 0.1 ns to one core cycle after a pclk rising edge
+      tries = 0;
+      forever begin
+        phase = $realtime + 4.5 * period_ns - pclk_rise;
+        phase = phase - 10.0 * $floor(phase / 10.0);
+        if ((phase >= 0.1 && phase < 0.1 + period_ns) || tries == 20)
+          break;
+        next();
+        tries++;
+      end
+      if (tries == 20)
+        bench_fail($sformatf("%s: no core cycle puts the trap after a pclk edge", name));
+
+      // Report an ALIAS trap, then pulse presetn low for four pclk cycles after the pulse has ended
+      a = fresh_addr();
+      op_load(a, 8'hFF, 1);
+      next();
+      op_store(a, 8'hFF, rand64(), 1);
+      t = cycle;
+      trap_end = $realtime + 4.5 * period_ns;
+      rise_time = 0.0;
+      next();
+      fork
+        begin
+          short_apb_reset(trap_end + offset);
+          rise_time = $realtime;
+        end
+        begin
+          next(4);
+          rollback_region();
+        end
+      join
+      model.apb_reset();
+      expect_trap(name, t + 4, CAUSE_ALIAS);
+      $display("[%0t] %s: trap pulse from %0.3f ns, %0.3f ns after a pclk edge, presetn low from %0.3f to %0.3f ns",
+               $time, name, trap_end - period_ns, phase, trap_end + offset, rise_time);
+
+      // Read the record once apb_pready is 1 and well past the 50 ns after the rise
+      while (apb_pready !== 1 || $realtime < rise_time + 100.0)
+        next();
+      apb_read(REG_STATUS, status);
+      $display("[%0t] %s: STATUS %h, TRAP_VALID %0d", $time, name, status, status[1]);
+      if (status[1] || status[2])
+        bench_fail($sformatf("%s: STATUS %h, the trap reported before presetn fell survived the pclk reset",
+                             name, status));
+      apb_expect(REG_TRAP_CAUSE, 32'h0);
+
+      // The record stays empty and takes the next trap
+      check_after_apb_reset(name);
+    end
+    bg_regs = 0;
+  endtask
+
   task automatic test_apb_reset();
     logic [47:3] addresses [4];
     logic [31:0] data;
@@ -3161,6 +3249,7 @@ module checkpoint_alias_tb;
     apb_release_record();
 
     short_apb_resets();
+    apb_reset_before_copy();
   endtask
 
   // Present regions of memory ops back to back, with reads and writes in every cycle. Each region

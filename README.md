@@ -27,7 +27,8 @@ end costs no memory cycle. The outline is fixed at a side of 164.16 um.
 
 Figures come from run 08 (`make signoff` in a fresh clone of commit
 c542b7e), whose layout repeated that of run 07 exactly, unless a row says
-otherwise. Figures that rest on the macros' typical-only
+otherwise. Later commits change only the testbench and the documents, and
+CI passed on them. Figures that rest on the macros' typical-only
 views are estimates.
 
 | Target | Specification | Measured | Source |
@@ -71,9 +72,6 @@ Open:
 - Regions of fewer than 5 memory operations leave 5 - m idle memory cycles
   each, because a one-bit parity holds only two uncommitted regions (design
   review R25).
-- No test shows R27 (a trap record held in clk_core but not yet copied,
-  shown again after a pclk reset): the short `presetn` sweep passes on the
-  RTL before the fix too.
 - The four-state check finds 799 data-path flops unknown when `fe_ready`
   rises (no reset by design, among them the 256 region bits of the table);
   none reached an output in its stimulus.
