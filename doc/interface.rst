@@ -647,7 +647,8 @@ After a clk_core reset alone the record reads empty by the time
 ``CORE_READY`` reads 1 again, and a read before that may return the old
 record or an empty one. After a pclk reset alone the record reads empty.
 A trap reported while ``presetn`` is low, or within 50 ns after it rises,
-may be held or lost.
+may be held or lost, and a ``fe_trap`` pulse that overlaps the fall of
+``presetn`` counts as reported while it is low.
 
 Throughput
 ==========

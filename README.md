@@ -28,7 +28,7 @@ end costs no memory cycle. The outline is fixed at a side of 164.16 um.
 Figures come from run 08 (`make signoff` in a fresh clone of commit
 c542b7e), whose layout repeated that of run 07 exactly, unless a row says
 otherwise. Later commits change only the testbench and the documents, and
-CI passed on them. Figures that rest on the macros' typical-only
+CI passed on commit b79e195, the last one that changed the testbench. Figures that rest on the macros' typical-only
 views are estimates.
 
 | Target | Specification | Measured | Source |
