@@ -447,7 +447,9 @@ RTL freeze
 
 The RTL is frozen at the layout of run 03. From then on an RTL change needs a
 reason from a report, a review or a failing test, and CI measures coverage
-on every landing. The outline is fixed as follows. The region bit
+on every landing. The outline is fixed as follows; the locked sign-off
+limits hold its bounding square's area (``die_area_um2``, 26,948 to
+26,949 um\ :sup:`2`). The region bit
 (``mem_region``), the QUIESCE start at a rollback and the trap record's
 behaviour at a reset of one side were changed after the freeze, for the
 cases of the design review's second round, within the frozen outline.

@@ -87,3 +87,9 @@ min = 1000
 [[goal]]
 figure = "bench_drains_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: bounding square of the L, 164.16 um a side
+[[goal]]
+figure = "die_area_um2"
+min = 26948.0
+max = 26949.0

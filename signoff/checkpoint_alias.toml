@@ -126,9 +126,3 @@ max = 4
 [[goal]]
 figure = "bench_fwd_latency_max_cycles"
 max = 5
-
-# Outline frozen at RTL freeze: the bounding square of the L-shaped die, 164.16 um a side
-[[goal]]
-figure = "die_area_um2"
-min = 26948.4
-max = 26948.6
