@@ -37,13 +37,14 @@ CELLS_DIR = build/cells
 CELLS_APPROVED = $(CELLS_DIR)/approved.txt
 CELLS_DONT_USE = $(CELLS_DIR)/dont_use.txt
 CELLS_LIBERTY = $(CELLS_DIR)/liberty.txt
+CELLS_RULES = $(CELLS_DIR)/rules.json
 
 cells: $(CELLS_DONT_USE)
 
 $(CELLS_DIR)/inputs.sha: tools-always
 	$(call update_stamp,$@,scripts/approved_cells.py $(CELL_VIEWS))
 
-$(CELLS_APPROVED) $(CELLS_DONT_USE) $(CELLS_LIBERTY) &: $(CELLS_DIR)/inputs.sha
+$(CELLS_APPROVED) $(CELLS_DONT_USE) $(CELLS_LIBERTY) $(CELLS_RULES) &: $(CELLS_DIR)/inputs.sha
 	$(PYTHON) scripts/approved_cells.py --lib-dir $(ASAP7_DIR)/lib/NLDM --lef-dir $(ASAP7_DIR)/lef --out $(CELLS_DIR)
 
 # Synthesis
