@@ -136,6 +136,15 @@ TARGETS_DEF = $(or $(DEF),$(FLOW_DIR)/3_place.def)
 cell-usage: $(CELL_LIST)
 	python3 scripts/cell_usage.py $(USAGE_SOURCE) --approved $(CELL_LIST)
 
+# Hand-off cell-usage report of the routed DEF, by class, threshold voltage and removal rule
+CELL_REPORT ?= build/cells/usage_report.txt
+CELL_REPORT_DEF = $(or $(DEF),$(FLOW_DIR)/final.def)
+
+cell-report: $(CELL_LIST) $(CELLS_RULES)
+	python3 scripts/cell_usage.py --def $(CELL_REPORT_DEF) --approved $(CELL_LIST) --report $(CELL_REPORT)
+
+.PHONY: cell-report
+
 # Clock arrivals at the port registers of that DEF, at the typical and slow corners
 PORT_CLOCK_DIR ?= build/portclock
 PORT_CLOCK_TABLE = $(PORT_CLOCK_DIR)/$(basename $(notdir $(TARGETS_DEF))).txt
@@ -229,15 +238,17 @@ check-views: $(VIEWS)
 	    $(VIEWS_READER) scripts/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/check.log
 	@tail -n 1 $(VIEWS_DIR)/check.log | grep -qx "check views: PASS"
 
-# Copy the checked views with a manifest of their sums and the commit
+# Copy the checked views and the cell-usage report with a manifest of their sums and the commit
+HANDOFF_CELLS = $(VIEWS_CELL)_cells.txt
 handoff: check-views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(VIEWS) $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory cell-report DEF=$(FLOW_DIR)/final.def CELL_REPORT=$(HANDOFF_DIR)/$(HANDOFF_CELLS)
 	@commit=$$(git rev-parse HEAD); \
 	if ! git diff --quiet HEAD; then commit="$$commit with uncommitted changes"; fi; \
 	{ echo "$(VIEWS_CELL) hand-off views from commit $$commit"; echo; \
-	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(VIEWS)); } > $(HANDOFF_DIR)/manifest.txt
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(VIEWS)) $(HANDOFF_CELLS); } > $(HANDOFF_DIR)/manifest.txt
 	@cat $(HANDOFF_DIR)/manifest.txt
 
 .PHONY: views check-views handoff

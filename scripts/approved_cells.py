@@ -4,6 +4,7 @@
 import argparse
 import collections
 import gzip
+import json
 import os
 import re
 import sys
@@ -36,6 +37,12 @@ PHYSICAL = {"filler": "SPACER", "decap": "SPACER", "tap": "WELLTAP"}
 RULE_DRIVE = "drive below x1"
 RULE_GROUP = "and-or with a three-input group"
 RULE_SLVT = "SLVT flop, latch or clock gate"
+RULES = (RULE_DRIVE, RULE_GROUP, RULE_SLVT)
+RULE_TEXT = {
+    RULE_DRIVE: "the drive in the name (xp33, xp5, xp67 and so on) is under 1, fillers aside",
+    RULE_GROUP: "a digit of an AO, AOI, OA or OAI name, or of an A2O1A1I-style name, is 3 or more",
+    RULE_SLVT: "an SLVT cell whose Liberty holds an ff, a latch or an integrated clock gate",
+}
 
 
 class CellError(Exception):
@@ -126,7 +133,7 @@ def and_or_groups(base):
 
 
 def classify(name, flavour, sequential_kind, lef_class):
-    """Return (kind, rule) for one cell; rule is None for a kept cell."""
+    """Return (kind, rules) for one cell, rules in the order of RULES; a kept cell has none."""
     match = NAME.match(name)
     if not match:
         raise CellError(f"{name}: name does not follow the kit's pattern")
@@ -148,16 +155,18 @@ def classify(name, flavour, sequential_kind, lef_class):
     elif lef_class is None:
         raise CellError(f"{name}: no LEF macro")
 
+    # Test every rule, so that overlaps can be counted; the first one removes the cell
     drive = match.group("drive")
     if drive is None and kind not in ("filler", "tap"):
         raise CellError(f"{name}: no drive strength in the name")
+    rules = []
     if drive is not None and kind != "filler" and drive_value(drive) < 1.0:
-        return kind, RULE_DRIVE
+        rules.append(RULE_DRIVE)
     if kind == "and-or" and max(and_or_groups(base)) >= 3:
-        return kind, RULE_GROUP
+        rules.append(RULE_GROUP)
     if flavour == "SLVT" and kind in SEQUENTIAL:
-        return kind, RULE_SLVT
-    return kind, None
+        rules.append(RULE_SLVT)
+    return kind, rules
 
 
 def main():
@@ -175,6 +184,7 @@ def main():
     removed = collections.defaultdict(list)
     libraries = []
     counts = collections.Counter()
+    matched = collections.Counter()
     try:
         for flavour in args.flavours:
             if flavour not in FLAVOURS:
@@ -197,10 +207,13 @@ def main():
 
             # Classify every cell of either view
             for name in sorted(set(sequential) | set(macros)):
-                kind, rule = classify(name, flavour, sequential.get(name), macros.get(name))
+                kind, rules = classify(name, flavour, sequential.get(name), macros.get(name))
                 if name not in sequential and kind not in PHYSICAL:
                     raise CellError(f"{name}: {kind} cell without Liberty")
+                rule = rules[0] if rules else None
                 counts[(flavour, rule or "kept")] += 1
+                for each in rules:
+                    matched[(flavour, each)] += 1
                 if rule:
                     removed[rule].append(name)
                 else:
@@ -218,16 +231,15 @@ def main():
         handle.write("".join(f"{path}\n" for path in libraries))
 
     # Write the summary by rule and flavour
-    columns = ["kept", RULE_DRIVE, RULE_GROUP, RULE_SLVT]
+    columns = ["kept", *RULES]
     lines = ["flavour\t" + "\t".join(columns)]
     for flavour in args.flavours:
         lines.append(flavour + "\t" + "\t".join(str(counts[(flavour, column)]) for column in columns))
     lines.append("total\t" + "\t".join(str(sum(counts[(flavour, column)] for flavour in args.flavours))
                                       for column in columns))
     lines.append("")
-    lines.append(f"{RULE_DRIVE}: the drive in the name (xp33, xp5, xp67 and so on) is under 1, fillers aside")
-    lines.append(f"{RULE_GROUP}: a digit of an AO, AOI, OA or OAI name, or of an A2O1A1I-style name, is 3 or more")
-    lines.append(f"{RULE_SLVT}: an SLVT cell whose Liberty holds an ff, a latch or an integrated clock gate")
+    for rule in RULES:
+        lines.append(f"{rule}: {RULE_TEXT[rule]}")
     lines.append("")
     for rule in columns[1:]:
         lines.append(f"{rule}: " + " ".join(sorted(removed[rule])))
@@ -235,6 +247,22 @@ def main():
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write(summary)
     print(summary.split("\n\n")[0])
+
+    # Record the counts of each rule for the cell-usage report. A cell that several
+    # rules match is removed by the first in RULES, and matched counts it under each.
+    record = {
+        "corner": args.corner,
+        "flavours": list(args.flavours),
+        "installed": {flavour: sum(counts[(flavour, column)] for column in columns) for flavour in args.flavours},
+        "kept": {flavour: counts[(flavour, "kept")] for flavour in args.flavours},
+        "rules": [{"rule": rule, "text": RULE_TEXT[rule],
+                   "removed": {flavour: counts[(flavour, rule)] for flavour in args.flavours},
+                   "matched": {flavour: matched[(flavour, rule)] for flavour in args.flavours}}
+                  for rule in RULES],
+    }
+    with open(os.path.join(args.out, "rules.json"), "w") as handle:
+        json.dump(record, handle, indent=2)
+        handle.write("\n")
     print(f"approved_cells: {len(kept)} kept, {len(dont_use)} removed, written to {args.out}")
 
 
