@@ -161,7 +161,20 @@ check-targets:
 	    --clock-table $(PORT_CLOCK_TABLE) || status=1; \
 	exit $$status
 
-.PHONY: cell-usage check-targets
+# Endpoints that each timing exception covers on the routed layout, one mode a session
+EXCEPTION_DIR ?= build/exceptions
+exception-report:
+	@mkdir -p $(EXCEPTION_DIR); status=0; \
+	for mode in func shift; do \
+	  rm -f $(EXCEPTION_DIR)/$$mode.txt; \
+	  EXCEPTION_MODE=$$mode EXCEPTION_TABLE=$(EXCEPTION_DIR)/$$mode.txt EXCEPTION_ODB=$(FLOW_DIR)/final.odb \
+	    EXCEPTION_SPEF=$(FLOW_DIR)/final.spef $(PNR_RUN) scripts/exception_report.tcl > $(EXCEPTION_DIR)/$$mode.log 2>&1 || status=1; \
+	  if [ -s $(EXCEPTION_DIR)/$$mode.txt ]; then cat $(EXCEPTION_DIR)/$$mode.txt; \
+	  else echo "exception report: $$mode failed, see $(EXCEPTION_DIR)/$$mode.log"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: cell-usage check-targets exception-report
 
 # Rebuild the level to GDS, then run the whole sign-off and the project's own checks
 SIGNOFF_OUT ?= build/signoff/checkpoint_alias

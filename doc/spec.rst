@@ -411,6 +411,89 @@ writes in M3) have 1,078 ps less the 60 ps of the early clock and the
 macro's 50 ps setup, 968 ps in all, and the M3 writes are the longest of
 them.
 
+Timing exceptions
+-----------------
+
+The block has eight path exceptions, written once for both modes, and two
+ports held by case analysis in each mode. No multicycle path and no clock
+group is used. The table gives the endpoints that each one covers on the
+routed layout, as ``make exception-report`` reads them from the timer at the
+slow corner (run 09). Of 22,753 timed endpoints in func and 22,751 in shift,
+the path exceptions cover 94 in func and 5,465 in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 12 36
+
+   * - Exception
+     - From, to
+     - func
+     - shift
+     - Reason
+   * - ``set_max_delay`` 1 period, ``-ignore_clock_latency``
+     - ``core_rst_n``
+     - 2
+     - 5,268
+     - The pin is asynchronous and its first flop is in ``reset_sync``.
+       The bound keeps the pin's wire to that flop short.
+   * - ``set_false_path -hold``
+     - ``core_rst_n``
+     - 1
+     - 5,268
+     - Hold has no meaning for an asynchronous pin.
+   * - ``set_max_delay`` 1 period, ``-ignore_clock_latency``
+     - ``presetn``
+     - 2
+     - 107
+     - As for ``core_rst_n``, in the pclk domain
+   * - ``set_false_path -hold``
+     - ``presetn``
+     - 1
+     - 107
+     - As for ``core_rst_n``
+   * - ``set_max_delay`` 1 clk_core period, ``-ignore_clock_latency``
+     - clk_core to pclk
+     - 54
+     - 54
+     - The clocks are asynchronous. Every crossing ends in a synchronizer
+       or in a register that a synchronized level qualifies.
+   * - ``set_false_path -hold``
+     - clk_core to pclk
+     - 54
+     - 54
+     - Hold has no meaning between asynchronous clocks.
+   * - ``set_max_delay`` 1 clk_core period, ``-ignore_clock_latency``
+     - pclk to clk_core
+     - 36
+     - 36
+     - As above, for the configuration and the trap acknowledge
+   * - ``set_false_path -hold``
+     - pclk to clk_core
+     - 36
+     - 36
+     - As above
+   * - ``set_case_analysis``
+     - ``scan_en``, 0 in func and 1 in shift
+     - 10,793
+     - 10,793
+     - Selects the mode. The port reaches the scan enables of 10,677 flops
+       and 116 clock gates, whose own checks the constant removes.
+   * - ``set_case_analysis``
+     - ``test_mode``, 0 in func and 1 in shift
+     - 5,373
+     - 5,373
+     - Selects the reset source. The port reaches the flops with a
+       synchronous reset through the synchronizers' bypass.
+
+In func the reset pins reach only the synchronizer's first flop and the
+bypass input that ``test_mode`` blocks, which is what their reason is
+about. In shift ``test_mode`` hands both resets to the pins, so the bounds
+reach the D pin of every flop with a reset. That reach is right, because
+the pins are held steady through a shift (see the integration notes) and
+those D pins are not captured while ``scan_en`` is 1. The sign-off figure
+``excepted_endpoints`` (11,118 in run 09) counts the maximum-delay and the
+hold exceptions of both modes, 2 x (94 + 5,465).
+
 Floorplan
 =========
 
