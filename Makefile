@@ -210,8 +210,10 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_READER ?= openroad -no_init -exit
 VIEWS_ABSTRACT := $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL),.lef .v .spef .sdc)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_CELL)_$(corner).lib)
-VIEWS := $(VIEWS_ABSTRACT) $(VIEWS_LIBERTY) $(VIEWS_DIR)/$(VIEWS_CELL).gds
+VIEWS_SHIFT := $(VIEWS_DIR)/$(VIEWS_CELL)_shift.sdc
+VIEWS := $(VIEWS_ABSTRACT) $(VIEWS_SHIFT) $(VIEWS_LIBERTY) $(VIEWS_DIR)/$(VIEWS_CELL).gds
 views_abstract_inputs := $(FLOW_DIR)/final.odb constraints/signoff_func.sdc constraints/ports.sdc
+views_shift_inputs := $(FLOW_DIR)/final.odb constraints/signoff_shift.sdc constraints/ports.sdc
 views_corner_inputs := $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(VIEWS_CELL).spef constraints/views.sdc $(FLOW_SDC_FILES)
 
 # Rewrite a view's hash stamp only when the content of its inputs changed
@@ -228,6 +230,12 @@ $(VIEWS_ABSTRACT) &: $(VIEWS_DIR)/abstract.hash
 	@echo "views: abstract, netlist, parasitics and constraints"
 	rm -f $(VIEWS_ABSTRACT)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+
+$(eval $(call views_stamp,$(VIEWS_DIR)/shift.hash,$(views_shift_inputs)))
+$(VIEWS_SHIFT): $(VIEWS_DIR)/shift.hash
+	@echo "views: shift-mode constraints"
+	rm -f $@
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/shift.log
 
 define views_corner_rule
 $(eval $(call views_stamp,$(VIEWS_DIR)/$(1).hash,$(views_corner_inputs)))

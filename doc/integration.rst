@@ -52,14 +52,16 @@ for all four copies.
      - One file for every corner, since the kit has one set of extraction
        rules
    * - SDC
-     - The functional sign-off constraints, written flat
+     - The sign-off constraints of both modes, each written flat from a
+       session of its own on the routed block: ``checkpoint_alias.sdc``
+       (functional) and ``checkpoint_alias_shift.sdc`` (scan shift)
    * - cell-usage report
-     - ``make cell-usage`` on the final DEF: instances outside the approved
-       cell list (zero, clock-tree, hold, tie and filler cells included) and
-       the SLVT share
-
-The shift-mode constraints are in the repository beside the functional ones
-and are not yet part of the hand-off.
+     - ``checkpoint_alias_cells.txt``: instances by class (logic, flops,
+       clock gates, clock-tree buffers and inverters, hold buffers, tie,
+       tap, filler, decap, macros) and by threshold voltage, the count
+       outside the approved cell list (zero), the SLVT share, and the
+       list's removal rules with the cells that each removed from the
+       installed libraries
 
 Clocks and resets
 =================
@@ -77,51 +79,141 @@ can be reset alone. The block reports the end of a clk_core reset on
 ``fe_ready``, and your front end, dispatch and address generation must present
 nothing before it is high.
 
-Port budgets
+Timing modes
 ============
 
-The budgets below are the external delays that the block is constrained
-with, measured from the clock edge at the block's clock pin. An input must
-arrive within its input delay after the edge, and an output leaves the rest
-of the cycle after its output delay to your logic. The minimum external
-delay is 0 from the block's mean clock arrival at its registers. Measured
-from the clock pin, the timing models ask for data held after the edge (on
-``mem_addr`` about 155 ps at the slow corner), because the block's tree
-delays its registers. Clock skew between the block and its neighbours must
-come out of these delays.
+The block is signed off in two modes. Both use the same tree, the same
+port budgets in picoseconds, 33 ps of setup and 8 ps of hold uncertainty and
+a 5% derate. Set the two test controls by case analysis as below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 16 16
+   :widths: 16 22 22 20 20
+
+   * - Mode
+     - ``clk_core`` period
+     - ``pclk`` period
+     - ``scan_en``
+     - ``test_mode``
+   * - func
+     - 1.111 ns
+     - 10 ns
+     - 0
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+With ``scan_en`` at 0 the chains are idle and every clock gate follows its
+functional enable. With ``test_mode`` at 1 each reset synchronizer passes
+its pin, so the reset pins reach the flops with a synchronous reset directly.
+Hold ``core_rst_n`` and ``presetn`` steady while you shift. The chains'
+scan input paths are timed in both modes, because the scan flop's check on
+its scan input has no condition on ``scan_en``.
+
+Port budgets
+============
+
+Each budget is an external delay measured from the block's mean clock
+arrival at its registers, not from the clock pin. An input must arrive
+within its maximum input delay after that arrival and stay until the
+arrival itself (minimum 0). An output is valid its output delay before the
+next arrival and holds until the arrival. Clock skew between the block and
+its neighbours must come out of these delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
 
    * - Interface
      - Edge
      - Input delay (ps)
      - Output delay (ps)
+     - Clock
    * - ``ex_`` (execution lanes)
      - west
      - 445
      - 500
+     - clk_core
    * - ``mem_`` (address generation)
      - south
      - 555
      - none
+     - clk_core
    * - ``fwd_`` (forwarded data)
      - south
      - none
      - 500
+     - clk_core
    * - ``drain_`` (L1 drain)
      - south
      - 445
      - 445
+     - clk_core
    * - ``fe_`` (front end)
      - notch
      - 500
      - 390
+     - clk_core
    * - ``apb_``
      - north
-     - 40% of the pclk period
-     - 40% of the pclk period
+     - 4,000 (40% of the pclk period)
+     - 4,000
+     - pclk
+   * - ``scan_in``, ``scan_out`` 0 to 14
+     - north
+     - 40% of the clk_core period (444 in func, 4,000 in shift)
+     - the same
+     - clk_core
+   * - ``scan_in``, ``scan_out`` 15
+     - north
+     - 4,000 (40% of the pclk period)
+     - 4,000
+     - pclk
+   * - ``scan_en``, ``test_mode``
+     - north
+     - 40% of the clk_core period
+     - none
+     - clk_core
+   * - ``core_rst_n``, ``presetn``
+     - notch, north
+     - bounded to one period of their own clock, no hold check
+     - none
+     - clk_core, pclk
+
+The reset pins and the paths between the clocks carry the block's only
+path exceptions, each a maximum delay of one period of the capturing clock
+with its hold check removed. The specification's timing budget lists every
+exception with the endpoints that it covers in each mode.
+
+To time the block at the chip from its clock pins, add the mean insertion
+delay below to each budget. The figures are the mean clock arrival at the
+registers in the routed block, read from sign-off run 09. Macros are
+clocked 60 ps ahead of the flops and are not counted.
+
+.. list-table:: Mean insertion delay from the clock pin (ps)
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` (10,509 flops)
+     - 274
+     - 206
+     - 168
+   * - ``pclk`` (168 flops)
+     - 116
+     - 91
+     - 77
+
+For example, ``mem_addr`` must arrive by 555 + 274 = 829 ps after the
+clk_core edge at the pin at SS, and must hold until 168 ps after that edge
+at FF. The timing models carry the same figures, so with them and
+propagated clocks no addition is needed.
 
 Power
 =====

@@ -132,10 +132,21 @@ if {$views_part eq "abstract"} {
   # Write the functional constraints flat, with the port budgets at the tree's reference pins
   write_sdc -digits 3 $views_dir/$design.sdc
   puts "views: wrote $views_dir/$design.sdc"
+} elseif {$views_part eq "shift"} {
+  # Write the shift constraints flat in a session of their own, since the timer keeps
+  # the functional mode's case analysis once read
+  load_views
+  read_db $results_dir/final.odb
+  set ::clock_tree_built 1
+  set sdc_file constraints/signoff_shift.sdc
+  read_constraints
+  set_propagated_clock [all_clocks]
+  write_sdc -digits 3 $views_dir/${design}_shift.sdc
+  puts "views: wrote $views_dir/${design}_shift.sdc"
 } else {
   # Read the views of this corner alone, since with several loaded every model takes the slow clock-to-output
   if {$views_part ni [dict values $corner_tags]} {
-    error "views: VIEWS_PART must be abstract or one of [dict values $corner_tags], not $views_part"
+    error "views: VIEWS_PART must be abstract, shift or one of [dict values $corner_tags], not $views_part"
   }
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
