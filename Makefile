@@ -90,9 +90,16 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 
 ci-flow: place_global place_detail check-floorplan
 
-layout-picture: $(FLOW_DIR)/3_place.png
-$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb scripts/layout_picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/layout_picture.tcl
+# Pictures of the placed and the routed layout by unit, reduced to 256 colours for doc/img
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_DRAW = $(PICTURE_PYTHON) scripts/unit_picture.py $(addprefix --lef ,$(GDS_LEFS))
+layout-picture: $(FLOW_DIR)/placement.png $(FLOW_DIR)/layout.png
+$(FLOW_DIR)/placement.png: $(FLOW_DIR)/3_place.odb scripts/unit_picture.py
+	$(PICTURE_DRAW) --def $(FLOW_DIR)/3_place.def --title "Drawn from 3_place.def" --out $(@:.png=_full.png)
+	convert $(@:.png=_full.png) -dither None -colors 256 PNG8:$@
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb scripts/unit_picture.py
+	$(PICTURE_DRAW) --def $(FLOW_DIR)/final.def --routing --title "Drawn from final.def" --out $(@:.png=_full.png)
+	convert $(@:.png=_full.png) -dither None -colors 256 PNG8:$@
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
