@@ -302,6 +302,15 @@ is needed. With the flop count estimated under Floorplan, a clk_core chain holds
 about 600 flops, and one load takes about 6 us at the 100 MHz shift clock.
 In shift mode (``scan_en`` at 1) both clocks run at 10 ns.
 
+The chains are ordered after global placement. Each clock gate's flops are
+taken as one group, in nearest-neighbour order, and the chain moves to the
+nearest flop of another gate only when its group is used up. A link between
+two gates sees the derated skew of two branches that split near the root
+and needs hold buffers, while a link inside one group shares the gate and
+most of its branch. The register file's bits are placed by bit, so this
+order takes more wire than one that ignores the gates (44 mm against 30 mm
+in run 09).
+
 Every clock gate takes ``scan_en`` on its test enable. The flow's SDC leaves
 ``scan_en`` and ``test_mode`` free, so that the shift paths behind the
 clock gates are timed and get hold repair in the flow. Only the sign-off

@@ -24,6 +24,30 @@ foreach inst [$block getInsts] {
 detailed_route -output_drc $results_dir/6_route_drc.rpt -droute_end_iter $detailed_route_iterations \
   -or_seed $detailed_route_seed -verbose 1
 
+# Repair hold that the routed wires took below the margin, on extracted parasitics,
+# because the repair at global route judged it on estimates
+annotate_extraction $results_dir/6_route_first.spef
+set routed_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "hold after the first detailed route: %.2f ps" $routed_hold]
+if {$routed_hold < $hold_margin} {
+  global_route -start_incremental
+  set other_buffers {}
+  foreach cell [get_lib_cells */BUF*] {
+    if {[get_name $cell] ne $hold_buffer} {
+      lappend other_buffers $cell
+    }
+  }
+  set_dont_use $other_buffers
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $other_buffers
+  apply_cell_list
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $results_dir/6_route_drc.rpt -droute_end_iter $detailed_route_iterations \
+    -or_seed $detailed_route_seed -verbose 1
+}
+
 # Count what the router left
 file delete $results_dir/6_route_drc_check.rpt
 detailed_route -check_only -output_drc $results_dir/6_route_drc_check.rpt

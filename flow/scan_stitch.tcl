@@ -97,11 +97,56 @@ proc clock_gate_of {inst} {
   return root
 }
 
-# Order flops by nearest neighbour from the south-west corner, where a step to
-# another clock gate counts as longer. Hold on a step across gates meets the
-# derated skew of two branches that split near the root.
-proc stitch_order {members change_cost bucket} {
-  set buckets [dict create]
+# Order flops by nearest neighbour from the south-west corner, finishing each
+# clock gate's flops before a step to another gate. A link between gates meets the
+# derated skew of two branches that split near the root, and needs hold buffers.
+proc nearest {buckets key_prefix x y bucket ring_limit} {
+  upvar $buckets table
+  upvar xs xs ys ys
+  set column [expr {$x / $bucket}]
+  set row [expr {$y / $bucket}]
+  set best -1
+  set best_cost 0
+  for {set ring 0} {$ring <= $ring_limit} {incr ring} {
+    for {set bx [expr {$column - $ring}]} {$bx <= $column + $ring} {incr bx} {
+      set step [expr {($ring == 0 || abs($bx - $column) == $ring) ? 1 : 2 * $ring}]
+      for {set by [expr {$row - $ring}]} {$by <= $row + $ring} {incr by $step} {
+        if {![dict exists $table "$key_prefix$bx,$by"]} {
+          continue
+        }
+        foreach candidate [dict get $table "$key_prefix$bx,$by"] {
+          set cost [expr {abs($xs($candidate) - $x) + abs($ys($candidate) - $y)}]
+          if {$best < 0 || $cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+          }
+        }
+      }
+    }
+    # Stop once no bucket further out can hold a nearer flop
+    if {$best >= 0 && $best_cost <= $ring * $bucket} {
+      break
+    }
+  }
+  return $best
+}
+
+proc take {buckets key index} {
+  upvar $buckets table
+  set remaining [dict get $table $key]
+  set position [lsearch -exact $remaining $index]
+  set remaining [lreplace $remaining $position $position]
+  if {[llength $remaining] == 0} {
+    dict unset table $key
+  } else {
+    dict set table $key $remaining
+  }
+}
+
+proc stitch_order {members bucket} {
+  set all_buckets [dict create]
+  set gate_buckets [dict create]
+  set left [dict create]
   set start -1
   set index 0
   foreach inst $members {
@@ -110,7 +155,10 @@ proc stitch_order {members change_cost bucket} {
     set ys($index) $y
     set gates($index) [clock_gate_of $inst]
     set insts($index) $inst
-    dict lappend buckets "[expr {$x / $bucket}],[expr {$y / $bucket}]" $index
+    set cell "[expr {$x / $bucket}],[expr {$y / $bucket}]"
+    dict lappend all_buckets $cell $index
+    dict lappend gate_buckets "$gates($index)|$cell" $index
+    dict incr left $gates($index)
     if {$start < 0 || $y < $ys($start) || ($y == $ys($start) && $x < $xs($start))} {
       set start $index
     }
@@ -118,53 +166,35 @@ proc stitch_order {members change_cost bucket} {
   }
   set count $index
   set ring_limit [expr {[[[ord::get_db_block] getDieArea] dx] / $bucket + 2}]
+  puts "scan order: [dict size $left] clock gate groups"
+
   set current $start
   set order {}
   set gate_changes 0
   set length 0
   while {1} {
     lappend order $insts($current)
-    set key "[expr {$xs($current) / $bucket}],[expr {$ys($current) / $bucket}]"
-    set remaining [dict get $buckets $key]
-    set position [lsearch -exact $remaining $current]
-    dict set buckets $key [lreplace $remaining $position $position]
+    set gate $gates($current)
+    set cell "[expr {$xs($current) / $bucket}],[expr {$ys($current) / $bucket}]"
+    take all_buckets $cell $current
+    take gate_buckets "$gate|$cell" $current
+    dict incr left $gate -1
     if {[llength $order] == $count} {
       break
     }
 
-    # Search rings of buckets until no unseen flop can cost less
-    set column [expr {$xs($current) / $bucket}]
-    set row [expr {$ys($current) / $bucket}]
-    set best -1
-    set best_cost 0
-    for {set ring 0} {$ring <= $ring_limit} {incr ring} {
-      for {set bx [expr {$column - $ring}]} {$bx <= $column + $ring} {incr bx} {
-        set step [expr {($ring == 0 || abs($bx - $column) == $ring) ? 1 : 2 * $ring}]
-        for {set by [expr {$row - $ring}]} {$by <= $row + $ring} {incr by $step} {
-          if {![dict exists $buckets "$bx,$by"]} {
-            continue
-          }
-          foreach candidate [dict get $buckets "$bx,$by"] {
-            set cost [expr {abs($xs($candidate) - $xs($current)) + abs($ys($candidate) - $ys($current))}]
-            if {$gates($candidate) ne $gates($current)} {
-              set cost [expr {$cost + $change_cost}]
-            }
-            if {$best < 0 || $cost < $best_cost} {
-              set best $candidate
-              set best_cost $cost
-            }
-          }
-        }
-      }
-      if {$best >= 0 && $best_cost <= $ring * $bucket} {
-        break
-      }
-    }
-    if {$gates($best) ne $gates($current)} {
+    # Stay on this gate while it has flops, else go to the nearest flop of any gate
+    if {[dict get $left $gate] > 0} {
+      set next [nearest gate_buckets "$gate|" $xs($current) $ys($current) $bucket $ring_limit]
+    } else {
+      set next [nearest all_buckets "" $xs($current) $ys($current) $bucket $ring_limit]
       incr gate_changes
     }
-    incr length [expr {abs($xs($best) - $xs($current)) + abs($ys($best) - $ys($current))}]
-    set current $best
+    if {$next < 0} {
+      error "scan order lost [expr {$count - [llength $order]}] flops"
+    }
+    incr length [expr {abs($xs($next) - $xs($current)) + abs($ys($next) - $ys($current))}]
+    set current $next
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   puts [format "scan order: %d flops, %d steps change clock gate, %.0f um between neighbours" \
@@ -173,18 +203,17 @@ proc stitch_order {members change_cost bucket} {
 }
 
 # Cut each clock's order into its chains
-set change_cost [expr {round($scan_gate_change_cost * $dbu)}]
 set bucket [expr {round($scan_order_bucket * $dbu)}]
 set core_chains [expr {$scan_chain_count - 1}]
 set chains {}
-set core_order [stitch_order [dict get $domain clk_core] $change_cost $bucket]
+set core_order [stitch_order [dict get $domain clk_core] $bucket]
 set core_count [llength $core_order]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $core_count / $core_chains}]
   set last [expr {($chain + 1) * $core_count / $core_chains - 1}]
   lappend chains [list clk_core [lrange $core_order $first $last]]
 }
-lappend chains [list pclk [stitch_order [dict get $domain pclk] $change_cost $bucket]]
+lappend chains [list pclk [stitch_order [dict get $domain pclk] $bucket]]
 if {[dict size $domain] != 2} {
   error "scan flops on [dict size $domain] clocks, the chains cover clk_core and pclk only"
 }

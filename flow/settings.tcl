@@ -256,9 +256,7 @@ set place_density 0.62
 
 # Scan
 set scan_chain_count 16
-# Length in um that a chain step to a flop of another clock gate counts extra,
-# which cuts such steps from two in three to one in ten for 7 mm more wire
-set scan_gate_change_cost 8.0
+# Bucket side in um for the nearest-neighbour search of the chain order
 set scan_order_bucket 5.4
 set scan_pclk_chain 15
 set asynchronous_inputs {core_rst_n presetn}
