@@ -14,9 +14,14 @@ Running the models
 ``make model`` builds every model with rumur (Debian package ``rumur``),
 compiles the generated checker with ``-O2 -mcx16``, runs it with 4 threads and
 writes the sources, checkers and logs to ``build/model/``. The target fails
-when a checker reports an error or runs past 300 s. ``make model-fault``
-builds seven seeded faults and fails unless each one is reported (see Seeded
-faults below).
+when a checker reports an error, leaves a cover property unreached or runs
+past 300 s. ``make model-fault`` builds nine seeded faults and fails unless
+each one is reported (see Seeded faults below).
+
+The figures below come from one ``make model`` on the build machine on
+2026-12-20, with 4 threads for each checker while other jobs shared the
+machine. The check time is the checker's own. The wall time runs from the
+generation of the model to the result, so it includes compilation.
 
 .. list-table::
    :header-rows: 1
@@ -24,33 +29,44 @@ faults below).
    * - target
      - model
      - states
-     - time
+     - check
+     - wall
    * - ``model-messages``
      - ``messages.m``
      - 1,160,522
-     - 201 s
+     - 186 s
+     - 194 s
    * - ``model-pipeline-same-set``
      - ``pipeline.m``, both addresses in one set, stores unprotected
      - 805,239
-     - 50 s
+     - 44 s
+     - 65 s
    * - ``model-pipeline-same-tag``
      - ``pipeline.m``, both addresses in one set with one partial tag, stores
        unprotected
      - 793,011
-     - 48 s
+     - 44 s
+     - 64 s
    * - ``model-pipeline-same-set-protected``
      - ``pipeline.m``, both addresses in one set, stores protected
      - 802,599
      - 46 s
+     - 66 s
    * - ``model-pipeline-same-tag-protected``
      - ``pipeline.m``, one set and one partial tag, stores protected
      - 782,882
-     - 45 s
+     - 49 s
+     - 72 s
+   * - ``model-pipeline-two-slots``
+     - ``pipeline.m``, 2 slots and one address, 4 operations, both kinds of
+       store
+     - 3,596,889
+     - 175 s
+     - 201 s
 
-The times are the checkers' own times on the build machine with 4 threads.
-The whole of ``make model`` takes about 8 minutes with compilation, and
-``make model-fault`` about 2.5 minutes, most of it compilation, because each
-seeded fault is found within seconds.
+The whole of ``make model`` took 11 minutes, and ``make model-fault`` 5
+minutes. The two-slot run is the longest of the pipeline runs and used 58%
+of the 300 s limit.
 
 Regions in the models
 ---------------------
@@ -170,6 +186,47 @@ addresses are placed in one set with different tags, or in one set with one
 partial tag, so that the false match is reached. Loads are protected. Stores
 are unprotected in two runs and protected in the other two. A run presents at
 most 3 memory operations, of which at most 3 are stores.
+
+These four runs never fill the buffer, because 3 stores do not fill 4 slots,
+and never take a released slot again. The two-slot run
+(``model-pipeline-two-slots``) reaches both. It cuts the store buffer to 2
+slots and 4 pointers and the addresses to one, and it presents up to 4
+memory operations, at most 3 of them stores, of both kinds. Two stores then
+fill the buffer, so a third can trap BUFFER_FULL or take the slot of a store
+that has been released. The ways, masks, regions, drain and release are those
+of the other runs.
+
+The run sets ``REUSE_COVERS``, which turns four cover properties into checks.
+A cover that no state reaches is reported as an error, so the run fails. In
+the other runs the covers hold trivially.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cover
+     - reached when
+     - hits
+   * - a store traps BUFFER_FULL
+     - a store in M3 finds both slots in use
+     - 772,864
+   * - a store takes a released slot
+     - a store writes a slot whose earlier store was released
+     - 262,848
+   * - a store takes the slot released in the cycle before
+     - a store presented in h+3, the first cycle in which the interface lets
+       it count the slot as free, writes that slot in its M3
+     - 144,000
+   * - a load picks the youngest store across the slot wrap
+     - the youngest hit store of a load has a lower slot number than another
+       hit store
+     - 84,512
+
+The hits count how often each cover held in the run of the figures above. The
+cover of a released slot tests the tail. A run holds fewer stores than there
+are pointers, so a tail at or past the number of slots names a slot whose
+earlier store was released. With ``REUSE_COVERS`` set, the four-slot run of
+``model-pipeline-same-set`` (not a ``make`` target) reports all four covers as
+not reached in 805,239 states.
 
 Properties
 ----------
@@ -372,7 +429,7 @@ commit applies in cycle 7, so the tail is 0 and the commit pointer stays at
 Seeded faults
 -------------
 
-``make model-fault`` builds seven variants that must fail, each with the
+``make model-fault`` builds nine variants that must fail, each with the
 error message that it is expected to give.
 
 .. list-table::
@@ -406,6 +463,16 @@ error message that it is expected to give.
      - a store in M3 is dropped as outside the sampled tail (``FAULT`` set
        to 6)
      - a committed region holds a load with wrong bytes
+   * - ``pipeline_age_by_slot_number``
+     - the youngest hit store is picked by slot number instead of by age
+       from the sampled head (``FAULT`` set to 7), two-slot run with
+       unprotected stores
+     - a committed region holds a load with wrong bytes
+   * - ``pipeline_full_without_trap``
+     - a store that finds every slot in use takes no slot and raises no trap
+       (``FAULT`` set to 8), two-slot run with unprotected stores
+     - a committed region holds a load with wrong bytes, or committed stores
+       do not reach the L1
 
 In ``messages_commit_next_region`` an open-region store of address 1 and a
 next-region store of address 0 are buffered, and the commit of the open
@@ -438,6 +505,66 @@ already at the end of the store's write cycle. A run of that fault with the
 invariant removed (not a ``make`` target) failed with "a commit commits a
 next-region store" on the sequence above, because the late record would
 land at the commit's edge, which clears it.
+
+Full buffer and slot reuse
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two faults with ``FAULT`` set to 7 and 8 are run in the two-slot
+configuration. In the ``make model-fault`` of the run figures,
+``pipeline_age_by_slot_number`` failed after 1,981,009 states in 84 s,
+because its trace is 25 cycles deep, and ``pipeline_full_without_trap``
+after 308,016 states in 11 s. Both faults pass without an error in the
+four-slot configuration of ``model-pipeline-same-set`` (805,239 states, not
+``make`` targets), because there 3 stores neither fill nor wrap the buffer.
+
+In ``pipeline_age_by_slot_number`` the load takes its bytes from the older of
+two stores after the tail has wrapped. All operations address A. Masks are
+given at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - presented
+     - store buffer
+   * - 0
+     - store A, mask 0x01, data 0 (S0)
+     - S0 takes slot 0 in cycle 3
+   * - 1
+     - store A, mask 0x01, data 0 (S1)
+     - S1 takes slot 1 in cycle 4 and takes over the entry of S0
+   * - 7
+     - ``fe_commit``
+     - S0 and S1 are committed at the end of cycle 8
+   * - 11
+     -
+     - S0 is handed to the L1 and is released at the end of cycle 16
+   * - 15
+     -
+     - S1 is handed to the L1 and is released at the end of cycle 20
+   * - 17
+     - store A, mask 0x01, data 1 (S2)
+     - S2 takes slot 0 again in cycle 20
+   * - 18
+     - load A, mask 0x01, next region
+     - in cycle 20 the load's M2 finds S1 in slot 1 and S2 in M3 with slot 0
+   * - 21
+     -
+     - the load reads slot 1, which stays readable for one cycle after its
+       release
+
+By age from the sampled head, which is slot 1, S2 is the youngest store. By
+slot number S1 wins, and the load receives 0 where it must receive 1. The
+commits in cycles 23 and 24 close both regions, and the second one fails.
+
+In ``pipeline_full_without_trap`` stores to A with mask 0x01 and data 0, 0
+and 1 are presented in cycles 0 to 2 and a load of A in cycle 3. The first
+two stores take slots 0 and 1. The third finds both in use in its M3 in cycle
+5, and the faulty block drops it without a trap. The load then forwards the
+second store's 0, and the commit in cycle 9 fails. Other thread schedules
+report the invariant "committed stores reach the L1" first, on a trace in
+which the dropped store is the last write of A in a committed region, so the
+target accepts either message.
 
 Release at the handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,21 +688,55 @@ specification states them, apart from the exception in the fifth rule.
 What the models leave out
 -------------------------
 
-The runs were cut down to finish within 300 s. A pipeline run with 4
-operations and both kinds of store did not finish (over 4,000,000 states at
+The runs were cut down to finish within 300 s. A four-slot pipeline run with
+4 operations and both kinds of store did not finish (over 4,000,000 states at
 300 s), and neither did a message run with 4 operations (over 5,000,000
-states). The following is not checked:
+states) or a two-slot run with 4 operations, 2 addresses and unprotected
+stores (over 4,500,000 states at 300 s). Each run therefore covers part of the
+protocol:
 
-* more than 3 memory operations in a run, so a fourth store, BUFFER_FULL, and
-  regions of two operations on each side of a commit are never reached,
-* reuse of a released slot, because 3 stores never wrap the 4 slots (a
-  rollback only reuses uncommitted slots),
-* more than one trapping operation in a message run,
-* protected and unprotected stores in one pipeline run (each run has one
-  kind),
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+     - leaves out
+   * - ``model-messages``
+     - operations, commit, rollback, drain and release between separate
+       parties, with the L1 as a state of its own, one trap standing in for
+       every cause, and a clk_core reset alone
+     - byte masks, BUFFER_FULL as a cause of its own, slot reuse (the buffer
+       is kept as a queue), more than 3 operations and more than one trap
+   * - ``model-pipeline-same-set``
+     - M1 to M5 with every table, SET_FULL, takeover, covering, forwarding
+       and PARTIAL, the in-flight ways, the region boundary, the drain and the
+       release, with unprotected stores
+     - the false match, ALIAS of a store, BUFFER_FULL, slot reuse and a
+       fourth operation
+   * - ``model-pipeline-same-tag``
+     - as the same-set run, and the false match of one partial tag
+     - ALIAS of a store, BUFFER_FULL, slot reuse and a fourth operation
+   * - ``model-pipeline-same-set-protected``
+     - as the same-set run, with protected stores and ALIAS
+     - the false match, unprotected stores, BUFFER_FULL, slot reuse and a
+       fourth operation
+   * - ``model-pipeline-same-tag-protected``
+     - as the same-tag run, with protected stores and ALIAS
+     - unprotected stores, BUFFER_FULL, slot reuse and a fourth operation
+   * - ``model-pipeline-two-slots``
+     - BUFFER_FULL, a store that takes a released slot, also in the first
+       cycle that allows it, the age order across the slot wrap, both kinds
+       of store in one run, and two operations on each side of a commit
+     - a second address (other tags and sets, the false match, SET_FULL
+       against another address), a fourth store (a store after a BUFFER_FULL
+       trap, a second wrap) and buffers of more than 2 slots
+
+No run checks the following:
+
+* more than 4 memory operations or more than 3 stores in a run,
+* protected and unprotected stores in one run with two addresses,
 * unprotected loads, and masks without byte 0 (masks are 0x01 and 0x03, so
   two masks of one address always overlap),
-* byte masks in the message model, which writes whole doublewords,
 * the layout with the two addresses in different sets,
 * commits of a region without memory operations in the pipeline model (the
   message model has them),

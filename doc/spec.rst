@@ -782,11 +782,16 @@ ways, the takeover and owner rules, the drain buffer and the L1's visibility
 delay. Both check ownership, data, order and deadlock, and every
 counterexample becomes a test case. ``make model`` runs them outside CI.
 Both carry the region bit and let the next region's operations enter before
-the commit. They pass, cut to at most three memory operations a run, and
-``make model-fault`` shows that they fail when the release moves to the
+the commit. They pass, cut to at most three memory operations a run. A
+further pipeline run cuts the buffer to 2 slots and one address so that
+four operations fit, and its covers show that a store traps BUFFER_FULL and
+that a store takes a released slot. ``make model-fault`` shows that the
+models fail when the release moves to the
 handshake, when a commit also commits the next region's stores, when
 covering or ALIAS reach across regions, when the next region's first slot is
-recorded late or ignored, and when the store in M3 is left out of a lookup. The pipeline model found one fault of
+recorded late or ignored, when the store in M3 is left out of a lookup,
+when a load picks the youngest store by slot number across a wrap, and when
+a store that finds no free slot is dropped without a trap. The pipeline model found one fault of
 the plan: a store that meets, in M2, the same way in flight in M3 (a
 takeover) and in M4 (the entry it took over) must compare only the M3
 operation, or it takes over a stale entry and erases the newer one. The

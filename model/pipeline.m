@@ -4,7 +4,7 @@ const
   SETS: 2;
   WAYS: 2;
   SLOTS: 4;
-  POINTERS: 8;
+  POINTERS: 2 * SLOTS;
   ADDRESSES: 2;
   BUFFER_ENTRIES: 3;
   RELEASE_DELAY: 5;
@@ -15,6 +15,7 @@ const
   RUN_OPERATIONS: 3;
   RUN_STORES: 3;
   STORE_PROTECT: 2;
+  REUSE_COVERS: false;
   FAULT: 0;
   WATCHED_ADDRESS: 0;
   WATCHED_BYTE: 0;
@@ -270,7 +271,9 @@ begin
   op.logged := false;
   if op.store then
     if op.bufferFull then
-      op.cause := BUFFER_FULL;
+      if FAULT != 8 then
+        op.cause := BUFFER_FULL;
+      endif;
     elsif !op.takeover & !freeFound then
       op.cause := SET_FULL;
     elsif op.protect & op.aliased then
@@ -310,6 +313,8 @@ var
   candidateRegion: Region;
   storeHits: 0..WAYS+2;
   youngestAge: Count;
+  hitAge: Count;
+  wrapped: boolean;
   hitSlot: array [0..WAYS+1] of SlotIndex;
   hitMask: array [0..WAYS+1] of Mask;
   masked: boolean;
@@ -411,13 +416,31 @@ begin
     youngestAge := 0;
     for i: 0..WAYS+1 do
       if i < storeHits then
-        if SlotAge(hitSlot[i], head) >= youngestAge then
-          youngestAge := SlotAge(hitSlot[i], head);
+        if FAULT = 7 then
+          hitAge := hitSlot[i];
+        else
+          hitAge := SlotAge(hitSlot[i], head);
+        endif;
+        if hitAge >= youngestAge then
+          youngestAge := hitAge;
           op.youngestSlot := hitSlot[i];
           op.youngestMask := hitMask[i];
         endif;
       endif;
     endfor;
+
+    -- The covers hold trivially unless REUSE_COVERS is set, because only the
+    -- two-slot run fills the buffer and wraps its slots.
+    wrapped := false;
+    for i: 0..WAYS+1 do
+      if i < storeHits then
+        if hitSlot[i] > op.youngestSlot then
+          wrapped := true;
+        endif;
+      endif;
+    endfor;
+    cover "a load picks the youngest store across the slot wrap" !REUSE_COVERS | wrapped;
+
     for i: 0..WAYS+1 do
       if i < storeHits then
         if hitSlot[i] != op.youngestSlot then
@@ -533,6 +556,9 @@ begin
     if m3.store & m3.logged then
       m3.slot := SlotOf(tail);
     endif;
+
+    -- cover a full buffer
+    cover "a store traps BUFFER_FULL" !REUSE_COVERS | m3.cause = BUFFER_FULL;
 
     -- protected store against the protected loads of its own region
     if m3.store & m3.protect then
@@ -715,7 +741,7 @@ begin
 
   -- M3 writes the entry, and a store takes the tail slot and writes it
   if m3.valid & m3.cause != BUFFER_FULL & m3.cause != SET_FULL & m3.cause != ALIAS_HIT then
-    if m3.store then
+    if m3.store & m3.logged then
       assert m3.slot = SlotOf(tail) & Distance(head, tail) < SLOTS "a store writes a slot other than the tail";
       assert !owner[m3.slot] "a reused slot still owns an entry";
       undefine slots[m3.slot];
@@ -728,6 +754,13 @@ begin
       slots[m3.slot].set := m3.set;
       slots[m3.slot].way := m3.way;
       owner[m3.slot] := true;
+
+      -- A run holds fewer stores than there are pointers, so a tail at SLOTS or
+      -- beyond names a slot whose earlier store has been released.
+      cover "a store takes a released slot" !REUSE_COVERS | tail >= SLOTS;
+      cover "a store takes the slot released in the cycle before" !REUSE_COVERS
+        | (released[LAST_AGE] & SlotOf((head + POINTERS - 1) % POINTERS) = m3.slot);
+
       if m3.region != openParity & !nextFirstValid & !lateFirstValid then
         if FAULT = 5 then
           lateFirst := tail;
