@@ -308,3 +308,67 @@ next edge, by which time both levels have been seen, so ``CFG_PENDING``
 stays 1. ``OVERRUN`` was said to be held data without a synchronizer, but it
 is a level of its own through ``sync_cell``. Its row was missing from the
 crossing table of the specification and has been added.
+
+Hand-off reading
+================
+
+A reading of the signed-off block for hand-off, of its constraints, run
+records, pictures and open list, raised four findings, R28 to R31. None
+changed the RTL or a requirement. The layout findings are worked out in run
+09's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - The sign-off record gave 12 exceptions and 11,118 excepted endpoints
+       of 45,504 timed, and no document said what each exception covers. In
+       shift the reset pins' bounds reach every flop with a reset through
+       the synchronizers' bypass, far more than the synchronizer that their
+       reason names.
+     - minor
+     - The specification's timing budget tables every exception and case
+       analysis with its endpoints in each mode, read from the timer on the
+       routed block, and says why the reach in shift is right. The
+       integration notes ask for the reset pins to be held steady through a
+       shift.
+     - ``make exception-report`` on run 09, which stops on an exception
+       that it does not list; sign-off's exceptions check and record
+   * - R29
+     - The worst hold path at FF (+7.3 ps) linked the shadow bit 38 of two
+       registers under two clock gates, and 779 of 10,661 chain links
+       crossed gates. Once chains kept to one gate, sign-off found hold at
+       +2.0 ps on ``scan_in[15]``, which the repair at global route had
+       judged at more than 20 ps.
+     - minor
+     - Chains finish each clock gate's flops before they step to another
+       gate (116 crossings), and detailed routing repairs hold again on
+       extracted wires when it is under the 10 ps margin.
+     - run 09, sign-off slack at all three corners in both modes
+   * - R30
+     - The Murphi models stopped at three memory operations a run and four
+       slots, so no run filled the buffer or took a released slot again.
+     - moderate
+     - A run with 2 slots and one address fits four operations in the
+       five-minute bound, and its covers show BUFFER_FULL and slot reuse.
+       Two seeded faults, one in each rule, are found in it.
+     - ``make model`` (``model-pipeline-two-slots``), ``make model-fault``
+   * - R31
+     - The placement picture showed mostly supply rails, so the floorplan's
+       data flow could not be read from it.
+     - minor
+     - The pictures colour cells by unit, outline and name the macros and
+       colour the pins by interface, with the rails left out.
+     - ``make layout-picture``, the README's picture
+
+The new pictures show that the APB logic is placed at the inner corner of
+the notch rather than near its pins on the north edge, so its wires cross
+the north part of the register file. The pclk paths have more than 5 ns of
+setup slack, so the floorplan was left as it is, and the README lists this
+as a weakness.
