@@ -13,9 +13,9 @@ in the specification.
 Status
 ======
 
-The block is routed to GDS at full size, and the whole sign-off run on the
-committed state ends in SIGNOFF PASS. The README's table of targets gives
-its figures and the open items.
+This is release 1.0 of the block, built from commit 9b5cb64 and signed
+off with the release bars. The release notes give its contents, its
+figures against the targets and its open weaknesses.
 
 Hand-off views
 ==============

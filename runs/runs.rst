@@ -110,6 +110,16 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,114
 
+   * - `10 <10_release.rst>`_
+     - 9b5cb64
+     - ``make signoff`` from a fresh clone, then ``--release``
+     - +100.7
+     - 0
+     - +15.5
+     - 0 after global route and after repair
+     - 0
+     - 10,114
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).

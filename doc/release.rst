@@ -1,0 +1,181 @@
+=====================================================
+Checkpoint and alias unit: release 1.0
+=====================================================
+
+Release 1.0 of ``checkpoint_alias`` is the layout built from commit
+9b5cb64. ``make signoff`` in a fresh clone of that commit rebuilt it from
+the RTL to GDS and ended in SIGNOFF PASS with the project's own checks
+passing, and ``signoff run signoff/checkpoint_alias.toml --release`` passed
+on the same layout with nothing pending (run 10). The hand-off set below is
+built by ``make handoff`` from the same layout.
+
+Hand-off set
+============
+
+``make handoff`` writes every view to ``build/handoff`` with
+``manifest.txt``, which names the commit and gives each file's SHA-256 sum.
+The integration notes describe how to use each view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``checkpoint_alias.gds``
+     - The routed block merged with the kit's cells. The 12 SRAM macros
+       have no layout in the kit and stay empty cells.
+   * - ``checkpoint_alias.lef``
+     - The abstract, blocked on M1 to M8 over the L outline only
+   * - ``checkpoint_alias_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - One timing model per corner, each written in a session of its own
+       corner
+   * - ``checkpoint_alias.v``
+     - The final netlist without fill, with the scan chains stitched
+   * - ``checkpoint_alias.spef``
+     - The extracted wires, one file for every corner
+   * - ``checkpoint_alias.sdc``, ``checkpoint_alias_shift.sdc``
+     - The sign-off constraints of the functional and the scan shift mode,
+       written flat
+   * - ``checkpoint_alias_cells.txt``
+     - The cell-usage report: instances by class and threshold voltage,
+       the count outside the approved list and the SLVT share, with the
+       list's removal rules
+
+The manifest of the release's hand-off set lists these sums. The GDS sum
+changes with every build, because its headers carry the build date.
+
+.. code-block:: text
+
+   checkpoint_alias hand-off views from commit 9b5cb648dffbdd8227f35d9a40d914cb19ecfa25
+
+   11865af52164fd695d3a782ecbd95ed1a4a26041904d1f3f946b7f79e1943817  checkpoint_alias.lef
+   8a8832e84d39deab8e766bec3460ed3ad8cf3b9bb680882f71537fdfb050ac03  checkpoint_alias.v
+   908551453d81d857322ccc4f6b43033a656b2c4a4687345ed327bafbdf68a153  checkpoint_alias.spef
+   b6c447301137b85bf3d6adb6ee2d6c2aac57913bddb7d2c089a2dab6bf98c384  checkpoint_alias.sdc
+   b413b7dc88fb9a600aed6a9651121bcc0871a61ffdc7905542b5e85db550e5fe  checkpoint_alias_shift.sdc
+   989c9bf5d18f9cb1118b33f41e91ac177c34478ee3931bb2d08915d515689821  checkpoint_alias_SS.lib
+   327063043d0aa4894ef24c0ddbe9cc85594b14670e7e474d51644786eed5256c  checkpoint_alias_TT.lib
+   835305e346bf9afdbda2726f99e990b770a0cc28aa37e479129a197d39d76300  checkpoint_alias_FF.lib
+   f5469e73c80b2984c1cc7d510c1cd9f8d1d90746666efd7f163ff7737bb79171  checkpoint_alias.gds
+   bdb3042b7c2a28ff5e04add6adaa0f6ceb76c0f62b35da5bd039334508a69d4f  checkpoint_alias_cells.txt
+
+Targets and measured figures
+============================
+
+Every figure comes from run 10, the release run, unless the row names
+another. Figures that rest on the macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 32 20
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - clk_core at SS, 0.63 V, 100 C
+     - 1.111 ns, 33 ps setup and 8 ps hold uncertainty, 5% OCV
+     - setup +100.7 ps (SS), hold +15.5 ps (FF), in func and shift; paths through the macros are estimates
+     - sign-off slack, run 10
+   * - pclk and scan shift
+     - 100 MHz, asynchronous; shift at 100 MHz
+     - setup +5.32 ns in shift (SS), hold +15.5 ps (FF)
+     - sign-off slack, run 10
+   * - Modes
+     - func and shift, full scan, clock gating
+     - 16 chains (15 on clk_core, 1 on pclk) shift correctly in simulation
+     - ``make scan-sim``, run 10
+   * - Port budgets
+     - per edge, from the mean clock arrival
+     - met; port registers within 12.5 ps of the mean arrival
+     - sign-off sdc and clocks, run 10
+   * - Timing exceptions
+     - each with a written reason
+     - 8 path exceptions and 2 case analyses, 11,118 excepted endpoints over both modes, each tabled in the specification
+     - ``make exception-report`` on run 09's layout, sign-off exceptions in run 10
+   * - SLVT share
+     - at most 28% of instances
+     - 0.3% (physical-only cells aside)
+     - ``make cell-report`` in ``make handoff``, run 10
+   * - Cell list
+     - no instance outside the approved list
+     - none, with tree, hold, tie, tap and filler cells
+     - ``make cell-report`` in ``make handoff``, run 10
+   * - Outline
+     - L-shaped, 46% starting utilization
+     - side 164.16 um, frozen; 51.4% of the L core when routed
+     - ``make check-targets``, run 10
+   * - Size
+     - about 48,000 instances
+     - 49,255 placed cells without fill and taps (corrected planned size)
+     - ``make cell-report`` in ``make handoff``, run 10
+   * - Signal routing
+     - M1 to M7
+     - M2 to M7, 0 global-route overflow, 0 router markers, DRC clean
+     - sign-off routing and drc, run 10
+   * - Static IR drop
+     - 3% per rail
+     - VDD 1.31%, VSS 1.40% (estimate)
+     - sign-off ir, run 10
+   * - Throughput
+     - 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations
+     - 1000, 1000, 1000
+     - bench ``workload``, run 10
+   * - Latency
+     - conflict within 4 cycles, forwarded data in 5
+     - 4 and 5
+     - bench figures, sign-off goals, run 10
+
+Open weaknesses
+===============
+
+These stand open in release 1.0, as the README lists them.
+
+- Two mutants survive, clock inversions at a shadow register's clock gate
+  and at the write clock of alias way 0, which no zero-delay test can show.
+- Regions of fewer than 5 memory operations leave 5 - m idle memory cycles
+  each, because a one-bit parity holds only two uncommitted regions (design
+  review R25).
+- The four-state check finds 799 data-path flops unknown when ``fe_ready``
+  rises (no reset by design, among them the 256 region bits of the table);
+  none reached an output in its stimulus.
+- The Murphi runs are cut to three memory operations, or four with 2 slots
+  and one address. No run sees a store after a BUFFER_FULL trap, a second
+  wrap of the slots, or a load that reads a slot's old store in the cycle
+  before a new store takes it.
+- A continuous stream of forwarding loads holds the drain back for as long
+  as it lasts, since the buffer read goes to the load.
+- The DRC deck runs on 58 of the die's 289 windows, as sign-off samples
+  large dies.
+- The APB logic is placed at the inner corner of the notch rather than near
+  its north-edge pins, so its wires cross the north of the register file
+  (pclk setup slack is above 5 ns).
+- The worst hold path is a scan link from QN straight to SI (+15.5 ps at
+  FF), where the hold repair stops at its 10 ps margin on the flow's
+  extraction.
+
+Rebuilding
+==========
+
+The build needs the ``signoff`` command, the four design tools that the
+README of ``tools/`` names with their versions, the ASAP7 platform of the
+installed flow (``FLOW_HOME``), Python 3 with the KLayout module
+(``PYTHON_EXE``), and the Debian packages ``make`` and ``time``. The
+pictures also need ImageMagick, and the Murphi models ``rumur``. To rebuild
+the release and its hand-off set:
+
+.. code-block:: sh
+
+   git clone <repository> checkpoint_alias
+   cd checkpoint_alias
+   git checkout 9b5cb64
+   make signoff
+   signoff run signoff/checkpoint_alias.toml --release
+   make handoff
+
+``make signoff`` builds the level from an empty ``build/`` folder to GDS,
+runs the whole sign-off and then the own checks (scan shift, four-state,
+cell usage, floorplan and port-register clocks). The sign-off lock check
+reads the team's locked limits from where the command expects them. Runs
+repeat exactly at 4 layout threads (``THREADS``), the default.

@@ -26,34 +26,38 @@ unit and are drawn in grey. `doc/img/placement.png` and `doc/img/layout.png`
 their driving cell) are drawn by `scripts/unit_picture.py` through
 `make layout-picture`, from the placed and the final DEF.
 
-**Status: SIGNOFF PASS.** The whole sign-off run of the layout of commit
-cd9f55f (run 09, in the working copy of commit 726f248, with `--record`)
-passed all 28 checks that apply, and the project's own checks passed on
-the same layout. Memory operations carry their region's parity
-(`mem_region`), so the next region's operations enter before the open
-region commits and a region end costs no memory cycle. The outline is
-fixed at a side of 164.16 um.
+**Status: release 1.0, SIGNOFF PASS, at commit 9b5cb64.** `make signoff`
+in a fresh clone of that commit rebuilt the level to GDS, passed all 29
+checks of the whole sign-off run that apply and the project's own checks,
+and `signoff run signoff/checkpoint_alias.toml --release` then passed on the
+same layout with nothing pending (run 10). `make handoff` builds the
+hand-off set from it, and the release notes (`doc/release.rst`) list its
+contents. Memory operations carry their region's parity (`mem_region`), so
+the next region's operations enter before the open region commits and a
+region end costs no memory cycle. The outline is fixed at a side of
+164.16 um.
 
 ## Targets
 
-Figures come from run 09 unless a row says otherwise. Figures that rest on
-the macros' typical-only views are estimates.
+Figures come from run 10, the release run in a fresh clone of commit
+9b5cb64, whose layout and figures repeated run 09 exactly. Figures that
+rest on the macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.111 ns, 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +100.7 ps (SS), hold +15.5 ps (FF), in func and shift; paths through the macros are estimates | sign-off slack, run 09 |
-| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.32 ns in shift (SS), hold +15.5 ps (FF) | sign-off slack, run 09 |
-| Modes | func and shift, full scan, clock gating | 16 chains (15 on clk_core, 1 on pclk) shift correctly in simulation | `make scan-sim`, run 09 |
-| Port budgets | per edge, from the mean clock arrival | met; port registers within 12.5 ps of the mean arrival | sign-off sdc and clocks, run 09 |
-| Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,118 excepted endpoints over both modes, each tabled in the specification | `make exception-report` and sign-off exceptions, run 09 |
-| SLVT share | at most 28% of instances | 0.3% (physical-only cells aside) | `make cell-report`, run 09 |
-| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | `make cell-report`, run 09 |
-| Outline | L-shaped, 46% starting utilization | side 164.16 um, frozen; 51.4% of the L core when routed | `make check-targets`, run 09 |
-| Size | about 48,000 instances | 49,255 placed cells without fill and taps (corrected planned size) | `make cell-report`, run 09 |
-| Signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router markers, DRC clean | sign-off routing and drc, run 09 |
-| Static IR drop | 3% per rail | VDD 1.31%, VSS 1.40% (estimate) | sign-off ir, run 09 |
-| Throughput | 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations | 1000, 1000, 1000 | bench `workload`, run 09 |
-| Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | bench figures, sign-off goals, run 09 |
+| clk_core at SS, 0.63 V, 100 C | 1.111 ns, 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +100.7 ps (SS), hold +15.5 ps (FF), in func and shift; paths through the macros are estimates | sign-off slack, run 10 |
+| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.32 ns in shift (SS), hold +15.5 ps (FF) | sign-off slack, run 10 |
+| Modes | func and shift, full scan, clock gating | 16 chains (15 on clk_core, 1 on pclk) shift correctly in simulation | `make scan-sim`, run 10 |
+| Port budgets | per edge, from the mean clock arrival | met; port registers within 12.5 ps of the mean arrival | sign-off sdc and clocks, run 10 |
+| Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,118 excepted endpoints over both modes, each tabled in the specification | `make exception-report` on run 09's layout, sign-off exceptions in run 10 |
+| SLVT share | at most 28% of instances | 0.3% (physical-only cells aside) | `make cell-report` in `make handoff`, run 10 |
+| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | `make cell-report` in `make handoff`, run 10 |
+| Outline | L-shaped, 46% starting utilization | side 164.16 um, frozen; 51.4% of the L core when routed | `make check-targets`, run 10 |
+| Size | about 48,000 instances | 49,255 placed cells without fill and taps (corrected planned size) | `make cell-report` in `make handoff`, run 10 |
+| Signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router markers, DRC clean | sign-off routing and drc, run 10 |
+| Static IR drop | 3% per rail | VDD 1.31%, VSS 1.40% (estimate) | sign-off ir, run 10 |
+| Throughput | 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations | 1000, 1000, 1000 | bench `workload`, run 10 |
+| Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | bench figures, sign-off goals, run 10 |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -72,7 +76,8 @@ at all three corners, every timing exception counted and explained, DRC,
 LVS, static IR drop, the scan shift and four-state simulations, the
 cell-usage report, the floorplan and port-register checks, the hand-off
 views with the constraints of both modes and the cell-usage report
-(`make handoff`), and CI.
+(`make handoff`), the release sign-off with `--release`, and CI on a clean
+clone of the release commit.
 
 Open:
 
