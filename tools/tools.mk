@@ -48,12 +48,12 @@ $(CELLS_APPROVED) $(CELLS_DONT_USE) $(CELLS_LIBERTY) $(CELLS_RULES) &: $(CELLS_D
 	$(PYTHON) scripts/approved_cells.py --lib-dir $(ASAP7_DIR)/lib/NLDM --lef-dir $(ASAP7_DIR)/lef --out $(CELLS_DIR)
 
 # Synthesis
-SYNTH_DIR = build/synth
+SYNTH_DIR = build/synth$(GRADE_SUFFIX)
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-SYNTH_SDC = constraints/$(TOP).sdc
+SYNTH_SDC = constraints/$(TOP)$(GRADE_SUFFIX).sdc
 SYNTH_STAGES = $(SYNTH_DIR)/stages
 SYNTH_REPORTS = $(SYNTH_DIR)/reports
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(sort $(wildcard constraints/*.sdc)) $(MACRO_LIBS) $(SYNTH_LEFS) \
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) constraints/ports.sdc $(MACRO_LIBS) $(SYNTH_LEFS) \
 	$(CELL_VIEWS) $(CELLS_DONT_USE) $(CELLS_LIBERTY)
 
 synth: $(SYNTH_NETLIST)
@@ -73,9 +73,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@grep -h "^Note: \[FLOW-04[0-2]\]" $(SYNTH_DIR)/synth.log
 
 # Equivalence of a netlist with the RTL
-EQUIV_DIR = build/equiv
+EQUIV_DIR = build/equiv$(GRADE_SUFFIX)
 EQUIV_BUDGET ?= 3600
-PLACED_NETLIST ?= build/flow/3_place.v
+PLACED_NETLIST ?= build/flow$(GRADE_SUFFIX)/3_place.v
 EQUIV_IGNORED_synth =
 EQUIV_IGNORED_place = ignored_cells: ['TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']
 
@@ -113,11 +113,11 @@ $(eval $(call equiv_rules,synth,$(SYNTH_NETLIST)))
 $(eval $(call equiv_rules,place,$(PLACED_NETLIST)))
 
 # Project checks in the simulator: bench run, scan shift, unknown outputs after reset
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= build/checks$(GRADE_SUFFIX)
 NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(dir $(NETLIST))chains.txt
 SIM_TEST ?= workload
-SIM_PERIOD_NS ?= 1.111
+SIM_PERIOD_NS ?= $(if $(GRADE_SUFFIX),0.909,1.111)
 KIT_CELL_MODELS = $(sort $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 KIT_EMPTY_MODELS = $(ASAP7_DIR)/verilog/stdcell/empty.v
 MACRO_MODELS = rtl/models/fakeregfile_32x46.sv rtl/models/fakeregfile_128x64.sv
