@@ -4,21 +4,34 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
 
+# Speed grade: 900 is release 1.0's clock, 1100 the faster grade of the same RTL,
+# outline and pins. Each grade builds into folders of its own.
+GRADE ?= 900
+GRADES := 900 1100
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES))
+endif
+GRADE_SUFFIX := $(if $(filter-out 900,$(GRADE)),_$(GRADE))
+CONFIG_NAME := checkpoint_alias$(GRADE_SUFFIX)
+
 -include tools/tools.mk
 include tools/pnr.mk
 -include model/model.mk
 
-SYNTH_NETLIST ?= build/synth/checkpoint_alias.v
+SYNTH_NETLIST ?= build/synth$(GRADE_SUFFIX)/checkpoint_alias.v
 CELL_LIST ?= $(or $(CELLS_APPROVED),build/cells/approved.txt)
-FLOW_SDC ?= constraints/checkpoint_alias.sdc
+FLOW_SDC ?= constraints/$(CONFIG_NAME).sdc
 FLOW_SDC_FILES ?= $(FLOW_SDC) constraints/ports.sdc
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= build/flow$(GRADE_SUFFIX)
+# Settings that a grade changes, read after flow/settings.tcl
+FLOW_GRADE_SETTINGS ?= $(if $(GRADE_SUFFIX),flow/settings$(GRADE_SUFFIX).tcl)
 THREADS ?= 4
 
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 export FLOW_SDC
 export FLOW_CELLS = $(CELL_LIST)
 export FLOW_RESULTS = $(FLOW_DIR)
+export FLOW_GRADE_SETTINGS
 export THREADS
 
 # Layout stages: each stage's inputs, its script and settings included
@@ -51,7 +64,7 @@ eco_result := eco
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.hash: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/$*.tcl flow/settings.tcl $($*_inputs) > $@.new
+	@sha256sum flow/$*.tcl flow/settings.tcl $(FLOW_GRADE_SETTINGS) $($*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define stage_rule
@@ -108,23 +121,32 @@ flow-clean:
 FORCE:
 
 # Sign-off checks that need only the sources
-SIGNOFF_CONFIG ?= signoff/checkpoint_alias.toml
+SIGNOFF_CONFIG ?= signoff/$(CONFIG_NAME).toml
 SIGNOFF_JOBS ?= 8
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench$(GRADE_SUFFIX) -j $(SIGNOFF_JOBS)
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function$(GRADE_SUFFIX) -j $(SIGNOFF_JOBS)
 
 # Constraints and taps of the placed design
 ci-early: $(FLOW_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/ci_early$(GRADE_SUFFIX) -j $(SIGNOFF_JOBS)
 
 ci-equiv: $(FLOW_DIR)/3_place.odb
 	$(MAKE) --no-print-directory equiv-place PLACED_NETLIST=$(FLOW_DIR)/3_place.v
 
+# The 1,100 MHz grade shares the RTL and bench, so only its flow, equivalence and constraints run again
+ci-grade:
+	@status=0; \
+	for step in ci-flow ci-equiv ci-early; do \
+	  echo "ci-grade: $$step at GRADE=1100"; \
+	  $(MAKE) --no-print-directory $$step GRADE=1100 || { status=1; echo "ci-grade: $$step failed"; }; \
+	done; \
+	exit $$status
+
 # Every landing: function with coverage since RTL freeze, flow through placement, equivalence, early sign-off
-CI_STEPS := ci-function ci-flow ci-equiv ci-early
+CI_STEPS := ci-function ci-flow ci-equiv ci-early ci-grade
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -134,7 +156,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: bench ci ci-function ci-early ci-equiv
+.PHONY: bench ci ci-function ci-early ci-equiv ci-grade
+
+# Sign-off constraints of each mode
+SIGNOFF_FUNC_SDC = constraints/signoff_func$(GRADE_SUFFIX).sdc
+SIGNOFF_SHIFT_SDC = constraints/signoff_shift.sdc
 
 # Cell usage and the layout targets that sign-off does not measure
 USAGE_SOURCE = $(if $(DEF),--def $(DEF),--netlist $(or $(NETLIST),$(FLOW_DIR)/3_place.v))
@@ -144,7 +170,7 @@ cell-usage: $(CELL_LIST)
 	python3 scripts/cell_usage.py $(USAGE_SOURCE) --approved $(CELL_LIST)
 
 # Hand-off cell-usage report of the routed DEF, by class, threshold voltage and removal rule
-CELL_REPORT ?= build/cells/usage_report.txt
+CELL_REPORT ?= build/cells/usage_report$(GRADE_SUFFIX).txt
 CELL_REPORT_DEF = $(or $(DEF),$(FLOW_DIR)/final.def)
 
 cell-report: $(CELL_LIST) $(CELLS_RULES)
@@ -153,7 +179,7 @@ cell-report: $(CELL_LIST) $(CELLS_RULES)
 .PHONY: cell-report
 
 # Clock arrivals at the port registers of that DEF, at the typical and slow corners
-PORT_CLOCK_DIR ?= build/portclock
+PORT_CLOCK_DIR ?= build/portclock$(GRADE_SUFFIX)
 PORT_CLOCK_TABLE = $(PORT_CLOCK_DIR)/$(basename $(notdir $(TARGETS_DEF))).txt
 
 check-targets:
@@ -169,12 +195,13 @@ check-targets:
 	exit $$status
 
 # Endpoints that each timing exception covers on the routed layout, one mode a session
-EXCEPTION_DIR ?= build/exceptions
+EXCEPTION_DIR ?= build/exceptions$(GRADE_SUFFIX)
 exception-report:
 	@mkdir -p $(EXCEPTION_DIR); status=0; \
-	for mode in func shift; do \
+	for mode_sdc in func:$(SIGNOFF_FUNC_SDC) shift:$(SIGNOFF_SHIFT_SDC); do \
+	  mode=$${mode_sdc%%:*}; \
 	  rm -f $(EXCEPTION_DIR)/$$mode.txt; \
-	  EXCEPTION_MODE=$$mode EXCEPTION_TABLE=$(EXCEPTION_DIR)/$$mode.txt EXCEPTION_ODB=$(FLOW_DIR)/final.odb \
+	  EXCEPTION_MODE=$$mode EXCEPTION_SDC=$${mode_sdc#*:} EXCEPTION_TABLE=$(EXCEPTION_DIR)/$$mode.txt EXCEPTION_ODB=$(FLOW_DIR)/final.odb \
 	    EXCEPTION_SPEF=$(FLOW_DIR)/final.spef $(PNR_RUN) scripts/exception_report.tcl > $(EXCEPTION_DIR)/$$mode.log 2>&1 || status=1; \
 	  if [ -s $(EXCEPTION_DIR)/$$mode.txt ]; then cat $(EXCEPTION_DIR)/$$mode.txt; \
 	  else echo "exception report: $$mode failed, see $(EXCEPTION_DIR)/$$mode.log"; status=1; fi; \
@@ -183,15 +210,27 @@ exception-report:
 
 .PHONY: cell-usage check-targets exception-report
 
-# Rebuild the level to GDS, then run the whole sign-off and the project's own checks
-SIGNOFF_OUT ?= build/signoff/checkpoint_alias
-signoff: layout
+# Rebuild every grade to GDS, then run its whole sign-off and the project's own checks.
+# GRADE given to make narrows this to one grade.
+SIGNOFF_GRADES := $(if $(filter command line environment,$(origin GRADE)),$(GRADE),$(GRADES))
+SIGNOFF_OUT ?= build/signoff/$(CONFIG_NAME)
+signoff:
+	@passed=0; failed=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "signoff: grade $$grade"; \
+	  if $(MAKE) --no-print-directory signoff-grade GRADE=$$grade; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: grade $$grade failed"; fi; \
+	done; \
+	echo "signoff: $$passed grades passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-grade: layout
 	@passed=0; failed=0; \
 	for step in signoff-run own-checks; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff: $(CONFIG_NAME) $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 signoff-run:
@@ -205,30 +244,32 @@ own-checks:
 	$(MAKE) --no-print-directory check-targets DEF=$(FLOW_DIR)/final.def || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-run own-checks
+.PHONY: signoff signoff-grade signoff-run own-checks
 
 # Hand-off views
 # Each timing view is written in a session of its own corner, since with several
 # corners loaded every view takes the slow clock-to-output.
 VIEWS_CELL ?= checkpoint_alias
-VIEWS_DIR ?= build/views
-HANDOFF_DIR ?= build/handoff
+VIEWS_NAME ?= $(CONFIG_NAME)
+VIEWS_DIR ?= build/views$(GRADE_SUFFIX)
+VIEWS_PERIOD ?= $(if $(GRADE_SUFFIX),909,1111)
+HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 VIEWS_CORNERS := SS TT FF
 VIEWS_READER ?= openroad -no_init -exit
-VIEWS_ABSTRACT := $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL),.lef .v .spef .sdc)
-VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_CELL)_$(corner).lib)
-VIEWS_SHIFT := $(VIEWS_DIR)/$(VIEWS_CELL)_shift.sdc
-VIEWS := $(VIEWS_ABSTRACT) $(VIEWS_SHIFT) $(VIEWS_LIBERTY) $(VIEWS_DIR)/$(VIEWS_CELL).gds
-views_abstract_inputs := $(FLOW_DIR)/final.odb constraints/signoff_func.sdc constraints/ports.sdc
-views_shift_inputs := $(FLOW_DIR)/final.odb constraints/signoff_shift.sdc constraints/ports.sdc
-views_corner_inputs := $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(VIEWS_CELL).spef constraints/views.sdc $(FLOW_SDC_FILES)
+VIEWS_ABSTRACT := $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.lef .v .spef .sdc)
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
+VIEWS_SHIFT := $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc
+VIEWS := $(VIEWS_ABSTRACT) $(VIEWS_SHIFT) $(VIEWS_LIBERTY) $(VIEWS_DIR)/$(VIEWS_NAME).gds
+views_abstract_inputs := $(FLOW_DIR)/final.odb $(SIGNOFF_FUNC_SDC) constraints/ports.sdc
+views_shift_inputs := $(FLOW_DIR)/final.odb $(SIGNOFF_SHIFT_SDC) constraints/ports.sdc
+views_corner_inputs := $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(VIEWS_NAME).spef constraints/views.sdc $(FLOW_SDC_FILES)
 
 # Rewrite a view's hash stamp only when the content of its inputs changed
 # $(call views_stamp,STAMP,INPUTS)
 define views_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum flow/views.tcl flow/settings.tcl $(2) > $$@.new
+	@sha256sum flow/views.tcl flow/settings.tcl $(FLOW_GRADE_SETTINGS) $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -236,24 +277,24 @@ $(eval $(call views_stamp,$(VIEWS_DIR)/abstract.hash,$(views_abstract_inputs)))
 $(VIEWS_ABSTRACT) &: $(VIEWS_DIR)/abstract.hash
 	@echo "views: abstract, netlist, parasitics and constraints"
 	rm -f $(VIEWS_ABSTRACT)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_FUNC_SDC=$(SIGNOFF_FUNC_SDC) VIEWS_PART=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
 
 $(eval $(call views_stamp,$(VIEWS_DIR)/shift.hash,$(views_shift_inputs)))
 $(VIEWS_SHIFT): $(VIEWS_DIR)/shift.hash
 	@echo "views: shift-mode constraints"
 	rm -f $@
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/shift.log
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_PART=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/shift.log
 
 define views_corner_rule
 $(eval $(call views_stamp,$(VIEWS_DIR)/$(1).hash,$(views_corner_inputs)))
-$(VIEWS_DIR)/$(VIEWS_CELL)_$(1).lib: $(VIEWS_DIR)/$(1).hash
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(1).lib: $(VIEWS_DIR)/$(1).hash
 	@echo "views: timing model at $(1)"
 	rm -f $$@
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=$(1) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1).log
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_PART=$(1) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1).log
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner_rule,$(corner))))
 
-$(VIEWS_DIR)/$(VIEWS_CELL).gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -262,12 +303,12 @@ views: $(VIEWS)
 # Read the views back in the open timer and compare the corners
 check-views: $(VIEWS)
 	@echo "check-views: $(VIEWS_DIR)"
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_DIR)/check VIEWS_TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_PERIOD=$(VIEWS_PERIOD) VIEWS_CHECK_DIR=$(VIEWS_DIR)/check VIEWS_TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	    $(VIEWS_READER) scripts/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/check.log
 	@tail -n 1 $(VIEWS_DIR)/check.log | grep -qx "check views: PASS"
 
 # Copy the checked views and the cell-usage report with a manifest of their sums and the commit
-HANDOFF_CELLS = $(VIEWS_CELL)_cells.txt
+HANDOFF_CELLS = $(VIEWS_NAME)_cells.txt
 handoff: check-views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
@@ -275,7 +316,7 @@ handoff: check-views
 	$(MAKE) --no-print-directory cell-report DEF=$(FLOW_DIR)/final.def CELL_REPORT=$(HANDOFF_DIR)/$(HANDOFF_CELLS)
 	@commit=$$(git rev-parse HEAD); \
 	if ! git diff --quiet HEAD; then commit="$$commit with uncommitted changes"; fi; \
-	{ echo "$(VIEWS_CELL) hand-off views from commit $$commit"; echo; \
+	{ echo "$(VIEWS_NAME) hand-off views from commit $$commit"; echo; \
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(VIEWS)) $(HANDOFF_CELLS); } > $(HANDOFF_DIR)/manifest.txt
 	@cat $(HANDOFF_DIR)/manifest.txt
 

@@ -395,7 +395,7 @@ proc port_registers {} {
 
 # Print latency, skew, macro lead, port register spread and the clock pin slew at each corner
 proc report_clock_tree {} {
-  set core_period 1111.0
+  set core_period [get_property [get_clocks clk_core] period]
   set macro_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -500,3 +500,9 @@ set eco_spef_names {slow SS fast FF typical TT}
 # The ECO mends misses only: a margin here pads every near miss of a routed layout again
 set eco_setup_margin 0
 set eco_hold_margin 0
+
+# Settings of a speed grade, read last so that they replace the ones above
+set grade_settings [flow_env FLOW_GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}

@@ -3,7 +3,9 @@ source flow/settings.tcl
 
 set views_dir [flow_env VIEWS_DIR build/views]
 set views_part [flow_env VIEWS_PART abstract]
-set spef_file $views_dir/$design.spef
+# File names carry the grade, while the cell keeps the block's name
+set views_name [flow_env VIEWS_NAME $design]
+set spef_file $views_dir/$views_name.spef
 file mkdir $views_dir
 
 if {$views_part eq "abstract"} {
@@ -11,12 +13,12 @@ if {$views_part eq "abstract"} {
   load_views
   read_db $results_dir/final.odb
   set ::clock_tree_built 1
-  set sdc_file constraints/signoff_func.sdc
+  set sdc_file [flow_env VIEWS_FUNC_SDC constraints/signoff_func.sdc]
   read_constraints
   set_propagated_clock [all_clocks]
 
   # Write the abstract with each layer in use blocked
-  set lef_file $views_dir/$design.lef
+  set lef_file $views_dir/$views_name.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
   # Cut every obstruction to the L outline and free M9 and Pad, which the block does not use.
@@ -121,8 +123,8 @@ if {$views_part eq "abstract"} {
     $lef_file $cut [ord::dbu_to_microns $half]]
 
   # Write the netlist without fill
-  write_verilog -remove_cells $fill_cells $views_dir/$design.v
-  puts "views: wrote $views_dir/$design.v"
+  write_verilog -remove_cells $fill_cells $views_dir/$views_name.v
+  puts "views: wrote $views_dir/$views_name.v"
 
   # Extract the routed wires once, since the kit has one set of extraction rules
   extract_parasitics -ext_model_file $extraction_rules
@@ -130,8 +132,8 @@ if {$views_part eq "abstract"} {
   puts "views: wrote $spef_file"
 
   # Write the functional constraints flat, with the port budgets at the tree's reference pins
-  write_sdc -digits 3 $views_dir/$design.sdc
-  puts "views: wrote $views_dir/$design.sdc"
+  write_sdc -digits 3 $views_dir/$views_name.sdc
+  puts "views: wrote $views_dir/$views_name.sdc"
 } elseif {$views_part eq "shift"} {
   # Write the shift constraints flat in a session of their own, since the timer keeps
   # the functional mode's case analysis once read
@@ -141,8 +143,8 @@ if {$views_part eq "abstract"} {
   set sdc_file constraints/signoff_shift.sdc
   read_constraints
   set_propagated_clock [all_clocks]
-  write_sdc -digits 3 $views_dir/${design}_shift.sdc
-  puts "views: wrote $views_dir/${design}_shift.sdc"
+  write_sdc -digits 3 $views_dir/${views_name}_shift.sdc
+  puts "views: wrote $views_dir/${views_name}_shift.sdc"
 } else {
   # Read the views of this corner alone, since with several loaded every model takes the slow clock-to-output
   if {$views_part ni [dict values $corner_tags]} {
@@ -168,7 +170,7 @@ if {$views_part eq "abstract"} {
   report_worst_slack -min
 
   # Write the block as one Liberty cell of this corner
-  set liberty_file $views_dir/${design}_$views_part.lib
-  write_timing_model -library_name ${design}_$views_part -cell_name $design $liberty_file
+  set liberty_file $views_dir/${views_name}_$views_part.lib
+  write_timing_model -library_name ${views_name}_$views_part -cell_name $design $liberty_file
   puts "views: wrote $liberty_file"
 }

@@ -4,8 +4,9 @@ set views_dir $::env(VIEWS_DIR)
 set check_dir $::env(VIEWS_CHECK_DIR)
 set tech_lef $::env(VIEWS_TECH_LEF)
 set design checkpoint_alias
+set views_name [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : $design}]
 set corners {SS TT FF}
-set core_period 1111
+set core_period [expr {[info exists ::env(VIEWS_PERIOD)] ? $::env(VIEWS_PERIOD) : 1111}]
 set output_pin {ex_rd_data[0]}
 set input_pin {mem_addr[3]}
 file mkdir $check_dir
@@ -18,10 +19,10 @@ proc fail {message} {
 
 # Read the abstract
 read_lef $tech_lef
-read_lef $views_dir/$design.lef
+read_lef $views_dir/$views_name.lef
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-  error "check views: no macro $design in $views_dir/$design.lef"
+  error "check views: no macro $design in $views_dir/$views_name.lef"
 }
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set width [$master getWidth]
@@ -142,12 +143,12 @@ close $handle
 # Read the timing models, one corner each
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views_dir/${design}_$corner.lib
+  read_liberty -corner $corner $views_dir/${views_name}_$corner.lib
 }
 read_verilog $top_file
 link_design views_top
 set lib_pin_count 0
-foreach lib_pin [get_lib_pins ${design}_SS/$design/*] {
+foreach lib_pin [get_lib_pins ${views_name}_SS/$design/*] {
   if {![dict exists $bits [get_name $lib_pin]]} {
     incr lib_pin_count
   }
@@ -166,7 +167,7 @@ set_input_delay 0 -clock clk_core [get_ports $input_pin]
 set_output_delay 0 -clock clk_core [get_ports $output_pin]
 set clock_to_output {}
 foreach corner $corners {
-  set cell [get_lib_cells ${design}_$corner/$design]
+  set cell [get_lib_cells ${views_name}_$corner/$design]
   set area [get_property $cell area]
   with_output_to_variable text [list report_arrival -scene $corner -digits 1 [get_ports $output_pin]]
   if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {

@@ -5,7 +5,7 @@ set odb_file [flow_env EXCEPTION_ODB $results_dir/final.odb]
 set spef_file [flow_env EXCEPTION_SPEF $results_dir/final.spef]
 set mode [flow_env EXCEPTION_MODE func]
 set table_file [flow_env EXCEPTION_TABLE build/exceptions/$mode.txt]
-set mode_sdc constraints/signoff_$mode.sdc
+set mode_sdc [flow_env EXCEPTION_SDC constraints/signoff_$mode.sdc]
 set held_values [dict get {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}} $mode]
 file mkdir [file dirname $table_file]
 

@@ -1,0 +1,14 @@
+# Checkpoint and alias unit, layout constraints of the 1,100 MHz grade
+
+# Clocks
+set core_period 909
+set apb_period 10000
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan_en and test_mode stay free here, unlike in the sign-off modes, so that the
+# shift paths behind the clock gates are timed and get hold repair.
+
+source constraints/ports.sdc

@@ -1,0 +1,1 @@
+# Layout settings of the 1,100 MHz grade
