@@ -48,6 +48,8 @@ $(CELLS_APPROVED) $(CELLS_DONT_USE) $(CELLS_LIBERTY) $(CELLS_RULES) &: $(CELLS_D
 	$(PYTHON) scripts/approved_cells.py --lib-dir $(ASAP7_DIR)/lib/NLDM --lef-dir $(ASAP7_DIR)/lef --out $(CELLS_DIR)
 
 # Synthesis
+empty :=
+space := $(empty) $(empty)
 SYNTH_DIR = build/synth$(GRADE_SUFFIX)
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC = constraints/$(TOP)$(GRADE_SUFFIX).sdc
@@ -56,17 +58,22 @@ SYNTH_REPORTS = $(SYNTH_DIR)/reports
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) constraints/ports.sdc $(MACRO_LIBS) $(SYNTH_LEFS) \
 	$(CELL_VIEWS) $(CELLS_DONT_USE) $(CELLS_LIBERTY)
 
+# Threshold-voltage tags (R, L, SL) of approved cells that synthesis leaves to the layout's repair
+SYNTH_BARRED_VT ?=
+SYNTH_DONT_USE = $(if $(SYNTH_BARRED_VT),$(SYNTH_DIR)/dont_use.txt,$(CELLS_DONT_USE))
+
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: $(CELLS_DONT_USE) tools-always
-	$(call update_stamp,$@,$(SYNTH_INPUTS),$(shell $(SYNTH) --version) NUM_REGS=$(NUM_REGS))
+	$(call update_stamp,$@,$(SYNTH_INPUTS),$(shell $(SYNTH) --version) NUM_REGS=$(NUM_REGS)$(if $(SYNTH_BARRED_VT), barred=$(SYNTH_BARRED_VT)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: $(TOP) with NUM_REGS = $(NUM_REGS)"
 	rm -rf $@ $(SYNTH_STAGES) $(SYNTH_REPORTS)
 	mkdir -p $(SYNTH_REPORTS) $(SYNTH_STAGES)
+	$(if $(SYNTH_BARRED_VT),{ cat $(CELLS_DONT_USE); grep -E '_ASAP7_75t_($(subst $(space),|,$(strip $(SYNTH_BARRED_VT))))$$' $(CELLS_APPROVED); } > $(SYNTH_DONT_USE))
 	( $(SYNTH) tools/synth.tcl top $(TOP) params "NUM_REGS $(NUM_REGS)" rtl "$(RTL_FILES)" \
-	    liberty "$$(cat $(CELLS_LIBERTY)) $(MACRO_LIBS)" lef "$(SYNTH_LEFS)" dont_use $(CELLS_DONT_USE) \
+	    liberty "$$(cat $(CELLS_LIBERTY)) $(MACRO_LIBS)" lef "$(SYNTH_LEFS)" dont_use $(SYNTH_DONT_USE) \
 	    sdc $(SYNTH_SDC) sdc_dir /opt/signoff netlist $@ stages $(SYNTH_STAGES) reports $(SYNTH_REPORTS) \
 	    threads $(TOOL_THREADS) 2>&1; echo $$? > $(SYNTH_DIR)/synth.status ) | tee $(SYNTH_DIR)/synth.log
 	@test "$$(cat $(SYNTH_DIR)/synth.status)" = 0 || { rm -f $@; echo "synth: failed, see $(SYNTH_DIR)/synth.log"; exit 1; }
