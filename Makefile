@@ -13,6 +13,9 @@ $(error GRADE must be one of $(GRADES))
 endif
 GRADE_SUFFIX := $(if $(filter-out 900,$(GRADE)),_$(GRADE))
 CONFIG_NAME := checkpoint_alias$(GRADE_SUFFIX)
+# The grade's synthesis maps no SLVT cell, so that SLVT enters only where the layout's
+# repair finds that LVT can't close a path (run 11)
+SYNTH_BARRED_VT ?= $(if $(GRADE_SUFFIX),SL)
 
 -include tools/tools.mk
 include tools/pnr.mk
@@ -25,6 +28,8 @@ FLOW_SDC_FILES ?= $(FLOW_SDC) constraints/ports.sdc
 FLOW_DIR ?= build/flow$(GRADE_SUFFIX)
 # Settings that a grade changes, read after flow/settings.tcl
 FLOW_GRADE_SETTINGS ?= $(if $(GRADE_SUFFIX),flow/settings$(GRADE_SUFFIX).tcl)
+# Pin table that the grade's floorplan places its pins from, as its settings name it
+PIN_TABLE ?= $(if $(GRADE_SUFFIX),flow/pins_release_1_0.tcl)
 THREADS ?= 4
 
 export FLOW_NETLIST = $(SYNTH_NETLIST)
@@ -36,7 +41,7 @@ export THREADS
 
 # Layout stages: each stage's inputs, its script and settings included
 STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global route_detail finish eco
-floorplan_inputs := $(SYNTH_NETLIST) $(FLOW_SDC_FILES)
+floorplan_inputs := $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(PIN_TABLE)
 floorplan_result := 1_floorplan
 scan_swap_inputs := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC_FILES)
 scan_swap_result := 1_scan
@@ -100,6 +105,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl --chains $(FLOW_DIR)/chains.txt
+	$(if $(PIN_TABLE),python3 scripts/pin_table.py --def $(FLOW_DIR)/3_place.def --table $(PIN_TABLE))
 
 ci-flow: place_global place_detail check-floorplan
 
@@ -192,6 +198,7 @@ check-targets:
 	    | tee $(PORT_CLOCK_TABLE:.txt=.log) | grep -E "^port clock|ERROR" || status=1; \
 	python3 scripts/check_targets.py --def $(TARGETS_DEF) --settings flow/settings.tcl \
 	    --clock-table $(PORT_CLOCK_TABLE) || status=1; \
+	$(if $(PIN_TABLE),python3 scripts/pin_table.py --def $(TARGETS_DEF) --table $(PIN_TABLE) || status=1;) \
 	exit $$status
 
 # Endpoints that each timing exception covers on the routed layout, one mode a session

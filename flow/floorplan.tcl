@@ -244,7 +244,26 @@ foreach port {clk_core core_rst_n} {
   incr index
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $pin_edge_clearance
+# Take every pin from a table where a grade keeps the pins of its release.
+# The boxes go in through the database, since place_pin centres a pin and rounds an odd width.
+proc pin_box {name layer x0 y0 x1 y1} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin table: no port $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+}
+if {$pin_table eq ""} {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $pin_edge_clearance
+} else {
+  source $pin_table
+  puts "pins: every pin from $pin_table"
+}
 
 # Report the outline
 puts [format "die: L of side %.2f um, notch corner at %.2f %.2f" $side $half $half]

@@ -217,6 +217,8 @@ set scan_area_per_flop 0.0729
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_edge_clearance 3.0
+# Table of place_pin commands that replaces the pin placer, empty for none
+set pin_table ""
 
 # Routing
 set signal_layers M2-M7

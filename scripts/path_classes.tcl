@@ -21,7 +21,10 @@ if {$spef_file ne ""} {
   estimate_parasitics -placement
   set wires "estimated from placement"
 }
-set_propagated_clock [all_clocks]
+# Propagate the clocks behind the tree; before it they stay ideal
+if {[flow_env CLASS_CLOCKS propagated] eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 puts "classes: [file tail $odb_file] with [file tail $sdc_file], wires $wires, slack below $slack_limit ps"
 
 # Classes, first match wins: endpoint pattern, startpoint pattern, name
