@@ -372,3 +372,58 @@ the notch rather than near its pins on the north edge, so its wires cross
 the north part of the register file. The pclk paths have more than 5 ns of
 setup slack, so the floorplan was left as it is, and the README lists this
 as a weakness.
+
+1,100 MHz grade
+===============
+
+The grade's plan (the same RTL, outline and pins at 0.909 ns, with its own
+constraints, layout and sign-off) was read against the requirements and the
+released limits before any layout of the grade. The four findings below are
+fixed in the grade's limits and configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets given as shares of the period shrink with it. As 50%
+       of the period, ``mem_addr`` would be 555 ps in at 900 MHz but 455 ps
+       at 0.909 ns. The grade would then be signed off with 421 ps for its
+       own path (after 33 ps of uncertainty), while a neighbour that keeps
+       its 555 ps leaves only 321 ps, and the block fails at chip
+       integration.
+     - serious
+     - The port budgets stay in ns as the specification gives them. The
+       whole 202 ps of the shorter period comes out of the block's own
+       paths.
+     - sign-off sdc and slack of the grade (run 11)
+   * - G2
+     - The scan ports' budget in func, copied from 900 MHz (0.444 ns, 40% of
+       1.111 ns), exceeds 40% of 0.909 ns (0.364 ns), and sign-off's sdc
+       check fails it.
+     - moderate
+     - The grade's own port entries follow from its clock: 0.364 ns for
+       the scan ports in func. The functional ports in shift keep the
+       locked ns budgets.
+     - the grade's early sign-off in CI, sign-off sdc (run 11)
+   * - G3
+     - With the grade signed off only outside CI, a constraint of the grade
+       that breaks its limits would land unseen and show only in the next
+       whole run.
+     - moderate
+     - CI places the grade, proves its placed netlist equal to the RTL and
+       runs its early sign-off on every landing (``make ci-grade``).
+     - CI
+   * - G4
+     - With one sign-off run per release, a change to a shared flow script
+       made for the grade is never signed off at 900 MHz.
+     - moderate
+     - One ``make signoff`` builds and signs off both grades from a clean
+       checkout, and ``GRADE`` narrows it to one while working. The 900 MHz
+       run keeps its record check against ``runs/signoff.csv``.
+     - the release run of 1.1

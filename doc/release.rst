@@ -104,8 +104,8 @@ another. Figures that rest on the macros' typical-only views are estimates.
      - ``make cell-report`` in ``make handoff``, run 10
    * - Outline
      - L-shaped, 46% starting utilization
-     - side 164.16 um, frozen; 51.4% of the L core when routed
-     - ``make check-targets``, run 10
+     - side 164.16 um, frozen; 51.8% of the L core when routed (cells, taps and macros over 19,507 um2)
+     - ``make check-targets DEF=build/flow/final.def`` in ``make own-checks``, run 10
    * - Size
      - about 48,000 instances
      - 49,255 placed cells without fill and taps (corrected planned size)
@@ -126,6 +126,11 @@ another. Figures that rest on the macros' typical-only views are estimates.
      - conflict within 4 cycles, forwarded data in 5
      - 4 and 5
      - bench figures, sign-off goals, run 10
+
+The outline row first gave 51.4%, which no command prints for this
+layout. ``make own-checks`` runs ``make check-targets`` on the routed DEF,
+which prints 51.8%. Without ``DEF``, ``make check-targets`` reads the placed
+DEF and prints 49.4%, before the clock tree and the hold buffers.
 
 Open weaknesses
 ===============

@@ -52,7 +52,7 @@ rest on the macros' typical-only views are estimates.
 | Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,118 excepted endpoints over both modes, each tabled in the specification | `make exception-report` on run 09's layout, sign-off exceptions in run 10 |
 | SLVT share | at most 28% of instances | 0.3% (physical-only cells aside) | `make cell-report` in `make handoff`, run 10 |
 | Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | `make cell-report` in `make handoff`, run 10 |
-| Outline | L-shaped, 46% starting utilization | side 164.16 um, frozen; 51.4% of the L core when routed | `make check-targets`, run 10 |
+| Outline | L-shaped, 46% starting utilization | side 164.16 um, frozen; 51.8% of the L core when routed (cells, taps and macros over 19,507 um2) | `make check-targets DEF=build/flow/final.def` in `make own-checks`, run 10 |
 | Size | about 48,000 instances | 49,255 placed cells without fill and taps (corrected planned size) | `make cell-report` in `make handoff`, run 10 |
 | Signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router markers, DRC clean | sign-off routing and drc, run 10 |
 | Static IR drop | 3% per rail | VDD 1.31%, VSS 1.40% (estimate) | sign-off ir, run 10 |
