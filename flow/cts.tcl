@@ -128,7 +128,7 @@ report_clock_tree
 
 # Repair slew and load, then setup
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 
 # Repair hold with BUFx2 alone
 set other_buffers {}

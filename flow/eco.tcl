@@ -24,7 +24,7 @@ report_timing_summary
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup $eco_setup_margin
 set other_buffers {}
 foreach cell [get_lib_cells */BUF*] {
   if {[get_name $cell] ne $hold_buffer} {

@@ -41,7 +41,7 @@ report_timing_summary
 # Repair on these parasitics and reroute what moved
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 set other_buffers {}
 foreach cell [get_lib_cells */BUF*] {
   if {[get_name $cell] ne $hold_buffer} {

@@ -328,6 +328,28 @@ set register_root_stages 4
 # Timing repair behind the tree, margins in ps
 set setup_margin 10
 set hold_margin 10
+# Threshold-voltage tags that setup repair leaves out in each of its passes: the
+# default is one pass with every approved cell
+set setup_repair_passes {{}}
+
+# Repair setup once a pass, barring the pass's threshold voltages, then restore the cell list
+proc repair_setup {margin} {
+  foreach tags $::setup_repair_passes {
+    if {[llength $tags] == 0} {
+      repair_timing -setup -setup_margin $margin
+      continue
+    }
+    set barred {}
+    foreach tag $tags {
+      lappend barred {*}[get_lib_cells */*_ASAP7_75t_$tag]
+    }
+    puts "setup repair: pass without [join $tags {, }] ([llength $barred] library cells barred)"
+    set_dont_use $barred
+    repair_timing -setup -setup_margin $margin
+    unset_dont_use $barred
+    apply_cell_list
+  }
+}
 # Hold is padded with BUFx2 alone, because the kit's delay cells are below x1 and not approved
 set hold_buffer BUFx2_ASAP7_75t_R
 
