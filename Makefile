@@ -23,13 +23,13 @@ include tools/pnr.mk
 
 SYNTH_NETLIST ?= build/synth$(GRADE_SUFFIX)/checkpoint_alias.v
 CELL_LIST ?= $(or $(CELLS_APPROVED),build/cells/approved.txt)
-FLOW_SDC ?= constraints/$(CONFIG_NAME).sdc
+FLOW_SDC := constraints/$(CONFIG_NAME).sdc
 FLOW_SDC_FILES ?= $(FLOW_SDC) constraints/ports.sdc
 FLOW_DIR ?= build/flow$(GRADE_SUFFIX)
 # Settings that a grade changes, read after flow/settings.tcl
-FLOW_GRADE_SETTINGS ?= $(if $(GRADE_SUFFIX),flow/settings$(GRADE_SUFFIX).tcl)
+FLOW_GRADE_SETTINGS := $(if $(GRADE_SUFFIX),flow/settings$(GRADE_SUFFIX).tcl)
 # Pin table that the grade's floorplan places its pins from, as its settings name it
-PIN_TABLE ?= $(if $(GRADE_SUFFIX),flow/pins_release_1_0.tcl)
+PIN_TABLE := $(if $(GRADE_SUFFIX),flow/pins_release_1_0.tcl)
 THREADS ?= 4
 
 export FLOW_NETLIST = $(SYNTH_NETLIST)
