@@ -13,9 +13,42 @@ in the specification.
 Status
 ======
 
-This is release 1.0 of the block, built from commit 9b5cb64 and signed
-off with the release bars. The release notes give its contents, its
-figures against the targets and its open weaknesses.
+Release 1.0 is the block at 900 MHz, built from commit 9b5cb64 and signed
+off with the release bars. Release 1.1 adds a 1,100 MHz grade of the same
+block, which is not signed off: its sign-off is open only on one run of the
+testbench, whose stimulus does not fit the shorter period. The release notes
+give each release's contents, figures against the targets and open
+weaknesses.
+
+Speed grades
+============
+
+Both grades are the same RTL, cell name, outline and pins. The 1,100 MHz
+grade takes every pin box from release 1.0, so you can exchange the views
+without changing your routing to the block. The port budgets are the same
+in picoseconds, so your side of each port keeps its delay, and the grade
+gains all of the shorter period inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Grade
+     - ``clk_core``
+     - Built with
+     - Hand-off files
+   * - 900 MHz (release 1.0)
+     - 1.111 ns
+     - ``make handoff``
+     - ``build/handoff/checkpoint_alias*``
+   * - 1,100 MHz (release 1.1)
+     - 0.909 ns
+     - ``make handoff GRADE=1100``
+     - ``build/handoff_1100/checkpoint_alias_1100*``
+
+The file names carry the grade, while the LEF macro, the Liberty cell, the
+netlist's module and the GDS structure are all named ``checkpoint_alias``.
+Read only one grade's views at a time.
 
 Hand-off views
 ==============
@@ -96,7 +129,7 @@ a 5% derate. Set the two test controls by case analysis as below.
      - ``scan_en``
      - ``test_mode``
    * - func
-     - 1.111 ns
+     - 1.111 ns (0.909 ns in the 1,100 MHz grade)
      - 10 ns
      - 0
      - 0
@@ -164,7 +197,7 @@ its neighbours must come out of these delays.
      - pclk
    * - ``scan_in``, ``scan_out`` 0 to 14
      - north
-     - 40% of the clk_core period (444 in func, 4,000 in shift)
+     - 40% of the clk_core period (444 in func, 364 in the 1,100 MHz grade's func, 4,000 in shift)
      - the same
      - clk_core
    * - ``scan_in``, ``scan_out`` 15
@@ -190,25 +223,34 @@ exception with the endpoints that it covers in each mode.
 
 To time the block at the chip from its clock pins, add the mean insertion
 delay below to each budget. The figures are the mean clock arrival at the
-registers in the routed block, read from sign-off run 09. Macros are
-clocked 60 ps ahead of the flops and are not counted.
+registers in the routed block, read from sign-off run 09 (900 MHz) and run
+11 (1,100 MHz). Macros are clocked 60 ps or more ahead of the flops and are
+not counted.
 
 .. list-table:: Mean insertion delay from the clock pin (ps)
    :header-rows: 1
-   :widths: 30 23 23 24
+   :widths: 40 20 20 20
 
    * - Clock
      - SS
      - TT
      - FF
-   * - ``clk_core`` (10,509 flops)
+   * - ``clk_core`` (10,509 flops), 900 MHz
      - 274
      - 206
      - 168
-   * - ``pclk`` (168 flops)
+   * - ``clk_core`` (10,509 flops), 1,100 MHz
+     - 268
+     - 202
+     - 165
+   * - ``pclk`` (168 flops), 900 MHz
      - 116
      - 91
      - 77
+   * - ``pclk`` (168 flops), 1,100 MHz
+     - 116
+     - 90
+     - 76
 
 For example, ``mem_addr`` must arrive by 555 + 274 = 829 ps after the
 clk_core edge at the pin at SS, and must hold until 168 ps after that edge

@@ -1,6 +1,91 @@
 =====================================================
-Checkpoint and alias unit: release 1.0
+Checkpoint and alias unit: releases
 =====================================================
+
+Release 1.1 adds a 1,100 MHz grade of the block to release 1.0, which stays
+as it was. Both are built from the same commit, and ``GRADE`` selects the
+grade (900 by default, or 1100).
+
+Release 1.1: the 1,100 MHz grade
+================================
+
+Release 1.1 is the 1,100 MHz grade of the block: the released RTL, cell
+name, outline and pin boxes with clk_core at 0.909 ns, built with
+``GRADE=1100``. Run 11 built it with the flow of commit 39b63f3. It is
+**not signed off**. Its
+sign-off ends SIGNOFF OPEN, with every check passed except the items of the
+locked testbench's run ``test=config``: four of its cases fail the bench's
+own stimulus check at the shorter period, with no mismatch against the
+model, and the gate-level runs of ``test=config``, coverage and mutants are
+open with it (``tb/pending``, run 11). For that reason ``--release`` does not
+pass for the grade, and the grade is handed off as a listed miss. Timing at
+0.909 ns, the layout, DRC, LVS, IR drop and the project's own checks pass.
+
+Hand-off set
+------------
+
+``make handoff GRADE=1100`` writes the grade's set to ``build/handoff_1100``
+with its manifest. The files are those of release 1.0 with the grade in
+their names: ``checkpoint_alias_1100.gds``, ``.lef``, ``.v``, ``.spef``,
+``.sdc``, ``checkpoint_alias_1100_shift.sdc``,
+``checkpoint_alias_1100_SS.lib``, ``_TT.lib``, ``_FF.lib`` and
+``checkpoint_alias_1100_cells.txt``. The cell inside each is
+``checkpoint_alias``, and the LEF's pins equal release 1.0's box for box.
+
+Targets and measured figures
+----------------------------
+
+Figures come from run 11. The README's table sets them beside release
+1.0's. Figures that rest on the macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Target
+     - Specification
+     - Measured
+   * - clk_core at SS
+     - 0.909 ns for the grade, 33 ps setup and 8 ps hold uncertainty, 5% OCV
+     - setup +29.1 ps (SS), hold +13.0 ps (FF), in func and shift
+   * - Port budgets
+     - as release 1.0, in ps; scan ports in func at 40% of 0.909 ns
+     - met; port registers within 10.4 ps of the mean arrival
+   * - SLVT share
+     - at most 28% of instances
+     - 4.6% (physical-only cells aside)
+   * - Cell list
+     - no instance outside the approved list
+     - none
+   * - Outline and pins
+     - release 1.0's
+     - the same outline and pin boxes (checked against
+       ``flow/pins_release_1_0.tcl``); 52.0% of the L core when routed
+   * - Signal routing
+     - M1 to M7
+     - M2 to M7, DRC clean
+   * - Static IR drop
+     - 3% per rail, with 1.834 and 3.667 mW per macro
+     - VDD 1.59%, VSS 1.70% (estimate)
+   * - Throughput and latency
+     - 1000 per kilocycle each; 4 and 5 cycles
+     - 1000, 1000, 1000; 4 and 5
+   * - Testbench
+     - every run passes
+     - 10 of 11 runs; ``test=config`` fails its stimulus check (open)
+
+Open
+----
+
+- The grade's sign-off is open on the testbench, as above. A bench whose
+  region in ``test=config`` is long enough for the seed write at 0.909 ns
+  would close it; a copy with a 130-operation region passed the run.
+- The worst hold path is again a scan link (+13.0 ps at FF).
+- Release 1.0's open weaknesses hold for the grade too, since its RTL and
+  bench are the same.
+
+Release 1.0: 900 MHz
+====================
 
 Release 1.0 of ``checkpoint_alias`` is the layout built from commit
 9b5cb64. ``make signoff`` in a fresh clone of that commit rebuilt it from
@@ -10,7 +95,7 @@ on the same layout with nothing pending (run 10). The hand-off set below is
 built by ``make handoff`` from the same layout.
 
 Hand-off set
-============
+------------
 
 ``make handoff`` writes every view to ``build/handoff`` with
 ``manifest.txt``, which names the commit and gives each file's SHA-256 sum.
@@ -61,7 +146,7 @@ changes with every build, because its headers carry the build date.
    bdb3042b7c2a28ff5e04add6adaa0f6ceb76c0f62b35da5bd039334508a69d4f  checkpoint_alias_cells.txt
 
 Targets and measured figures
-============================
+----------------------------
 
 Every figure comes from run 10, the release run, unless the row names
 another. Figures that rest on the macros' typical-only views are estimates.
@@ -127,13 +212,16 @@ another. Figures that rest on the macros' typical-only views are estimates.
      - 4 and 5
      - bench figures, sign-off goals, run 10
 
-The outline row first gave 51.4%, which no command prints for this
-layout. ``make own-checks`` runs ``make check-targets`` on the routed DEF,
-which prints 51.8%. Without ``DEF``, ``make check-targets`` reads the placed
-DEF and prints 49.4%, before the clock tree and the hold buffers.
+The outline row first gave 51.4%. ``make check-targets`` prints two
+utilization lines: the floorplan check's, 51.4%, counts cells and macros
+over the L core, and the target check's, 51.8%, counts the tap cells as
+well. The row now gives the second, which holds every cell of the core
+except fill. Both lines come from the routed DEF as ``make own-checks``
+passes it. Without ``DEF``, ``make check-targets`` reads the placed DEF
+(49.4% with taps).
 
 Open weaknesses
-===============
+---------------
 
 These stand open in release 1.0, as the README lists them.
 
@@ -168,19 +256,26 @@ README of ``tools/`` names with their versions, the ASAP7 platform of the
 installed flow (``FLOW_HOME``), Python 3 with the KLayout module
 (``PYTHON_EXE``), and the Debian packages ``make`` and ``time``. The
 pictures also need ImageMagick, and the Murphi models ``rumur``. To rebuild
-the release and its hand-off set:
+both grades, sign them off and build their hand-off sets:
 
 .. code-block:: sh
 
    git clone <repository> checkpoint_alias
    cd checkpoint_alias
-   git checkout 9b5cb64
    make signoff
    signoff run signoff/checkpoint_alias.toml --release
    make handoff
+   make handoff GRADE=1100
 
-``make signoff`` builds the level from an empty ``build/`` folder to GDS,
-runs the whole sign-off and then the own checks (scan shift, four-state,
-cell usage, floorplan and port-register clocks). The sign-off lock check
-reads the team's locked limits from where the command expects them. Runs
-repeat exactly at 4 layout threads (``THREADS``), the default.
+``make signoff`` builds each grade from an empty ``build/`` folder to GDS,
+runs its whole sign-off and then the own checks (scan shift, four-state,
+cell usage, floorplan, port-register clocks and, for the grade, the pin
+table). The sign-off lock check reads the team's locked limits from where
+the command expects them. Runs repeat exactly at 4 layout threads
+(``THREADS``), the default.
+
+Release 1.0's layout is rebuilt from the current commit: the 900 MHz flow
+there builds the same DEF, netlist and views as commit 9b5cb64, byte for
+byte (the GDS differs only in its header dates). A checkout of 9b5cb64
+itself now fails the sign-off lock check, because the locked limits hold
+the grade's file, which that commit lacks.

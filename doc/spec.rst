@@ -16,7 +16,10 @@ this block.
 The block is one flat hardened level, ``checkpoint_alias``, on ASAP7 under
 the approved cell list. It runs on clk_core at 900 MHz (1.111 ns, at SS,
 0.63 V and 100 C) and has an APB slave on pclk at 100 MHz, asynchronous to
-clk_core. It is planned at about 48,000 instances with 12 SRAM macros. What
+clk_core. It is planned at about 48,000 instances with 12 SRAM macros. A
+1,100 MHz grade of the same RTL, outline and pins runs clk_core at 0.909 ns
+with the same port budgets in picoseconds, so all of the shorter period
+comes out of the block's own paths. What
 you can see at its ports and registers, with every latency and every
 outcome of colliding requests, is stated in the port interface document. This
 document describes how the block meets that contract, and how it is laid

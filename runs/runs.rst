@@ -120,6 +120,16 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,114
 
+   * - `11 <11_grade_1100.rst>`_
+     - 39b63f3, ``GRADE=1100``
+     - GDS at 0.909 ns, whole sign-off with ``--record`` (open on the bench)
+     - +29.1
+     - 0
+     - +13.0
+     - 0 after global route and after repair
+     - 0
+     - 10,151
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).

@@ -19,3 +19,23 @@ checkpoint_alias,setup_slack_ns,0.100747
 checkpoint_alias,synth_cells,41198
 checkpoint_alias,timed_endpoints,45504
 checkpoint_alias,wire_length_um,444139
+checkpoint_alias_1100,bench_bundles_per_kcycle,1000
+checkpoint_alias_1100,bench_cycles,2966
+checkpoint_alias_1100,bench_drains_per_kcycle,1000
+checkpoint_alias_1100,bench_false_match_latency_max_cycles,5
+checkpoint_alias_1100,bench_fwd_latency_max_cycles,5
+checkpoint_alias_1100,bench_memops_per_kcycle,1000
+checkpoint_alias_1100,bench_trap_latency_max_cycles,4
+checkpoint_alias_1100,cell_area_um2,8114.32
+checkpoint_alias_1100,core_area_um2,26244
+checkpoint_alias_1100,die_area_um2,26948.5
+checkpoint_alias_1100,excepted_endpoints,11118
+checkpoint_alias_1100,exceptions,12
+checkpoint_alias_1100,hold_slack_ns,0.012991
+checkpoint_alias_1100,max_delays_ns,10.909
+checkpoint_alias_1100,period_ns,0.909
+checkpoint_alias_1100,power_mw,116.753
+checkpoint_alias_1100,setup_slack_ns,0.029112
+checkpoint_alias_1100,synth_cells,41588
+checkpoint_alias_1100,timed_endpoints,45504
+checkpoint_alias_1100,wire_length_um,461428

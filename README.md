@@ -8,7 +8,8 @@ of 256 stores in four 128x64 macros that forwards to loads and drains
 committed stores to the L1. An APB slave on its own clock holds the
 configuration and the trap record. The block is built on ASAP7 under a
 yield-approved cell list for clk_core at 900 MHz, and the chip places four
-copies.
+copies. A 1,100 MHz grade of the same RTL, outline and pins is built beside
+it (`GRADE=1100`).
 
 <img src="doc/img/placement.png" width="480" alt="placement of checkpoint_alias with cells coloured by unit">
 
@@ -26,38 +27,45 @@ unit and are drawn in grey. `doc/img/placement.png` and `doc/img/layout.png`
 their driving cell) are drawn by `scripts/unit_picture.py` through
 `make layout-picture`, from the placed and the final DEF.
 
-**Status: release 1.0, SIGNOFF PASS, at commit 9b5cb64.** `make signoff`
-in a fresh clone of that commit rebuilt the level to GDS, passed all 29
-checks of the whole sign-off run that apply and the project's own checks,
-and `signoff run signoff/checkpoint_alias.toml --release` then passed on the
-same layout with nothing pending (run 10). `make handoff` builds the
-hand-off set from it, and the release notes (`doc/release.rst`) list its
-contents. Memory operations carry their region's parity (`mem_region`), so
-the next region's operations enter before the open region commits and a
-region end costs no memory cycle. The outline is fixed at a side of
-164.16 um.
+**Status.** Release 1.0 (900 MHz) is signed off: SIGNOFF PASS at commit
+9b5cb64, with `--release` (run 10). Release 1.1 adds the 1,100 MHz grade,
+which is **not signed off**. Its sign-off at 0.909 ns passes every check
+but one run of the locked testbench: in `test=config`, four cases fail the
+bench's own stimulus check ("the seed write ended too late for the long
+region"), because the bench's seed write and 60 ns wait must end within 90
+operations of the stream, which take 100 ns at 1.111 ns but 82 ns at
+0.909 ns. The design shows no mismatch in that run, and the gate-level, coverage and mutant checks that need the run stay
+open with it (`tb/pending`). Timing, layout and every other check of the
+grade pass (run 11). The 900 MHz layout rebuilt from the current commit is
+byte for byte release 1.0's. Memory operations carry their region's parity
+(`mem_region`), so the next region's operations enter before the open
+region commits and a region end costs no memory cycle. The outline is fixed
+at a side of 164.16 um.
 
 ## Targets
 
-Figures come from run 10, the release run in a fresh clone of commit
-9b5cb64, whose layout and figures repeated run 09 exactly. Figures that
-rest on the macros' typical-only views are estimates.
+The 900 MHz figures come from run 10, the release run in a fresh clone of
+commit 9b5cb64, whose layout and figures repeated run 09 exactly. The
+1,100 MHz figures come from run 11, the grade's whole sign-off on the
+layout of commit 39b63f3. Figures
+that rest on the macros' typical-only views are estimates.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.111 ns, 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +100.7 ps (SS), hold +15.5 ps (FF), in func and shift; paths through the macros are estimates | sign-off slack, run 10 |
-| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.32 ns in shift (SS), hold +15.5 ps (FF) | sign-off slack, run 10 |
-| Modes | func and shift, full scan, clock gating | 16 chains (15 on clk_core, 1 on pclk) shift correctly in simulation | `make scan-sim`, run 10 |
-| Port budgets | per edge, from the mean clock arrival | met; port registers within 12.5 ps of the mean arrival | sign-off sdc and clocks, run 10 |
-| Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,118 excepted endpoints over both modes, each tabled in the specification | `make exception-report` on run 09's layout, sign-off exceptions in run 10 |
-| SLVT share | at most 28% of instances | 0.3% (physical-only cells aside) | `make cell-report` in `make handoff`, run 10 |
-| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | `make cell-report` in `make handoff`, run 10 |
-| Outline | L-shaped, 46% starting utilization | side 164.16 um, frozen; 51.8% of the L core when routed (cells, taps and macros over 19,507 um2) | `make check-targets DEF=build/flow/final.def` in `make own-checks`, run 10 |
-| Size | about 48,000 instances | 49,255 placed cells without fill and taps (corrected planned size) | `make cell-report` in `make handoff`, run 10 |
-| Signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router markers, DRC clean | sign-off routing and drc, run 10 |
-| Static IR drop | 3% per rail | VDD 1.31%, VSS 1.40% (estimate) | sign-off ir, run 10 |
-| Throughput | 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations | 1000, 1000, 1000 | bench `workload`, run 10 |
-| Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | bench figures, sign-off goals, run 10 |
+| Target | Specification | 900 MHz (run 10) | 1,100 MHz grade (run 11) | Source |
+|---|---|---|---|---|
+| clk_core at SS, 0.63 V, 100 C | 1.111 ns (grade 0.909 ns), 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +100.7 ps (SS), hold +15.5 ps (FF) | setup +29.1 ps (SS), hold +13.0 ps (FF) | sign-off slack, func and shift; paths through the macros are estimates |
+| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.32 ns in shift (SS) | setup +5.42 ns in shift (SS) | sign-off slack |
+| Modes | func and shift, full scan, clock gating | 16 chains shift correctly in simulation | the same | `make scan-sim` |
+| Port budgets | per edge in ps, from the mean clock arrival | met; port registers within 12.5 ps of the mean | met; within 10.4 ps | sign-off sdc and clocks |
+| Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,118 excepted endpoints, each tabled in the specification | the same 10, 11,118 endpoints | `make exception-report`, sign-off exceptions |
+| SLVT share | at most 28% of instances | 0.3% (physical-only cells aside) | 4.6% | `make cell-report` in `make handoff` |
+| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | none | `make cell-report` in `make handoff` |
+| Outline and pins | L-shaped, 46% starting utilization | side 164.16 um, frozen; 51.8% of the L core when routed (cells, taps and macros) | the same outline and pin boxes; 52.0% | `make check-targets DEF=...final.def` in `make own-checks` |
+| Size | about 48,000 instances | 49,255 placed cells without fill and taps (corrected planned size) | 50,481 | `make cell-report` in `make handoff` |
+| Signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router markers, DRC clean | the same | sign-off routing and drc |
+| Static IR drop | 3% per rail | VDD 1.31%, VSS 1.40% (estimate) | VDD 1.59%, VSS 1.70% (estimate) | sign-off ir |
+| Throughput | 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations | 1000, 1000, 1000 | 1000, 1000, 1000 | bench `workload` |
+| Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | 4 and 5 | bench figures, sign-off goals |
+| Testbench | every run passes | 11 runs pass | 10 of 11 runs pass; `test=config` fails its stimulus check at 0.909 ns (open) | sign-off bench |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -77,9 +85,22 @@ LVS, static IR drop, the scan shift and four-state simulations, the
 cell-usage report, the floorplan and port-register checks, the hand-off
 views with the constraints of both modes and the cell-usage report
 (`make handoff`), the release sign-off with `--release`, and CI on a clean
-clone of the release commit.
+clone of the release commit. For the 1,100 MHz grade: its configuration and
+constraints, the plan by path class and three layout attempts (run 11),
+timing at 0.909 ns in both modes at all three corners, layout, DRC, LVS, IR
+drop, the own checks with release 1.0's pins held to the nanometre, its
+hand-off set (`make handoff GRADE=1100`), its early sign-off in CI, and one
+`make signoff` for both grades.
 
 Open:
+
+- The 1,100 MHz grade is not signed off. Run `test=config` of the locked
+  testbench fails four cases at 0.909 ns on the bench's own stimulus check,
+  because a seed write and a 60 ns wait must end within 90 operations of
+  the stream, 82 ns at that period. The run shows no model mismatch, and a
+  copy of the bench with a 130-operation region passed it.
+  Its gate-level runs, coverage and mutants are open with it; the same RTL
+  and bench pass all of them at 900 MHz.
 
 - Two mutants survive, clock inversions at a shadow register's clock gate
   and at the write clock of alias way 0, which no zero-delay test can show.
@@ -114,17 +135,23 @@ its installed platform folder.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run; ends with one summary line |
+| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run, for the 900 MHz configuration and then for the grade's layout (`make ci-grade`); ends with one summary line |
 | `make bench` | the testbench runs alone |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make layout` | the whole flow to the routed GDS in `build/flow/` |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
+| `make signoff` | for each grade, the flow to GDS, the whole sign-off run and the project's own checks |
 | `make handoff` | the hand-off set (GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, cell-usage report) with a manifest |
 | `make cell-report` | the cell-usage report of the routed layout, by class, threshold voltage and removal rule |
 | `make exception-report` | the endpoints that each timing exception covers, mode by mode |
 | `make layout-picture` | the placed and routed pictures by unit |
 | `make own-checks` | scan shift, four-state, cell-usage and target checks on the routed layout |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
+
+Every command builds the 900 MHz configuration into `build/flow/` and
+its siblings. Add `GRADE=1100` for the 1,100 MHz grade, which builds into
+folders ending in `_1100` and signs off with
+`signoff/checkpoint_alias_1100.toml`; with `make signoff` it narrows the run
+to that grade.
 
 `build/` is a scratch folder. Every result is rebuilt from committed files,
 and a stage is redone only when the content of its inputs changes.
