@@ -34,8 +34,9 @@ but one run of the locked testbench: in `test=config`, four cases fail the
 bench's own stimulus check ("the seed write ended too late for the long
 region"), because the bench's seed write and 60 ns wait must end within 90
 operations of the stream, which take 100 ns at 1.111 ns but 82 ns at
-0.909 ns. The design shows no mismatch in that run, and the gate-level, coverage and mutant checks that need the run stay
-open with it (`tb/pending`). Timing, layout and every other check of the
+0.909 ns. The design shows no mismatch in that run, and the gate-level,
+coverage and mutant checks that need the run stay open with it
+(`tb/pending`). Timing, layout and every other check of the
 grade pass (run 11). The 900 MHz layout rebuilt from the current commit is
 byte for byte release 1.0's. Memory operations carry their region's parity
 (`mem_region`), so the next region's operations enter before the open
