@@ -163,8 +163,10 @@ cells (41,210 at 1.111 ns). It mapped 2,991 cells to SLVT. The layout, with
 release 1.0's settings, reached +24.1 ps at global route with no overflow,
 and sign-off timing on the routed layout gave setup +20.9 ps (SS) and hold
 +10.0 ps (FF). The SLVT share after repair was 12.5% (6,329 of 50,575
-cells). A whole sign-off run of this layout passed every check that it
-reached (the run record of this layout was not kept as the grade's).
+cells). A whole sign-off run of this layout passed 24 checks and failed
+only the testbench's run ``test=config`` and the checks that need it, as
+described under Sign-off below. Its figures were not kept as the grade's
+record.
 
 **b. Synthesis at 0.909 ns without SLVT.** The same synthesis with the SLVT
 cells barred met its estimate with 3 ps to spare, at 41,600 cells and 0.5%
