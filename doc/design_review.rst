@@ -427,3 +427,28 @@ fixed in the grade's limits and configuration.
        checkout, and ``GRADE`` narrows it to one while working. The 900 MHz
        run keeps its record check against ``runs/signoff.csv``.
      - the release run of 1.1
+
+The grade's first whole sign-off found one more fault, in the testbench
+rather than the plan. It stays open, since the testbench is locked for the
+grade's work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G5
+     - Run ``test=config`` writes the hash seed when 52 operations of a
+       region stream have gone, waits 60 ns and then requires fewer than
+       142 operations gone. At 0.909 ns the write and the wait span about
+       99 operations, so four cases fail the bench's own check, with no
+       mismatch against the model.
+     - moderate
+     - None in the locked bench. A region 30 operations longer, with its
+       two checks moved with it, passed the run on a copy. The run and
+       the checks that need it stand in ``tb/pending``.
+     - sign-off bench of the grade (runs 11 and 12)

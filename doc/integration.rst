@@ -14,8 +14,9 @@ Status
 ======
 
 Release 1.0 is the block at 900 MHz, built from commit 9b5cb64 and signed
-off with the release bars. Release 1.1 adds a 1,100 MHz grade of the same
-block, which is not signed off: its sign-off is open only on one run of the
+off with the release bars, and rebuilt byte for byte from commit 9ee6311.
+Release 1.1, at commit 9ee6311, adds a 1,100 MHz grade of the same block,
+which is not signed off: its sign-off is open only on one run of the
 testbench, whose stimulus does not fit the shorter period. The release notes
 give each release's contents, figures against the targets and open
 weaknesses.

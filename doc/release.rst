@@ -11,15 +11,18 @@ Release 1.1: the 1,100 MHz grade
 
 Release 1.1 is the 1,100 MHz grade of the block: the released RTL, cell
 name, outline and pin boxes with clk_core at 0.909 ns, built with
-``GRADE=1100``. Run 11 built it with the flow of commit 39b63f3. It is
-**not signed off**. Its
+``GRADE=1100`` from commit 9ee6311 (run 12, which repeated run 11's layout
+byte for byte). It is **not signed off**. Its
 sign-off ends SIGNOFF OPEN, with every check passed except the items of the
 locked testbench's run ``test=config``: four of its cases fail the bench's
 own stimulus check at the shorter period, with no mismatch against the
 model, and the gate-level runs of ``test=config``, coverage and mutants are
-open with it (``tb/pending``, run 11). For that reason ``--release`` does not
-pass for the grade, and the grade is handed off as a listed miss. Timing at
-0.909 ns, the layout, DRC, LVS, IR drop and the project's own checks pass.
+open with it (``tb/pending``, run 11). For that reason ``--release`` fails
+for the grade (run 12), and the grade is handed off as a listed miss.
+Timing at 0.909 ns, the layout, DRC, LVS, IR drop and the project's own
+checks pass. In the same run, ``make signoff`` from a fresh clone of commit
+9ee6311 built and signed off both grades, and release 1.0 passed
+``--release`` again on its rebuilt layout.
 
 Hand-off set
 ------------
@@ -30,13 +33,29 @@ their names: ``checkpoint_alias_1100.gds``, ``.lef``, ``.v``, ``.spef``,
 ``.sdc``, ``checkpoint_alias_1100_shift.sdc``,
 ``checkpoint_alias_1100_SS.lib``, ``_TT.lib``, ``_FF.lib`` and
 ``checkpoint_alias_1100_cells.txt``. The cell inside each is
-``checkpoint_alias``, and the LEF's pins equal release 1.0's box for box.
+``checkpoint_alias``. The grade's LEF abstract is byte for byte release
+1.0's, pins and obstructions included.
+
+.. code-block:: text
+
+   checkpoint_alias_1100 hand-off views from commit 9ee6311968c68a07df9c9266f39262e9f100b53b
+
+   11865af52164fd695d3a782ecbd95ed1a4a26041904d1f3f946b7f79e1943817  checkpoint_alias_1100.lef
+   987bf6a798b3a946beab472b12c203ed82d1c8f8d22a7dcc2682dea125ef8da9  checkpoint_alias_1100.v
+   913fb1f491218cf26d7563749c18f6ce13c05ad41b13fe0635fd09b4fceb1a4c  checkpoint_alias_1100.spef
+   ce824e877921aec15bc2c72dc374079a4258b6124faf4c3b0409a44c94d34aae  checkpoint_alias_1100.sdc
+   81fdb40e4c0d74ee360065890cf38d7fd237f8d78bb9e0d2408226ad42ead3ec  checkpoint_alias_1100_shift.sdc
+   d3b3da7b22259ec301482a213bbfd6880979350ae411b8d2c4c24ef991815a2a  checkpoint_alias_1100_SS.lib
+   e5d3b1b30ab4aa0f3211edb587ff7562e33203e6c284f54a85bf30bb115d9591  checkpoint_alias_1100_TT.lib
+   ea1df2a4b803e2a7ae0dc3c7d6a5ae2f9354aa829d7057a25d02917b74f19d89  checkpoint_alias_1100_FF.lib
+   26b3b8cad9c9a817f6d3c2bd895914e4fad78a813b784b4e73edf729837daf99  checkpoint_alias_1100.gds
+   b9f35afa9b792509981480dccd164f4787d3fee92681253a99859365122ef8f6  checkpoint_alias_1100_cells.txt
 
 Targets and measured figures
 ----------------------------
 
-Figures come from run 11. The README's table sets them beside release
-1.0's. Figures that rest on the macros' typical-only views are estimates.
+Figures come from run 11, which run 12 repeated. The README's table sets
+them beside release 1.0's. Figures that rest on the macros' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +293,9 @@ table). The sign-off lock check reads the team's locked limits from where
 the command expects them. Runs repeat exactly at 4 layout threads
 (``THREADS``), the default.
 
-Release 1.0's layout is rebuilt from the current commit: the 900 MHz flow
-there builds the same DEF, netlist and views as commit 9b5cb64, byte for
-byte (the GDS differs only in its header dates). A checkout of 9b5cb64
+Release 1.0's layout is rebuilt from commit 9ee6311 (release 1.1) or
+later: the 900 MHz flow there builds the same DEF, netlist and views as
+commit 9b5cb64, byte for byte (the GDS differs only in its header dates),
+and passed ``--release`` again in run 12. A checkout of 9b5cb64
 itself now fails the sign-off lock check, because the locked limits hold
 the grade's file, which that commit lacks.

@@ -27,9 +27,11 @@ unit and are drawn in grey. `doc/img/placement.png` and `doc/img/layout.png`
 their driving cell) are drawn by `scripts/unit_picture.py` through
 `make layout-picture`, from the placed and the final DEF.
 
-**Status.** Release 1.0 (900 MHz) is signed off: SIGNOFF PASS at commit
-9b5cb64, with `--release` (run 10). Release 1.1 adds the 1,100 MHz grade,
-which is **not signed off**. Its sign-off at 0.909 ns passes every check
+**Status.** Release 1.0 (900 MHz) is signed off: SIGNOFF PASS with
+`--release`, at commit 9b5cb64 (run 10) and again at commit 9ee6311 (run
+12), which rebuilds release 1.0's layout byte for byte. Release 1.1, at
+commit 9ee6311 (run 12), adds the 1,100 MHz grade, which is **not signed
+off**: its `make signoff` ends SIGNOFF OPEN and its `--release` run fails. Its sign-off at 0.909 ns passes every check
 but one run of the locked testbench: in `test=config`, four cases fail the
 bench's own stimulus check ("the seed write ended too late for the long
 region"), because the bench's seed write and 60 ns wait must end within 90
@@ -37,8 +39,9 @@ operations of the stream, which take 100 ns at 1.111 ns but 82 ns at
 0.909 ns. The design shows no mismatch in that run, and the gate-level,
 coverage and mutant checks that need the run stay open with it
 (`tb/pending`). Timing, layout and every other check of the
-grade pass (run 11). The 900 MHz layout rebuilt from the current commit is
-byte for byte release 1.0's. Memory operations carry their region's parity
+grade pass (runs 11 and 12). Both grades' hand-off sets are built by
+`make handoff` at commit 9ee6311, and CI passed on a clean clone of that
+commit. Memory operations carry their region's parity
 (`mem_region`), so the next region's operations enter before the open
 region commits and a region end costs no memory cycle. The outline is fixed
 at a side of 164.16 um.
@@ -46,9 +49,10 @@ at a side of 164.16 um.
 ## Targets
 
 The 900 MHz figures come from run 10, the release run in a fresh clone of
-commit 9b5cb64, whose layout and figures repeated run 09 exactly. The
-1,100 MHz figures come from run 11, the grade's whole sign-off on the
-layout of commit 39b63f3. Figures
+commit 9b5cb64, whose layout and figures repeated run 09 exactly, as did
+run 12 at commit 9ee6311. The 1,100 MHz figures come from run 11, the
+grade's whole sign-off on the layout of commit 39b63f3, which run 12
+rebuilt byte for byte at commit 9ee6311 and whose record it matched. Figures
 that rest on the macros' typical-only views are estimates.
 
 | Target | Specification | 900 MHz (run 10) | 1,100 MHz grade (run 11) | Source |
