@@ -9,7 +9,6 @@ overflow on 12 gcell edges, all on M6 over the back-to-back alias columns
 .. code-block:: text
 
    M6  333682  106796  32.01%   1 / 0 / 12
-   [INFO GRT-9010] 12 gcell edges exceed the adjusted capacity by 12 tracks; all have free tracks.
    bbox = (134.5200, 59.8500) - (135.0900, 60.4200)   comment: capacity:2 usage:3
 
 The macros block M1 to M4, so M6 is the only horizontal layer across the

@@ -15,7 +15,7 @@ Release 1.0 at 0.909 ns
 ``scripts/path_classes.tcl`` timed release 1.0's routed layout (run 09's
 database, with the flow's own extraction) at the slow corner with the
 grade's functional constraints, and classed every clk_core setup endpoint
-below 0 ps. ``report_failing_paths`` of the router split the worst path of
+below 0 ps. The router's report of failing paths split the worst path of
 each register into logic, buffers, wire and clock skew.
 
 .. code-block:: text
@@ -219,7 +219,7 @@ bench's own stimulus check and not in a comparison with the model:
 
 .. code-block:: text
 
-   ERROR: tb/checkpoint_alias_tb.sv:206: cycle 5506: loads_only_quiesce_gap_commit: the seed write ended too late for the long region
+   cycle 5506: loads_only_quiesce_gap_commit: the seed write ended too late for the long region
    0 model mismatches, 4 bench errors
 
 The case writes the hash seed once 52 operations of a region stream have
