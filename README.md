@@ -91,7 +91,7 @@ cell-usage report, the floorplan and port-register checks, the hand-off
 views with the constraints of both modes and the cell-usage report
 (`make handoff`), the release sign-off with `--release`, and CI on a clean
 clone of the release commit. For the 1,100 MHz grade: its configuration and
-constraints, the plan by path class and three layout attempts (run 11),
+constraints, the plan by path class and four layout attempts (run 11),
 timing at 0.909 ns in both modes at all three corners, layout, DRC, LVS, IR
 drop, the own checks with release 1.0's pins held to the nanometre, its
 hand-off set (`make handoff GRADE=1100`), its early sign-off in CI, and one
@@ -103,10 +103,9 @@ Open:
   testbench fails four cases at 0.909 ns on the bench's own stimulus check,
   because a seed write and a 60 ns wait must end within 90 operations of
   the stream, 82 ns at that period. The run shows no model mismatch, and a
-  copy of the bench with a 130-operation region passed it.
-  Its gate-level runs, coverage and mutants are open with it; the same RTL
-  and bench pass all of them at 900 MHz.
-
+  copy of the bench with a 130-operation region passed it. Its gate-level
+  runs, coverage and mutants are open with it; the same RTL and bench pass
+  all of them at 900 MHz.
 - Two mutants survive, clock inversions at a shadow register's clock gate
   and at the write clock of alias way 0, which no zero-delay test can show.
 - Regions of fewer than 5 memory operations leave 5 - m idle memory cycles
@@ -127,8 +126,10 @@ Open:
   its north-edge pins, so its wires cross the north of the register file
   (pclk setup slack is above 5 ns).
 - The worst hold path is a scan link from QN straight to SI (+15.5 ps at
-  FF), where the hold repair stops at its 10 ps margin on the flow's
-  extraction.
+  FF, +13.0 ps in the grade), where the hold repair stops at its 10 ps
+  margin on the flow's extraction.
+- CI took 13.6 to 18.6 minutes of its 20-minute aim once it also placed the
+  grade, depending on the load of the machine.
 
 ## Use
 
