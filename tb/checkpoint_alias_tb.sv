@@ -153,6 +153,7 @@ module checkpoint_alias_tb;
   logic [7:0]  obs_fwd_mask [longint];
   logic [63:0] obs_fwd_data [longint];
   int          obs_trap [longint];
+  realtime     obs_trap_edge [longint];
   bit          obs_drain [longint];
   logic [63:0] obs_rd [longint][4];
 
@@ -172,6 +173,7 @@ module checkpoint_alias_tb;
   logic [47:3] stream_addr [2][16];
   int     stream_ops;
   longint stream_boundary;
+  bit     stream_running;
   int     register_errors_before [longint];
 
   // load results checked at the end of a region
@@ -221,14 +223,41 @@ module checkpoint_alias_tb;
 
   // Note each pclk rising edge, so a trap can be placed against pclk
   realtime pclk_rise;
+  realtime pclk_rises [$];
 
   initial begin
     pclk_rise = 0.0;
     forever begin
       @(posedge pclk);
       pclk_rise = $realtime;
+      pclk_rises.push_back(pclk_rise);
+      if (pclk_rises.size() > 64)
+        void'(pclk_rises.pop_front());
     end
   end
+
+  // Return the last pclk rising edge at or before a given time
+  function automatic realtime pclk_rise_before(realtime at);
+    realtime found;
+    found = -1.0;
+    foreach (pclk_rises[i])
+      if (pclk_rises[i] <= at + 0.0005)
+        found = pclk_rises[i];
+    return found;
+  endfunction
+
+  // Return the n-th pclk rising edge after a given time, or -1 if it has not come yet
+  function automatic realtime pclk_rise_after(realtime from, int n);
+    int seen;
+    seen = 0;
+    foreach (pclk_rises[i])
+      if (pclk_rises[i] > from + 0.0005) begin
+        seen++;
+        if (seen == n)
+          return pclk_rises[i];
+      end
+    return -1.0;
+  endfunction
 
   // Find a fresh doubleword address, in a given set when set >= 0
   function automatic logic [47:3] fresh_addr(int set = -1, logic [31:0] seed_value = model.seed);
@@ -466,6 +495,8 @@ module checkpoint_alias_tb;
     obs_fwd_mask[cycle] = fwd_mask;
     obs_fwd_data[cycle] = fwd_data;
     obs_trap[cycle] = fe_trap ? int'(fe_trap_cause) : 0;
+    if (fe_trap)
+      obs_trap_edge[cycle] = core_rise;
     obs_drain[cycle] = drain_valid;
     for (int i = 0; i < 4; i++)
       obs_rd[cycle][i] = ex_rd_data[64 * i +: 64];
@@ -554,10 +585,13 @@ module checkpoint_alias_tb;
   endfunction
 
   // Core-clock loop: step the model with each cycle's inputs and check the outputs
+  realtime core_rise;
+
   initial begin
     cycle = 0;
     forever begin
       @(posedge clk_core);
+      core_rise = $realtime;
       if (checking && !core_reset_wait) begin
         check_front_end();
         if (window_active) begin
@@ -701,6 +735,24 @@ module checkpoint_alias_tb;
     if (obs_trap[k] != cause)
       bench_fail($sformatf("%s: fe_trap cause %0d in cycle %0d, expected %0d", name, obs_trap[k], k, cause));
   endtask
+
+  // Tell whether the trap of cycle second came once the record of the trap of cycle first had passed
+  // to pclk: three pclk rising edges copy it, and three core edges later the slot is held by pclk alone
+  function automatic bit handed_over(longint first, longint second);
+    realtime copied;
+    realtime core_period;
+    if (!obs_trap_edge.exists(first) || !obs_trap_edge.exists(second))
+      return 0;
+    core_period = (obs_trap_edge[second] - obs_trap_edge[first]) / real'(second - first);
+    copied = pclk_rise_after(obs_trap_edge[first], 3);
+    if (copied < 0.0) begin
+      $display("[%0t] traps %0d cycles apart: second trap before the record's copy on pclk", $time, second - first);
+      return 0;
+    end
+    $display("[%0t] traps %0d cycles apart: record copied on pclk %0.3f ns after the first, second %0.3f ns after that",
+             $time, second - first, copied - obs_trap_edge[first], obs_trap_edge[second] - copied);
+    return obs_trap_edge[second] - copied > 3.0 * core_period + 0.0005;
+  endfunction
 
   task automatic expect_quiet(string name, longint first, longint last);
     wait_cycle(last + 1);
@@ -1998,6 +2050,8 @@ module checkpoint_alias_tb;
   task automatic test_region();
     logic [47:3] a;
     logic [63:0] value;
+    int last_gap;
+    int landed_after;
     bg_regs = 1;
     drain_mode = DRAIN_HIGH;
 
@@ -2278,8 +2332,13 @@ module checkpoint_alias_tb;
       apb_release_record();
     end
 
+    // Sweep the second trap past the record's hand-over to pclk, which takes up to 33.3 ns
     start_case("r12_trap_gap_sweep");
-    for (int gap = 7; gap <= 30; gap += 1) begin
+    last_gap = int'($ceil(33.3 / period_ns));
+    if (last_gap < 30)
+      last_gap = 30;
+    landed_after = 0;
+    for (int gap = 7; gap <= last_gap; gap += 1) begin
       longint first;
       logic [47:3] first_addr;
       first_addr = fresh_addr();
@@ -2297,10 +2356,16 @@ module checkpoint_alias_tb;
       next(8);
       expect_trap("r12 sweep first", first + 4, CAUSE_ALIAS);
       expect_trap($sformatf("r12 sweep second trap %0d cycles later", gap), first + gap + 4, CAUSE_ALIAS);
+      if (handed_over(first + 4, first + gap + 4))
+        landed_after++;
       rollback_region();
       apb_check_record($sformatf("r12 record, traps %0d cycles apart", gap));
       apb_release_record();
     end
+    $display("[%0t] r12_trap_gap_sweep: %0d of %0d second traps came after the hand-over", $time, landed_after,
+             last_gap - 6);
+    if (landed_after == 0)
+      bench_fail("r12_trap_gap_sweep: no second trap came after the record's hand-over to pclk");
 
     start_case("random_regions");
     random_run(1500);
@@ -2493,9 +2558,11 @@ module checkpoint_alias_tb;
   endtask
 
   // A seed written while regions of protected loads alone run at full rate. The long fourth region
-  // holds its boundary until the change has surely reached the core.
+  // holds its boundary until the change has surely reached the core, so it spans at least 90 ns
+  // after the write starts: 100 operations at 1.111 ns, more at shorter periods.
   task automatic quiesce_under_loads(int gap, bit by_rollback);
     int lengths [$];
+    int long_ops;
     logic [31:0] seed_value;
     longint boundary;
     realtime boundary_time;
@@ -2512,7 +2579,10 @@ module checkpoint_alias_tb;
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < 16; i++)
         stream_addr[p][i] = fresh_addr((2 * i + p) % 32);
-    lengths = '{16, 16, 16, 100};
+    long_ops = 16 + int'($ceil(90.0 / period_ns));
+    if (long_ops < 100)
+      long_ops = 100;
+    lengths = '{16, 16, 16, long_ops};
     for (int i = 0; i < 80; i++)
       lengths.push_back(16);
     seed_value = rand32();
@@ -2529,12 +2599,12 @@ module checkpoint_alias_tb;
         written = $realtime;
         while ($realtime < written + 60.0)
           next();
-        if (stream_ops >= 48 + 94)
+        if (stream_ops >= 48 + long_ops - 6)
           bench_fail($sformatf("%s: the seed write ended too late for the long region", name));
         model.config_arrived();
 
         // Wait for the boundary that ends the long region, then for the change to apply
-        while (stream_ops < 48 + 100 || stream_boundary < 0 || cycle - stream_boundary > 6)
+        while (stream_ops < 48 + long_ops || stream_boundary < 0 || cycle - stream_boundary > 6)
           next();
         boundary = stream_boundary;
         boundary_time = $realtime;
@@ -2544,6 +2614,10 @@ module checkpoint_alias_tb;
           if (!status[0]) begin
             applied = 1;
             clear_time = $realtime;
+
+            // Require the loads to outlast the read, since a change seen after they stop may have waited for idle
+            if (!stream_running)
+              bench_fail($sformatf("%s: CFG_PENDING read 0 only after the load traffic had stopped", name));
           end
         end
         if (!applied) begin
@@ -3002,25 +3076,39 @@ module checkpoint_alias_tb;
   // pclk resets around the copy of a trap record, while it is held, and around its release
   task automatic short_apb_resets();
     real offsets [$];
+    int steps;
     offsets = '{-10.0, -5.0, 0.0, 1.0, 2.0, 3.0, 4.0, 5.0, 6.0, 7.0, 8.0, 10.0, 12.5, 15.0, 20.0, 25.0, 30.0, 40.0, 50.0,
                 100.0, 300.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0};
+
+    // Step the trap over a whole pclk period, 9 core cycles at 1.111 ns and 11 at 0.909 ns
+    steps = int'(10.0 / period_ns);
+    for (int n = 9; n < steps; n++)
+      offsets.push_back(2.0);
+
+    // Reset inside the trap pulse too, where 1 ns is already past it
+    if (period_ns < 1.0)
+      offsets.push_back(0.5 * period_ns);
     bg_regs = 1;
     drain_mode = DRAIN_HIGH;
     foreach (offsets[n]) begin
       logic [47:3] a;
       realtime store_time;
+      longint t;
       string name;
-      name = $sformatf("short_apb_reset %0.0f ns after the trap, phase %0d", offsets[n], n % 9);
+      name = $sformatf("short_apb_reset %0.0f ns after the trap, phase %0d", offsets[n], n % steps);
+      if (n >= 30)
+        name = $sformatf("short_apb_reset %0.2f ns after the trap, phase %0d", offsets[n], n % steps);
       start_case(name);
       drain_all();
 
       // Move the trap against pclk by a whole number of core cycles
-      next(n % 9);
+      next(n % steps);
       a = fresh_addr();
       op_load(a, 8'hFF, 1);
       next();
       op_store(a, 8'hFF, rand64(), 1);
       store_time = $realtime;
+      t = cycle;
       next();
       fork
         short_apb_reset(store_time + 3.5 * period_ns + offsets[n]);
@@ -3030,6 +3118,12 @@ module checkpoint_alias_tb;
         end
       join
       model.apb_reset();
+      if (obs_trap_edge.exists(t + 4))
+        $display("[%0t] %s: trap pulse from %0.3f ns, %0.3f ns after a pclk edge, presetn low from %0.3f ns",
+                 $time, name, obs_trap_edge[t + 4], obs_trap_edge[t + 4] - pclk_rise_before(obs_trap_edge[t + 4]),
+                 store_time + 3.5 * period_ns + offsets[n]);
+      else
+        $display("[%0t] %s: no trap pulse in cycle %0d", $time, name, t + 4);
 
       // A trap reported while presetn is low or within 50 ns after may be held
       check_after_apb_reset(name, offsets[n] <= 0.0, a);
@@ -3274,6 +3368,7 @@ module checkpoint_alias_tb;
     idle_until = cycle;
     stream_ops = 0;
     stream_boundary = -1;
+    stream_running = 1;
     while (stream_ops < total || ends.size() != 0) begin
       int boundary;
       boundary = 0;
@@ -3336,6 +3431,7 @@ module checkpoint_alias_tb;
       end
       next();
     end
+    stream_running = 0;
     window_active = 0;
   endtask
 
