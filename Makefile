@@ -132,6 +132,18 @@ SIGNOFF_JOBS ?= 8
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench$(GRADE_SUFFIX) -j $(SIGNOFF_JOBS)
 
+# Run the bench of BENCH_REF and the current one at 1.111 ns, and compare their case and FIGURE lines
+BENCH_REF ?= 9ee6311
+BENCH_COMPARE_DIR = build/bench_compare
+bench-compare:
+	rm -rf $(BENCH_COMPARE_DIR)
+	mkdir -p $(BENCH_COMPARE_DIR)/reference
+	git archive $(BENCH_REF) | tar -x -C $(BENCH_COMPARE_DIR)/reference
+	cd $(BENCH_COMPARE_DIR)/reference && signoff run signoff/checkpoint_alias.toml --only design,bench \
+	    --out ../reference_runs -j $(SIGNOFF_JOBS)
+	signoff run signoff/checkpoint_alias.toml --only design,bench --out $(BENCH_COMPARE_DIR)/changed_runs -j $(SIGNOFF_JOBS)
+	$(PYTHON) scripts/bench_compare.py $(BENCH_COMPARE_DIR)/reference_runs/bench $(BENCH_COMPARE_DIR)/changed_runs/bench
+
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function$(GRADE_SUFFIX) -j $(SIGNOFF_JOBS)
 
@@ -142,10 +154,10 @@ ci-early: $(FLOW_DIR)/3_place.def
 ci-equiv: $(FLOW_DIR)/3_place.odb
 	$(MAKE) --no-print-directory equiv-place PLACED_NETLIST=$(FLOW_DIR)/3_place.v
 
-# The 1,100 MHz grade shares the RTL and bench, so only its flow, equivalence and constraints run again
+# The 1,100 MHz grade shares the RTL, so its bench runs at its own period, then its flow, equivalence and constraints
 ci-grade:
 	@status=0; \
-	for step in ci-flow ci-equiv ci-early; do \
+	for step in bench ci-flow ci-equiv ci-early; do \
 	  echo "ci-grade: $$step at GRADE=1100"; \
 	  $(MAKE) --no-print-directory $$step GRADE=1100 || { status=1; echo "ci-grade: $$step failed"; }; \
 	done; \
@@ -162,7 +174,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: bench ci ci-function ci-early ci-equiv ci-grade
+.PHONY: bench bench-compare ci ci-function ci-early ci-equiv ci-grade
 
 # Sign-off constraints of each mode
 SIGNOFF_FUNC_SDC = constraints/signoff_func$(GRADE_SUFFIX).sdc
