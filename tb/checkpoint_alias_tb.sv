@@ -236,6 +236,18 @@ module checkpoint_alias_tb;
     end
   end
 
+  // Append cases only at periods below the released 1.111 ns, where its stimulus must stay as released
+  function automatic bit shorter_period();
+    return period_ns < 1.1;
+  endfunction
+
+  // Count clk_core rising edges while core_rst_n is low
+  int reset_edges;
+
+  always @(posedge clk_core)
+    if (!core_rst_n)
+      reset_edges++;
+
   // Return the last pclk rising edge at or before a given time
   function automatic realtime pclk_rise_before(realtime at);
     realtime found;
@@ -898,13 +910,17 @@ module checkpoint_alias_tb;
 
   task automatic core_reset_assert();
     core_rst_n = 0;
+    reset_edges = 0;
     core_in_reset = 1;
     core_reset_wait = 1;
     reset_pin_cycle = cycle;
     release_cycle = -1;
   endtask
 
+  // The clock runs at period_ns rounded to the picosecond, so a reset timed in ns can miss an edge
   task automatic core_reset_release();
+    if (reset_edges < 4)
+      bench_fail($sformatf("core_rst_n held low over %0d clk_core rising edges, fewer than 4", reset_edges));
     core_rst_n = 1;
     core_in_reset = 0;
     release_cycle = cycle;
@@ -946,6 +962,7 @@ module checkpoint_alias_tb;
     core_reset_release();
     wait_ready();
     $display("[%0t] fe_ready high at cycle %0d", $time, cycle);
+    $display("[%0t] clk_core runs at %0.4f ns", $time, $realtime / cycle);
   endtask
 
   // Directed cases: register file
@@ -1869,13 +1886,15 @@ module checkpoint_alias_tb;
   endtask
 
   // Log loads of the open region in every way of every set, commit, and check that the entries went
-  task automatic commit_clears_open_loads(bit parity);
+  task automatic commit_clears_open_loads(bit parity, int late = 0);
     string name;
     logic [47:3] cleared [32][8];
     logic [63:0] data [32][8];
     longint first;
 
     name = $sformatf("commit clears open loads, parity %0d", parity);
+    if (late != 0)
+      name = $sformatf("%s, commit %0d cycle later", name, late);
     sweep_start(name, parity);
     for (int s = 0; s < 32; s++)
       for (int w = 0; w < 8; w++) begin
@@ -1888,6 +1907,8 @@ module checkpoint_alias_tb;
         op_load(cleared[s][w], 8'hFF, 1);
         next();
       end
+    if (late != 0)
+      wait_cycle(last_open_mem + 6 + late);
     commit_region();
 
     // Store over every cleared load in the following region, then read every store back
@@ -1916,6 +1937,13 @@ module checkpoint_alias_tb;
     start_case("commit_clears_open_loads");
     commit_clears_open_loads(0);
     commit_clears_open_loads(1);
+
+    // Commit one cycle later too, so that every entry's state is read at both cycle parities of its write
+    if (shorter_period()) begin
+      start_case("commit_clears_open_loads_late");
+      commit_clears_open_loads(0, 1);
+      commit_clears_open_loads(1, 1);
+    end
   endtask
 
   // Directed cases: drain
@@ -2921,13 +2949,19 @@ module checkpoint_alias_tb;
 
   // Hold a trap record, then reset clk_core alone; the record must read empty once CORE_READY is 1 again
   task automatic core_reset_record();
-    for (int n = 0; n < 18; n++) begin
+    bit copy_reached;
+    int extra;
+    copy_reached = 0;
+    extra = 0;
+    for (int n = 0; n < 18 + extra; n++) begin
       logic [47:3] a;
       longint t;
       realtime trap_time;
       realtime rise_time;
       realtime delay;
+      realtime copy_edge;
       bit copied;
+      bit at_copy;
       bit with_write;
       bit long_reset;
       bit seen_low;
@@ -2935,13 +2969,16 @@ module checkpoint_alias_tb;
       string name;
       string state;
       string length;
-      with_write = n >= 12;
+      with_write = n >= 12 && n < 18;
+      at_copy = n >= 18;
       copied = n < 6 || with_write;
       long_reset = n % 2 == 1 && !with_write;
       delay = with_write ? 5.0 * (n - 12) : copied ? 7.0 * n : 6.0 * (n - 6);
-      state = with_write ? "copied, seed write" : copied ? "copied" : "in flight";
+      state = with_write ? "copied, seed write" : copied ? "copied" : at_copy ? "at the copy" : "in flight";
       length = long_reset ? "60-cycle" : "4-cycle";
       name = $sformatf("core_reset_with_record %s, %s reset, delay %0.0f ns", state, length, delay);
+      if (at_copy)
+        name = $sformatf("core_reset_with_record %s, %s reset", state, length);
       start_case(name);
       next(40);
       model.record_known = 1;
@@ -2953,6 +2990,13 @@ module checkpoint_alias_tb;
       t = cycle;
       next(4);
       trap_time = $realtime;
+
+      // Expect the record's copy on the third pclk rising edge after the trap pulse starts
+      copy_edge = -1.0;
+      if (obs_trap_edge.exists(t + 4))
+        copy_edge = pclk_rise_before(obs_trap_edge[t + 4]) + 30.0;
+      if (at_copy)
+        delay = copy_edge + 0.5 - trap_time;
       next();
       rollback_region();
       expect_trap(name, t + 4, CAUSE_ALIAS);
@@ -2974,6 +3018,16 @@ module checkpoint_alias_tb;
             #(delay - ($realtime - trap_time));
           end
           core_reset_assert();
+
+          // Note where an in-flight reset fell against the copy, which the core takes two cycles later
+          if (!copied) begin
+            $display("[%0t] %s: core_rst_n fell %0.2f ns after the record's copy edge", $time, name,
+                     $realtime - copy_edge);
+            if (copy_edge >= 0.0 && $realtime >= copy_edge && $realtime < copy_edge + 2.0 * period_ns)
+              copy_reached = 1;
+            else if (at_copy)
+              bench_fail($sformatf("%s: the reset missed the record's copy edge", name));
+          end
           #((long_reset ? 60.0 : 4.0) * period_ns);
           core_reset_release();
           wait_ready();
@@ -3015,7 +3069,13 @@ module checkpoint_alias_tb;
       rollback_region();
       apb_check_record($sformatf("%s: next trap", name));
       apb_release_record();
+
+      // Add two resets at the copy where the in-flight delays all missed it
+      if (n == 17 && !copy_reached)
+        extra = 2;
     end
+    if (!copy_reached)
+      bench_fail("core_reset_with_record: no clk_core reset fell between the record's copy and the core's take");
   endtask
 
   // Pulse presetn low for exactly four pclk cycles at a given time
@@ -3076,7 +3136,9 @@ module checkpoint_alias_tb;
   // pclk resets around the copy of a trap record, while it is held, and around its release
   task automatic short_apb_resets();
     real offsets [$];
+    real early [$];
     int steps;
+    early = '{-10.0, -5.0};
     offsets = '{-10.0, -5.0, 0.0, 1.0, 2.0, 3.0, 4.0, 5.0, 6.0, 7.0, 8.0, 10.0, 12.5, 15.0, 20.0, 25.0, 30.0, 40.0, 50.0,
                 100.0, 300.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0};
 
@@ -3086,7 +3148,7 @@ module checkpoint_alias_tb;
       offsets.push_back(2.0);
 
     // Reset inside the trap pulse too, where 1 ns is already past it
-    if (period_ns < 1.0)
+    if (shorter_period())
       offsets.push_back(0.5 * period_ns);
     bg_regs = 1;
     drain_mode = DRAIN_HIGH;
@@ -3128,6 +3190,51 @@ module checkpoint_alias_tb;
       // A trap reported while presetn is low or within 50 ns after may be held
       check_after_apb_reset(name, offsets[n] <= 0.0, a);
     end
+
+    // Start the reset ahead of the load, so that presetn is already low when the trap comes. The cases
+    // above can't wait backwards from the store, so their -10 and -5 ns resets fall 2 to 3 ns before
+    // the pulse.
+    if (shorter_period())
+      foreach (early[k]) begin
+        logic [47:3] a;
+        realtime pulse_start;
+        realtime fell;
+        longint t;
+        int lead;
+        string name;
+        name = $sformatf("short_apb_reset %0.0f ns before the trap pulse", -early[k]);
+        start_case(name);
+        drain_all();
+        lead = int'($ceil(-early[k] / period_ns));
+        pulse_start = $realtime + (lead + 4.5) * period_ns;
+        a = fresh_addr();
+        t = -1;
+        fork
+          begin
+            short_apb_reset(pulse_start + early[k]);
+            fell = $realtime - 40.0;
+          end
+          begin
+            next(lead);
+            op_load(a, 8'hFF, 1);
+            next();
+            op_store(a, 8'hFF, rand64(), 1);
+            t = cycle;
+            next(5);
+            rollback_region();
+          end
+        join
+        model.apb_reset();
+
+        // Check where presetn fell against the pulse seen at the port
+        if (!obs_trap_edge.exists(t + 4))
+          bench_fail($sformatf("%s: no trap pulse in cycle %0d", name, t + 4));
+        else if (fell - obs_trap_edge[t + 4] > early[k] + 0.2 || fell - obs_trap_edge[t + 4] < early[k] - 0.2)
+          bench_fail($sformatf("%s: presetn fell %0.2f ns from the trap pulse", name, fell - obs_trap_edge[t + 4]));
+        else
+          $display("[%0t] %s: presetn fell %0.3f ns from the trap pulse", $time, name, fell - obs_trap_edge[t + 4]);
+        check_after_apb_reset(name, 1, a);
+      end
 
     for (int n = 1; n <= 8; n++) begin
       logic [47:3] a;
