@@ -949,6 +949,7 @@ module checkpoint_alias_tb;
     test_mode = 0;
     scan_in = '0;
     core_rst_n = 0;
+    reset_edges = 0;
     presetn = 0;
     core_in_reset = 1;
     cin = '{default: '0};
