@@ -429,8 +429,12 @@ fixed in the grade's limits and configuration.
      - the release run of 1.1
 
 The grade's first whole sign-off found one more fault, in the testbench
-rather than the plan. It stays open, since the testbench is locked for the
-grade's work.
+rather than the plan (G5). A review of the plan for a testbench that holds
+at every clk_core period found four more (G6 to G9), and the audit of the
+testbench's timed and counted waits found three more and a surviving mutant
+(G10 to G13). All are fixed in the testbench of release 1.2 (run 13). At
+1.111 ns its stimulus is the released one, so the fixes lengthen a region,
+add checks, or add cases only below 1.1 ns.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +452,78 @@ grade's work.
        99 operations, so four cases fail the bench's own check, with no
        mismatch against the model.
      - moderate
-     - None in the locked bench. A region 30 operations longer, with its
-       two checks moved with it, passed the run on a copy. The run and
-       the checks that need it stand in ``tb/pending``.
-     - sign-off bench of the grade (runs 11 and 12)
+     - The long region is ``max(100, 16 + ceil(90 / period_ns))``
+       operations, 116 at 0.909 ns, with the write-end check and the
+       boundary wait moved with it.
+     - ``loads_only_quiesce_*`` in ``config`` (run 13)
+   * - G6
+     - The rollback variants of ``loads_only_quiesce_*`` find a change
+       that waits for idle only because the 1,000 ns status poll ends while
+       load traffic still runs, with 12% margin at 0.909 ns. A shorter
+       period or a longer poll would let such a change pass.
+     - moderate
+     - Every variant fails if CFG_PENDING is seen clear only after the
+       load traffic has stopped.
+     - ``loads_only_quiesce_*`` in ``config`` (run 13)
+   * - G7
+     - Pacing the long region on the seed write's completion would move
+       every later random draw of ``test=config`` at 1.111 ns, so the
+       released stimulus would no longer be the one signed off.
+     - moderate
+     - A change may only lengthen a region or append cases at a shorter
+       period. ``make bench-compare`` shows the case and FIGURE lines of
+       all 11 runs at 1.111 ns equal to release 1.1's.
+     - ``make bench-compare`` (run 13)
+   * - G8
+     - ``r12_trap_gap_sweep`` sweeps 7 to 30 cycles, 27.3 ns at 0.909 ns,
+       while the record's copy to pclk and its hand-over can take 33.3 ns,
+       so at some phases no second trap comes after the hand-over.
+     - moderate
+     - The sweep runs to ``max(30, ceil(33.3 / period_ns))`` cycles and
+       fails unless some second trap lands after the hand-over, measured
+       from the trap pulses and pclk edges at the ports.
+     - ``r12_trap_gap_sweep`` in ``region`` (run 13)
+   * - G9
+     - ``short_apb_resets`` steps the trap by ``n % 9`` core cycles, 82% of
+       a pclk period at 0.909 ns, and its 1.0 ns reset falls after the
+       0.91 ns trap pulse.
+     - moderate
+     - ``int'(10.0 / period_ns)`` steps, the extra cases appended, a reset
+       half a core period into the pulse below 1.1 ns, and the measured
+       phase printed for each case.
+     - ``short_apb_reset`` cases in ``apb_reset`` (run 13)
+   * - G10
+     - ``core_reset_with_record`` times its in-flight resets in ns from
+       the trap. At 0.909 ns the record is copied 20.5 ns after the pulse,
+       so two of the six fall after the copy and none between the copy
+       and the core's take, and the case still passes.
+     - moderate
+     - Each in-flight reset prints where it fell against the copy edge.
+       Where none fell within two core cycles after it, two resets at the
+       copy are appended, and the case fails if none lands there.
+     - ``core_reset_with_record`` in ``core_reset`` (run 13)
+   * - G11
+     - The -10 and -5 ns cases of ``short_apb_resets`` start the reset at
+       once, because it can't wait backwards from the store, so both fall
+       2 to 3 ns before the pulse at both periods.
+     - minor
+     - Below 1.1 ns, two cases start the reset ahead of the load and check
+       where presetn fell. At 1.111 ns the gap stays (open list).
+     - ``short_apb_reset`` cases in ``apb_reset`` (run 13)
+   * - G12
+     - A four-cycle core reset of ``4.0 * period_ns`` is 4 ps shorter than
+       four cycles of the clock, which runs at the period rounded to the
+       picosecond, so a few start phases would hold it over three edges.
+     - minor
+     - Every core reset counts the clock's rising edges and fails below
+       four.
+     - every run with a core reset (run 13)
+   * - G13
+     - Mutant 13 of sign-off's draw, which makes the store bit of one alias
+       entry toggle after its write, survived every run at 0.909 ns. The
+       open-load commit sweep reads that bit at one cycle parity only.
+     - moderate
+     - Below 1.1 ns, ``commit_clears_open_loads_late`` repeats the sweep
+       with the commit one cycle later. At 1.111 ns ``test=region``
+       catches the mutant by its random draw.
+     - sign-off mutants of the grade (run 13)

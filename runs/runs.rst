@@ -140,6 +140,16 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,114 and 10,151
 
+   * - `13 <13_bench_periods.rst>`_
+     - d6ac0f4 and f5273d4, both grades
+     - testbench audit and fixes; sign-off of the grade on run 11's layout
+     - +29.1
+     - 0
+     - +13.0
+     - as run 11
+     - 0
+     - 10,151
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).

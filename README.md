@@ -30,18 +30,14 @@ their driving cell) are drawn by `scripts/unit_picture.py` through
 **Status.** Release 1.0 (900 MHz) is signed off: SIGNOFF PASS with
 `--release`, at commit 9b5cb64 (run 10) and again at commit 9ee6311 (run
 12), which rebuilds release 1.0's layout byte for byte. Release 1.1, at
-commit 9ee6311 (run 12), adds the 1,100 MHz grade, which is **not signed
-off**: its `make signoff` ends SIGNOFF OPEN and its `--release` run fails. Its sign-off at 0.909 ns passes every check
-but one run of the locked testbench: in `test=config`, four cases fail the
-bench's own stimulus check ("the seed write ended too late for the long
-region"), because the bench's seed write and 60 ns wait must end within 90
-operations of the stream, which take 100 ns at 1.111 ns but 82 ns at
-0.909 ns. The design shows no mismatch in that run, and the gate-level,
-coverage and mutant checks that need the run stay open with it
-(`tb/pending`). Timing, layout and every other check of the
-grade pass (runs 11 and 12). Both grades' hand-off sets are built by
-`make handoff` at commit 9ee6311, and CI passed on a clean clone of that
-commit. Memory operations carry their region's parity
+commit 9ee6311 (run 12), added the 1,100 MHz grade as a listed miss, open
+only on one run of the testbench, whose stimulus did not fit the shorter
+period. The testbench now holds its intent at every clk_core period from
+0.909 to 1.111 ns, and keeps the released stimulus at 1.111 ns (run 13).
+With it, the grade's whole sign-off on release 1.1's grade layout ended in
+SIGNOFF PASS, its record check included (run 13, commit f5273d4), and
+`tb/pending` is empty. The release run of both grades from a fresh clone,
+release 1.2, follows. Memory operations carry their region's parity
 (`mem_region`), so the next region's operations enter before the open
 region commits and a region end costs no memory cycle. The outline is fixed
 at a side of 164.16 um.
@@ -52,8 +48,9 @@ The 900 MHz figures come from run 10, the release run in a fresh clone of
 commit 9b5cb64, whose layout and figures repeated run 09 exactly, as did
 run 12 at commit 9ee6311. The 1,100 MHz figures come from run 11, the
 grade's whole sign-off on the layout of commit 39b63f3, which run 12
-rebuilt byte for byte at commit 9ee6311 and whose record it matched. Figures
-that rest on the macros' typical-only views are estimates.
+rebuilt byte for byte at commit 9ee6311 and whose record it matched. The
+testbench row comes from run 13. Figures that rest on the macros'
+typical-only views are estimates.
 
 | Target | Specification | 900 MHz (run 10) | 1,100 MHz grade (run 11) | Source |
 |---|---|---|---|---|
@@ -70,7 +67,7 @@ that rest on the macros' typical-only views are estimates.
 | Static IR drop | 3% per rail | VDD 1.31%, VSS 1.40% (estimate) | VDD 1.59%, VSS 1.70% (estimate) | sign-off ir |
 | Throughput | 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations | 1000, 1000, 1000 | 1000, 1000, 1000 | bench `workload` |
 | Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | 4 and 5 | bench figures, sign-off goals |
-| Testbench | every run passes | 11 runs pass | 10 of 11 runs pass; `test=config` fails its stimulus check at 0.909 ns (open) | sign-off bench |
+| Testbench | every run passes | 11 runs pass, stimulus as released (run 13) | 11 runs pass at 0.909 ns (run 13) | sign-off bench and gatesim, `make bench-compare` |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -94,18 +91,16 @@ clone of the release commit. For the 1,100 MHz grade: its configuration and
 constraints, the plan by path class and four layout attempts (run 11),
 timing at 0.909 ns in both modes at all three corners, layout, DRC, LVS, IR
 drop, the own checks with release 1.0's pins held to the nanometre, its
-hand-off set (`make handoff GRADE=1100`), its early sign-off in CI, and one
-`make signoff` for both grades.
+hand-off set (`make handoff GRADE=1100`), its early sign-off and bench in
+CI, and one `make signoff` for both grades. The testbench's audit of every
+timed and counted wait at both periods, its fixes, and the grade's whole
+sign-off with the bench, gate-level runs, coverage and mutants at 0.909 ns
+(run 13).
 
 Open:
 
-- The 1,100 MHz grade is not signed off. Run `test=config` of the locked
-  testbench fails four cases at 0.909 ns on the bench's own stimulus check,
-  because a seed write and a 60 ns wait must end within 90 operations of
-  the stream, 82 ns at that period. The run shows no model mismatch, and a
-  copy of the bench with a 130-operation region passed it. Its gate-level
-  runs, coverage and mutants are open with it; the same RTL and bench pass
-  all of them at 900 MHz.
+- Release 1.2, the release run of both grades from a fresh clone with
+  `--release` for each, and its hand-off sets.
 - Two mutants survive, clock inversions at a shadow register's clock gate
   and at the write clock of alias way 0, which no zero-delay test can show.
 - Regions of fewer than 5 memory operations leave 5 - m idle memory cycles
@@ -128,8 +123,16 @@ Open:
 - The worst hold path is a scan link from QN straight to SI (+15.5 ps at
   FF, +13.0 ps in the grade), where the hold repair stops at its 10 ps
   margin on the flow's extraction.
+- At 1.111 ns no trap comes while presetn is well into a reset: the
+  cases named -10 and -5 ns fall 2.8 ns before the trap pulse (design
+  review G11). The cases that start the reset ahead of the load run only
+  below 1.1 ns, since the released stimulus must not change.
+- At 1.111 ns the inverted store bit of an alias entry (mutant 13 of
+  sign-off's draw) is caught only by the random draw of `test=region`; the
+  late commit sweep that catches it by design runs below 1.1 ns (G13).
 - CI took 13.6 to 18.6 minutes of its 20-minute aim once it also placed the
-  grade, depending on the load of the machine.
+  grade, depending on the load of the machine, before it also ran the
+  grade's bench.
 
 ## Use
 
@@ -141,8 +144,9 @@ its installed platform folder.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run, for the 900 MHz configuration and then for the grade's layout (`make ci-grade`); ends with one summary line |
+| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run, for the 900 MHz configuration and then for the grade (`make ci-grade`: its bench at 0.909 ns, flow through placement, equivalence and early sign-off); ends with one summary line |
 | `make bench` | the testbench runs alone |
+| `make bench-compare` | the bench's case and FIGURE lines at 1.111 ns against those of `BENCH_REF` (release 1.1's commit) |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make layout` | the whole flow to the routed GDS in `build/flow/` |
 | `make signoff` | for each grade, the flow to GDS, the whole sign-off run and the project's own checks |
