@@ -13,13 +13,13 @@ in the specification.
 Status
 ======
 
-Release 1.0 is the block at 900 MHz, built from commit 9b5cb64 and signed
-off with the release bars, and rebuilt byte for byte from commit 9ee6311.
-Release 1.1, at commit 9ee6311, adds a 1,100 MHz grade of the same block,
-which is not signed off: its sign-off is open only on one run of the
-testbench, whose stimulus does not fit the shorter period. The release notes
-give each release's contents, figures against the targets and open
-weaknesses.
+Release 1.2 is the signed-off hand-off of both grades, built from commit
+65b0914: the block at 900 MHz, whose layout is release 1.0's, and the
+1,100 MHz grade, whose layout is release 1.1's. Both passed their sign-off
+with the release bars, so the grade is no longer a listed miss. Release 1.2
+changes only the testbench and its scripts, so the views of both grades are those of
+release 1.1, GDS headers aside. The release notes give each release's
+contents, figures against the targets and open weaknesses.
 
 Speed grades
 ============
@@ -42,7 +42,7 @@ gains all of the shorter period inside the block.
      - 1.111 ns
      - ``make handoff``
      - ``build/handoff/checkpoint_alias*``
-   * - 1,100 MHz (release 1.1)
+   * - 1,100 MHz (release 1.1, signed off in 1.2)
      - 0.909 ns
      - ``make handoff GRADE=1100``
      - ``build/handoff_1100/checkpoint_alias_1100*``

@@ -2,9 +2,78 @@
 Checkpoint and alias unit: releases
 =====================================================
 
-Release 1.1 adds a 1,100 MHz grade of the block to release 1.0, which stays
-as it was. Both are built from the same commit, and ``GRADE`` selects the
+Release 1.2 signs off both grades of the block: the 900 MHz block of
+release 1.0 and the 1,100 MHz grade of release 1.1, on their unchanged
+layouts. Both are built from the same commit, and ``GRADE`` selects the
 grade (900 by default, or 1100).
+
+Release 1.2: both grades signed off
+===================================
+
+Release 1.2 is built from commit 65b0914. Since release 1.1 only the
+testbench has changed, beside ``make bench-compare`` and the grade's bench
+in CI. The testbench now holds its intent at every clk_core period from
+0.909 to 1.111 ns (run 13). At 1.111 ns its stimulus is release 1.1's:
+``make bench-compare`` shows the case and FIGURE lines of all 11 runs equal
+to those of commit 9ee6311. Below 1.1 ns it lengthens one region, sweeps
+further and appends cases, so that every case reaches the state it was
+written for. The RTL, reference model, constraints and both layouts are
+unchanged.
+
+In a fresh clone of commit 65b0914, ``make signoff`` built both grades from
+an empty build folder and ended in SIGNOFF PASS for each, and ``--release``
+passed for each with nothing pending (run 14). The grade is therefore signed
+off, and ``tb/pending`` is empty. Both ``final.def`` files equal those of
+releases 1.0 and 1.1 byte for byte.
+
+Hand-off sets
+-------------
+
+``make handoff`` and ``make handoff GRADE=1100`` build the two sets, as
+described for releases 1.0 and 1.1 below. Their manifests name commit
+65b0914, and every file equals release 1.1's but for the GDS, whose headers
+carry the build date (run 14).
+
+Figures
+-------
+
+Every layout and timing figure of both grades is the one given below for
+releases 1.0 and 1.1, since the layouts are the same and the record check
+passed. The testbench figures are these (run 14):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - 900 MHz
+     - 1,100 MHz grade
+   * - Testbench runs
+     - 11 of 11 pass at 1.111 ns, stimulus as released
+     - 11 of 11 pass at 0.909 ns
+   * - Gate-level runs
+     - every run on the synthesized and final netlists
+     - the same
+   * - Coverage
+     - 100% of lines, 99.4% of branches
+     - 100% of lines, 99.4% of branches
+   * - Mutants, all / control
+     - 93.3% / 100%, two clock inversions survive
+     - 93.3% / 100%, the same two
+   * - Throughput and latency
+     - 1000, 1000, 1000; 4 and 5 cycles
+     - 1000, 1000, 1000; 4 and 5 cycles
+
+Open
+----
+
+- At 1.111 ns no trap comes while presetn is well into a reset, and the
+  inverted store bit of an alias entry is caught only by a random draw
+  (design review G11 and G13). The cases that close both run only below
+  1.1 ns, because the released stimulus must not change.
+- The worst hold path in both grades is a scan link (+15.5 and +13.0 ps at
+  FF).
+- Release 1.0's open weaknesses hold for both grades.
 
 Release 1.1: the 1,100 MHz grade
 ================================
@@ -12,8 +81,9 @@ Release 1.1: the 1,100 MHz grade
 Release 1.1 is the 1,100 MHz grade of the block: the released RTL, cell
 name, outline and pin boxes with clk_core at 0.909 ns, built with
 ``GRADE=1100`` from commit 9ee6311 (run 12, which repeated run 11's layout
-byte for byte). It is **not signed off**. Its
-sign-off ends SIGNOFF OPEN, with every check passed except the items of the
+byte for byte). As released in 1.1 it was **not signed off**, and release
+1.2 signs it off with a corrected testbench. Its
+sign-off ended SIGNOFF OPEN, with every check passed except the items of the
 locked testbench's run ``test=config``: four of its cases fail the bench's
 own stimulus check at the shorter period, with no mismatch against the
 model, and the gate-level runs of ``test=config``, coverage and mutants are

@@ -833,6 +833,13 @@ run figures.
    * - ``random``, seeds 1 and 2
      - Random traffic against the reference model, with the SET_FULL rate
 
+The bench takes the clk_core period from ``+period_ns`` and must hold its
+intent at every period from 0.909 to 1.111 ns. Cases that wait on pclk are
+placed against the trap pulses and pclk edges seen at the ports, and check
+that they reached the crossing state they were written for. At 1.111 ns the
+stimulus must stay that of release 1.1, which ``make bench-compare`` shows,
+so cases are lengthened or appended only below 1.1 ns.
+
 Every run must also pass on the synthesized and the final netlist. Short
 scripts of the project add a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, and

@@ -354,7 +354,8 @@ Stimulus at 1.111 ns
 
 ``make bench-compare`` runs release 1.1's bench (commit 9ee6311) and the
 changed one through sign-off's bench at 1.111 ns and compares each run's
-case and FIGURE lines. At commit d6ac0f4:
+case and FIGURE lines. At commit d6ac0f4, and again with the same result at
+commit 65b0914, release 1.2's:
 
 .. code-block:: text
 

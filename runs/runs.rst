@@ -150,6 +150,16 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,151
 
+   * - `14 <14_release_1_2.rst>`_
+     - 65b0914, both grades
+     - ``make signoff`` from a fresh clone, then ``--release`` for each
+     - +100.7 and +29.1
+     - 0
+     - +15.5 and +13.0
+     - 0 after global route and after repair
+     - 0
+     - 10,114 and 10,151
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).

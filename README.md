@@ -27,17 +27,18 @@ unit and are drawn in grey. `doc/img/placement.png` and `doc/img/layout.png`
 their driving cell) are drawn by `scripts/unit_picture.py` through
 `make layout-picture`, from the placed and the final DEF.
 
-**Status.** Release 1.0 (900 MHz) is signed off: SIGNOFF PASS with
-`--release`, at commit 9b5cb64 (run 10) and again at commit 9ee6311 (run
-12), which rebuilds release 1.0's layout byte for byte. Release 1.1, at
-commit 9ee6311 (run 12), added the 1,100 MHz grade as a listed miss, open
-only on one run of the testbench, whose stimulus did not fit the shorter
-period. The testbench now holds its intent at every clk_core period from
-0.909 to 1.111 ns, and keeps the released stimulus at 1.111 ns (run 13).
-With it, the grade's whole sign-off on release 1.1's grade layout ended in
-SIGNOFF PASS, its record check included (run 13, commit f5273d4), and
-`tb/pending` is empty. The release run of both grades from a fresh clone,
-release 1.2, follows. Memory operations carry their region's parity
+**Status.** Release 1.2 signs off both configurations: the 900 MHz
+block on release 1.0's layout and the 1,100 MHz grade on release 1.1's,
+each with SIGNOFF PASS from one `make signoff` in a fresh clone of commit
+65b0914 and with `--release` (run 14). Since release 1.1 only the
+testbench has changed, beside a make target that compares its stimulus and
+the grade's bench in CI. The testbench now holds its intent at every
+clk_core period from 0.909 to 1.111 ns and keeps the released stimulus at
+1.111 ns (run 13). Both layouts are byte for byte those of releases 1.0
+and 1.1, and so are both hand-off sets (`make handoff`), GDS headers aside.
+CI passed on a clean clone of commit 65b0914. Release 1.1 had handed the
+grade off as a listed miss, open only on that testbench. Memory operations
+carry their region's parity
 (`mem_region`), so the next region's operations enter before the open
 region commits and a region end costs no memory cycle. The outline is fixed
 at a side of 164.16 um.
@@ -46,10 +47,10 @@ at a side of 164.16 um.
 
 The 900 MHz figures come from run 10, the release run in a fresh clone of
 commit 9b5cb64, whose layout and figures repeated run 09 exactly, as did
-run 12 at commit 9ee6311. The 1,100 MHz figures come from run 11, the
-grade's whole sign-off on the layout of commit 39b63f3, which run 12
-rebuilt byte for byte at commit 9ee6311 and whose record it matched. The
-testbench row comes from run 13. Figures that rest on the macros'
+runs 12 and 14 at commits 9ee6311 and 65b0914. The 1,100 MHz figures come
+from run 11, the grade's whole sign-off on the layout of commit 39b63f3,
+which runs 12 and 14 rebuilt byte for byte and whose record they matched.
+The testbench row comes from run 14. Figures that rest on the macros'
 typical-only views are estimates.
 
 | Target | Specification | 900 MHz (run 10) | 1,100 MHz grade (run 11) | Source |
@@ -67,7 +68,7 @@ typical-only views are estimates.
 | Static IR drop | 3% per rail | VDD 1.31%, VSS 1.40% (estimate) | VDD 1.59%, VSS 1.70% (estimate) | sign-off ir |
 | Throughput | 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations | 1000, 1000, 1000 | 1000, 1000, 1000 | bench `workload` |
 | Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | 4 and 5 | bench figures, sign-off goals |
-| Testbench | every run passes | 11 runs pass, stimulus as released (run 13) | 11 runs pass at 0.909 ns (run 13) | sign-off bench and gatesim, `make bench-compare` |
+| Testbench | every run passes | 11 runs pass, stimulus as released (run 14) | 11 runs pass at 0.909 ns (run 14) | sign-off bench and gatesim, `make bench-compare` |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -95,12 +96,10 @@ hand-off set (`make handoff GRADE=1100`), its early sign-off and bench in
 CI, and one `make signoff` for both grades. The testbench's audit of every
 timed and counted wait at both periods, its fixes, and the grade's whole
 sign-off with the bench, gate-level runs, coverage and mutants at 0.909 ns
-(run 13).
+(run 13), and release 1.2 with `--release` for both grades (run 14).
 
 Open:
 
-- Release 1.2, the release run of both grades from a fresh clone with
-  `--release` for each, and its hand-off sets.
 - Two mutants survive, clock inversions at a shadow register's clock gate
   and at the write clock of alias way 0, which no zero-delay test can show.
 - Regions of fewer than 5 memory operations leave 5 - m idle memory cycles
@@ -130,9 +129,9 @@ Open:
 - At 1.111 ns the inverted store bit of an alias entry (mutant 13 of
   sign-off's draw) is caught only by the random draw of `test=region`; the
   late commit sweep that catches it by design runs below 1.1 ns (G13).
-- CI took 13.6 to 18.6 minutes of its 20-minute aim once it also placed the
-  grade, depending on the load of the machine, before it also ran the
-  grade's bench.
+- CI took 17.6 minutes of its 20-minute aim on a clean clone of commit
+  65b0914 with the machine otherwise idle, now that it also runs the
+  grade's bench (13.6 to 18.6 minutes before, depending on the load).
 
 ## Use
 
