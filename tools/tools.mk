@@ -133,13 +133,20 @@ NETLIST_CHECKS = $(CHECKS_DIR)/$(basename $(notdir $(NETLIST)))
 GATE_SIM = $(SIM) sim -nospecify --threads $(TOOL_THREADS) $(KIT_CELL_MODELS) $(KIT_EMPTY_MODELS) \
 	$(NETLIST_CHECKS)/cell_flavours.v $(MACRO_MODELS) $(NETLIST)
 
-.PHONY: sim scan-sim x-check x-check-rtl x-check-netlist gate-models
+.PHONY: sim scan-sim x-check x-check-rtl x-check-netlist gate-models rtl-models
+
+# Wrap the kit's RVT models for the LVT masters that the RTL instantiates (the macro clock gates)
+RTL_FLAVOURS = $(CHECKS_DIR)/rtl/cell_flavours.v
+rtl-models:
+	@mkdir -p $(dir $(RTL_FLAVOURS))
+	$(PYTHON) scripts/cell_models.py --netlist rtl/macro_clock_gate.sv --models $(KIT_CELL_MODELS) $(KIT_EMPTY_MODELS) \
+	    --out $(RTL_FLAVOURS)
 
 # One bench run on the RTL
-sim:
+sim: rtl-models
 	@mkdir -p $(CHECKS_DIR)/sim
 	@echo "sim: bench run $(SIM_TEST) on the RTL"
-	$(SIM) sim --threads $(TOOL_THREADS) $(KIT_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
+	$(SIM) sim --threads $(TOOL_THREADS) $(KIT_CELL_MODELS) $(RTL_FLAVOURS) $(MACRO_MODELS) $(RTL_FILES) \
 	    $(BENCH_FILES) --top checkpoint_alias_tb +test=$(SIM_TEST) +period_ns=$(SIM_PERIOD_NS) 2>&1 \
 	    | tee $(CHECKS_DIR)/sim/$(SIM_TEST).log
 	@tail -n 1 $(CHECKS_DIR)/sim/$(SIM_TEST).log | grep -qx "BENCH PASS" || { echo "sim: $(SIM_TEST) did not end in BENCH PASS"; exit 1; }
@@ -164,10 +171,10 @@ scan-sim: gate-models
 # Four-state run from X after both resets, on the RTL and on the netlist
 x-check: x-check-rtl x-check-netlist
 
-x-check-rtl:
+x-check-rtl: rtl-models
 	@mkdir -p $(CHECKS_DIR)/rtl
 	@echo "x-check: RTL"
-	$(SIM) sim --threads $(TOOL_THREADS) $(KIT_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
+	$(SIM) sim --threads $(TOOL_THREADS) $(KIT_CELL_MODELS) $(RTL_FLAVOURS) $(MACRO_MODELS) $(RTL_FILES) \
 	    tests/reset/x_after_reset_tb.sv --top x_after_reset_tb 2>&1 | tee $(CHECKS_DIR)/rtl/x_after_reset.log
 	@grep -qx "XCHECK PASS" $(CHECKS_DIR)/rtl/x_after_reset.log
 
