@@ -28,8 +28,8 @@ FLOW_SDC_FILES ?= $(FLOW_SDC) constraints/ports.sdc
 FLOW_DIR ?= build/flow$(GRADE_SUFFIX)
 # Settings that a grade changes, read after flow/settings.tcl
 FLOW_GRADE_SETTINGS := $(if $(GRADE_SUFFIX),flow/settings$(GRADE_SUFFIX).tcl)
-# Pin table that the grade's floorplan places its pins from, as its settings name it
-PIN_TABLE := $(if $(GRADE_SUFFIX),flow/pins_release_1_0.tcl)
+# Pin table that every grade's floorplan places its pins from, as the settings name it
+PIN_TABLE := flow/pins_release_1_0.tcl
 THREADS ?= 4
 
 export FLOW_NETLIST = $(SYNTH_NETLIST)
@@ -120,10 +120,17 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb scripts/unit_picture.py
 	$(PICTURE_DRAW) --def $(FLOW_DIR)/final.def --routing --title "Drawn from final.def" --out $(@:.png=_full.png)
 	convert $(@:.png=_full.png) -dither None -colors 256 PNG8:$@
 
+# Power of a sign-off run by class, by unit and by macro enable; POWER_RUN and POWER_DEF
+# name another run's folder and its layout
+POWER_RUN ?= build/signoff/$(CONFIG_NAME)
+POWER_DEF ?= $(FLOW_DIR)/final.def
+power-breakdown:
+	$(PICTURE_PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --limits signoff/$(CONFIG_NAME).limits.toml --def $(POWER_DEF)
+
 flow-clean:
 	rm -rf $(FLOW_DIR)
 
-.PHONY: place route layout gds check-floorplan ci-flow layout-picture flow-clean FORCE
+.PHONY: place route layout gds check-floorplan ci-flow layout-picture power-breakdown flow-clean FORCE
 FORCE:
 
 # Sign-off checks that need only the sources

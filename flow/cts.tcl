@@ -5,20 +5,25 @@ apply_cell_list
 
 set block [ord::get_db_block]
 
-# Take the macro clock pins off clk_core, so that the tree balances the flops alone
-set macro_clock_iterms {}
+# Take the macro clock gates off clk_core, so that the tree balances the flops alone
+set macro_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach name $macro_clock_pins {
-      set iterm [$inst findITerm $name]
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-        lappend macro_clock_iterms $iterm
-      }
-    }
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gates {}
+  foreach name $macro_clock_pins {
+    set driver [[[$inst findITerm $name] getNet] getFirstOutput]
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "macro clock: [$inst getName]/$name is driven by [$gate getName], not a clock gate"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend gates $gate
+  }
+  lappend macro_gates [list $inst $gates]
 }
-puts "macro clock pins taken off the tree: [llength $macro_clock_iterms]"
+puts "macro clock gates taken off the tree: [expr {[llength $macro_gates] * [llength $macro_clock_pins]}]"
 
 # Build the trees of clk_core and pclk
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer \
@@ -42,28 +47,36 @@ set port_box [$port getBBox]
 $root_buffer setLocation [expr {[$port_box xMin] - 2000 - [$root_master getWidth]}] [$port_box yMin]
 $root_buffer setPlacementStatus PLACED
 
-# Hang each macro on a buffer of its own beside its clock pins
+# Hang each macro's two gates on a buffer of its own, with each gate beside its pin
 set master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_buffers {}
 set index 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
+foreach item $macro_gates {
+  lassign $item inst gates
   set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $net
-  foreach name $macro_clock_pins {
-    [$inst findITerm $name] connect $net
+  set macro_box [$inst getBBox]
+  set offset 1000
+  foreach gate $gates name $macro_clock_pins {
+    [$gate findITerm CLK] connect $net
+    set gate_width [[$gate getMaster] getWidth]
+    if {[$inst getOrient] eq "MY"} {
+      set gate_x [expr {[$macro_box xMax] + $offset}]
+    } else {
+      set gate_x [expr {[$macro_box xMin] - $offset - $gate_width}]
+    }
+    $gate setLocation $gate_x [[[$inst findITerm $name] getBBox] yMin]
+    $gate setPlacementStatus PLACED
+    set offset [expr {$offset + $gate_width}]
   }
   set pin_box [[$inst findITerm [lindex $macro_clock_pins 0]] getBBox]
-  set macro_box [$inst getBBox]
   if {[$inst getOrient] eq "MY"} {
-    set buffer_x [expr {[$macro_box xMax] + 1000}]
+    set buffer_x [expr {[$macro_box xMax] + $offset}]
   } else {
-    set buffer_x [expr {[$macro_box xMin] - 1000 - [$master getWidth]}]
+    set buffer_x [expr {[$macro_box xMin] - $offset - [$master getWidth]}]
   }
   $buffer setLocation $buffer_x [$pin_box yMin]
   $buffer setPlacementStatus PLACED
@@ -78,8 +91,10 @@ estimate_parasitics -placement
 proc macro_lead {corner} {
   set latest 0.0
   foreach item $::macro_buffers {
-    set pin [get_pins [[lindex $item 0] getName]/[lindex $::macro_clock_pins 0]]
-    set latest [expr {max($latest, [clock_arrival $pin $corner])}]
+    foreach name $::macro_clock_pins {
+      set pin [get_pins [[lindex $item 0] getName]/$name]
+      set latest [expr {max($latest, [clock_arrival $pin $corner])}]
+    }
   }
   return [expr {[register_mean $corner] - $latest}]
 }
@@ -120,9 +135,11 @@ if {$lead < $macro_clock_lead} {
 # Report the macro clocks against the registers
 foreach item $macro_buffers {
   lassign $item inst buffer
-  set pin [get_pins [$inst getName]/[lindex $macro_clock_pins 0]]
-  puts [format "macro clock: %-32s fed from %-24s fast %.1f ps, slow %.1f ps" [$inst getName] \
-    [[[$buffer findITerm A] getNet] getName] [clock_arrival $pin fast] [clock_arrival $pin slow]]
+  foreach name $macro_clock_pins {
+    set pin [get_pins [$inst getName]/$name]
+    puts [format "macro clock: %-32s %s fed from %-24s fast %.1f ps, slow %.1f ps, slew %.1f ps slow" [$inst getName] $name \
+      [[[$buffer findITerm A] getNet] getName] [clock_arrival $pin fast] [clock_arrival $pin slow] [pin_slew $pin slow]]
+  }
 }
 report_clock_tree
 

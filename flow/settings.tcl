@@ -217,8 +217,9 @@ set scan_area_per_flop 0.0729
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_edge_clearance 3.0
-# Table of place_pin commands that replaces the pin placer, empty for none
-set pin_table ""
+# Place release 1.0's pins from its table in every configuration, because the pin
+# placer moves them with each new netlist (empty runs the placer)
+set pin_table flow/pins_release_1_0.tcl
 
 # Routing
 set signal_layers M2-M7
@@ -323,7 +324,7 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_pins {rclk wclk}
 # Stages put ahead of the register tree when the macro branch alone does not lead it by enough
 set register_root_buffer BUFx6f_ASAP7_75t_L
-set register_root_stages 4
+set register_root_stages 8
 
 # Timing repair behind the tree, margins in ps
 set setup_margin 10

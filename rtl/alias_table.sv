@@ -5,6 +5,7 @@ module alias_table
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 enable,
 
   // Memory operation pins
@@ -122,19 +123,23 @@ module alias_table
     end
   end
 
-  // Read all ways of the set
+  // Read the ways of the set that can hold a valid entry
   logic [ENTRY_W-1:0]   way_rdata [NUM_WAYS];
   logic [NUM_WAYS-1:0]  way_write;
   logic [ENTRY_W-1:0]   way_wdata;
+  logic [NUM_WAYS-1:0]  way_occupied;
+  logic [NUM_WAYS-1:0]  way_read;
 
-  sram_32x46 u_way_0 (.clk(clk), .read_enable(m1_valid), .read_addr(m1_set), .read_data(way_rdata[0]), .write_enable(way_write[0]), .write_addr(store_set), .write_data(way_wdata));
-  sram_32x46 u_way_1 (.clk(clk), .read_enable(m1_valid), .read_addr(m1_set), .read_data(way_rdata[1]), .write_enable(way_write[1]), .write_addr(store_set), .write_data(way_wdata));
-  sram_32x46 u_way_2 (.clk(clk), .read_enable(m1_valid), .read_addr(m1_set), .read_data(way_rdata[2]), .write_enable(way_write[2]), .write_addr(store_set), .write_data(way_wdata));
-  sram_32x46 u_way_3 (.clk(clk), .read_enable(m1_valid), .read_addr(m1_set), .read_data(way_rdata[3]), .write_enable(way_write[3]), .write_addr(store_set), .write_data(way_wdata));
-  sram_32x46 u_way_4 (.clk(clk), .read_enable(m1_valid), .read_addr(m1_set), .read_data(way_rdata[4]), .write_enable(way_write[4]), .write_addr(store_set), .write_data(way_wdata));
-  sram_32x46 u_way_5 (.clk(clk), .read_enable(m1_valid), .read_addr(m1_set), .read_data(way_rdata[5]), .write_enable(way_write[5]), .write_addr(store_set), .write_data(way_wdata));
-  sram_32x46 u_way_6 (.clk(clk), .read_enable(m1_valid), .read_addr(m1_set), .read_data(way_rdata[6]), .write_enable(way_write[6]), .write_addr(store_set), .write_data(way_wdata));
-  sram_32x46 u_way_7 (.clk(clk), .read_enable(m1_valid), .read_addr(m1_set), .read_data(way_rdata[7]), .write_enable(way_write[7]), .write_addr(store_set), .write_data(way_wdata));
+  assign way_read = {NUM_WAYS{m1_valid}} & way_occupied;
+
+  sram_32x46 u_way_0 (.clk(clk), .test_enable(scan_en), .read_enable(way_read[0]), .read_addr(m1_set), .read_data(way_rdata[0]), .write_enable(way_write[0]), .write_addr(store_set), .write_data(way_wdata));
+  sram_32x46 u_way_1 (.clk(clk), .test_enable(scan_en), .read_enable(way_read[1]), .read_addr(m1_set), .read_data(way_rdata[1]), .write_enable(way_write[1]), .write_addr(store_set), .write_data(way_wdata));
+  sram_32x46 u_way_2 (.clk(clk), .test_enable(scan_en), .read_enable(way_read[2]), .read_addr(m1_set), .read_data(way_rdata[2]), .write_enable(way_write[2]), .write_addr(store_set), .write_data(way_wdata));
+  sram_32x46 u_way_3 (.clk(clk), .test_enable(scan_en), .read_enable(way_read[3]), .read_addr(m1_set), .read_data(way_rdata[3]), .write_enable(way_write[3]), .write_addr(store_set), .write_data(way_wdata));
+  sram_32x46 u_way_4 (.clk(clk), .test_enable(scan_en), .read_enable(way_read[4]), .read_addr(m1_set), .read_data(way_rdata[4]), .write_enable(way_write[4]), .write_addr(store_set), .write_data(way_wdata));
+  sram_32x46 u_way_5 (.clk(clk), .test_enable(scan_en), .read_enable(way_read[5]), .read_addr(m1_set), .read_data(way_rdata[5]), .write_enable(way_write[5]), .write_addr(store_set), .write_data(way_wdata));
+  sram_32x46 u_way_6 (.clk(clk), .test_enable(scan_en), .read_enable(way_read[6]), .read_addr(m1_set), .read_data(way_rdata[6]), .write_enable(way_write[6]), .write_addr(store_set), .write_data(way_wdata));
+  sram_32x46 u_way_7 (.clk(clk), .test_enable(scan_en), .read_enable(way_read[7]), .read_addr(m1_set), .read_data(way_rdata[7]), .write_enable(way_write[7]), .write_addr(store_set), .write_data(way_wdata));
 
   // ---------------------------------------------------------------------------
   // M2: compare the ways and the two ops ahead
@@ -541,6 +546,26 @@ module alias_table
       end else if (store_write && takeover_any && (takeover_slot == SLOT_W'(s))) begin
         slot_owner[s] <= 1'b0;
       end
+    end
+  end
+
+  // Track the ways that hold a valid entry or are written now.
+  // A way skipped at the read in M1 can only turn valid by a write at that edge or the
+  // next, and both writes mark the way rewritten for the op, so its old data is never used.
+  logic [NUM_WAYS-1:0]  way_any_valid;
+
+  always_comb begin
+    way_any_valid = '0;
+    for (int s = 0; s < NUM_SETS; s++) begin
+      way_any_valid = way_any_valid | entry_valid[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      way_occupied <= '0;
+    end else begin
+      way_occupied <= way_any_valid | way_write;
     end
   end
 

@@ -180,6 +180,7 @@ module checkpoint_alias
   alias_table u_alias (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .enable        (fe_ready),
     .mem_valid     (mem_valid),
     .mem_store     (mem_store),
@@ -222,6 +223,7 @@ module checkpoint_alias
   store_buffer u_store (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .mem_wdata     (mem_wdata),
     .commit_q      (commit_q),
     .rollback_q    (rollback_q),

@@ -5,6 +5,7 @@ module store_buffer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Store data pins
   input  logic [DATA_W-1:0]    mem_wdata,
@@ -167,10 +168,10 @@ module store_buffer
   logic [ADDR_WORD_W-1:0] addr_low_rdata;
   logic [ADDR_WORD_W-1:0] addr_high_rdata;
 
-  sram_128x64 u_data_lo (.clk(clk), .read_enable(read_low), .read_addr(read_slot[BANK_ADDR_W-1:0]), .read_data(data_low_rdata), .write_enable(write_low), .write_addr(tail[BANK_ADDR_W-1:0]), .write_data(m3_wdata));
-  sram_128x64 u_data_hi (.clk(clk), .read_enable(read_high), .read_addr(read_slot[BANK_ADDR_W-1:0]), .read_data(data_high_rdata), .write_enable(write_high), .write_addr(tail[BANK_ADDR_W-1:0]), .write_data(m3_wdata));
-  sram_128x64 u_addr_lo (.clk(clk), .read_enable(read_low), .read_addr(read_slot[BANK_ADDR_W-1:0]), .read_data(addr_low_rdata), .write_enable(write_low), .write_addr(tail[BANK_ADDR_W-1:0]), .write_data(store_word));
-  sram_128x64 u_addr_hi (.clk(clk), .read_enable(read_high), .read_addr(read_slot[BANK_ADDR_W-1:0]), .read_data(addr_high_rdata), .write_enable(write_high), .write_addr(tail[BANK_ADDR_W-1:0]), .write_data(store_word));
+  sram_128x64 u_data_lo (.clk(clk), .test_enable(scan_en), .read_enable(read_low), .read_addr(read_slot[BANK_ADDR_W-1:0]), .read_data(data_low_rdata), .write_enable(write_low), .write_addr(tail[BANK_ADDR_W-1:0]), .write_data(m3_wdata));
+  sram_128x64 u_data_hi (.clk(clk), .test_enable(scan_en), .read_enable(read_high), .read_addr(read_slot[BANK_ADDR_W-1:0]), .read_data(data_high_rdata), .write_enable(write_high), .write_addr(tail[BANK_ADDR_W-1:0]), .write_data(m3_wdata));
+  sram_128x64 u_addr_lo (.clk(clk), .test_enable(scan_en), .read_enable(read_low), .read_addr(read_slot[BANK_ADDR_W-1:0]), .read_data(addr_low_rdata), .write_enable(write_low), .write_addr(tail[BANK_ADDR_W-1:0]), .write_data(store_word));
+  sram_128x64 u_addr_hi (.clk(clk), .test_enable(scan_en), .read_enable(read_high), .read_addr(read_slot[BANK_ADDR_W-1:0]), .read_data(addr_high_rdata), .write_enable(write_high), .write_addr(tail[BANK_ADDR_W-1:0]), .write_data(store_word));
 
   // ---------------------------------------------------------------------------
   // M4: slot data, full address check, alignment

@@ -226,7 +226,7 @@ def main():
             if (instance == "PIN" and pins.get(pin, ("", 0, 0, ""))[3] == "INPUT") or (instance != "PIN" and pin in OUTPUT_PINS):
                 drivers[net] = (instance.replace("\\", ""), pin)
 
-    def trace(net, limit=64):
+    def trace(net, limit=64, through_gates=True):
         for _ in range(limit):
             driver = drivers.get(net)
             if driver is None:
@@ -236,10 +236,26 @@ def main():
                 return pin
             master = components.get(instance, ("",))[0]
             follow = "CLK" if master.startswith("ICG") else "A"
-            if not re.match(r"(BUF|INV|CKINV|ICG|HB)", master) or (instance, follow) not in pin_net:
+            passable = r"(BUF|INV|CKINV|ICG|HB)" if through_gates else r"(BUF|INV|CKINV|HB)"
+            if not re.match(passable, master) or (instance, follow) not in pin_net:
                 return instance
             net = pin_net[(instance, follow)]
         return None
+
+    # Follow a data net back through buffers and inverters to its logic driver and its
+    # inversion parity, since repair splits a net among buffers
+    def source(net, limit=64):
+        inversions = 0
+        for _ in range(limit):
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                return driver, inversions
+            master = components.get(driver[0], ("",))[0]
+            if not re.match(r"(BUF|INV|HB)", master) or (driver[0], "A") not in pin_net:
+                return driver, inversions
+            inversions ^= master.startswith("INV")
+            net = pin_net[(driver[0], "A")]
+        return None, inversions
 
     chains = []
     for line in open(arguments.chains):
@@ -268,6 +284,28 @@ def main():
                      f"chain {index}: {length} flops on {clock} only, linked scan_in to scan_out, ends off a synchronizer first stage")
     enables = {trace(pin_net.get((flop, "SE"))) for flop in flops}
     check.expect(enables == {"scan_en"}, f"every scan enable on the scan_en tree (roots: {sorted(map(str, enables))[:3]})")
+
+    # Macro clocks: each clock pin on a gate of its own, fed from clk_core through buffers
+    # alone, enabled by the macro's own enable of that port and tested by scan_en
+    gates = {}
+    ungated = []
+    for name in macros:
+        for pin, enable in (("rclk", "ren_in"), ("wclk", "wen_in")):
+            driver = drivers.get(pin_net.get((name, pin)))
+            master = components.get(driver[0], ("",))[0] if driver else ""
+            if (not master.startswith("ICG")
+                    or trace(pin_net.get((driver[0], "CLK")), through_gates=False) != "clk_core"
+                    or (name, enable) not in pin_net
+                    or source(pin_net.get((driver[0], "ENA")))[0] is None
+                    or source(pin_net.get((driver[0], "ENA"))) != source(pin_net.get((name, enable)))
+                    or trace(pin_net.get((driver[0], "SE"))) != "scan_en"):
+                ungated.append(f"{name}/{pin}")
+                continue
+            gates.setdefault(driver[0], []).append(f"{name}/{pin}")
+    shared = [gate for gate, pins in gates.items() if len(pins) > 1]
+    check.expect(not ungated and not shared and len(gates) == 2 * len(macros),
+                 f"every macro clock pin driven by a gate of its own, on clk_core, enabled by the pin's enable, tested by scan_en "
+                 f"({len(gates)} gates{', ungated ' + ungated[0] if ungated else ''}{', shared ' + shared[0] if shared else ''})")
 
     print(f"check_floorplan: {'FAIL, ' + str(check.failures) + ' failed' if check.failures else 'PASS'}")
     return 1 if check.failures else 0

@@ -126,3 +126,8 @@ max = 4
 [[goal]]
 figure = "bench_fwd_latency_max_cycles"
 max = 5
+
+# Block power on the workload at 1,100 MHz, with the macro clocks gated by their enables
+[[goal]]
+figure = "power_mw"
+max = 73
