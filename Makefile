@@ -127,10 +127,23 @@ POWER_DEF ?= $(FLOW_DIR)/final.def
 power-breakdown:
 	$(PICTURE_PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --limits signoff/$(CONFIG_NAME).limits.toml --def $(POWER_DEF)
 
+# The breakdown on small written runs: the good one passes and every broken one fails
+POWER_CASES = build/power_cases
+power-cases:
+	@python3 tests/cases/power/make_cases.py $(POWER_CASES)
+	@status=0; for run in $(POWER_CASES)/*/; do \
+	  case=$$(basename $$run); \
+	  if $(PICTURE_PYTHON) scripts/power_breakdown.py --run $$run --limits $(POWER_CASES)/limits.toml > $(POWER_CASES)/$$case.log 2>&1; \
+	  then verdict=passed; else verdict=failed; fi; \
+	  expected=$$([ $$case = good ] && echo passed || echo failed); \
+	  echo "power-cases: $$case $$verdict, $$(tail -n 1 $(POWER_CASES)/$$case.log)"; \
+	  [ $$verdict = $$expected ] || status=1; \
+	done; exit $$status
+
 flow-clean:
 	rm -rf $(FLOW_DIR)
 
-.PHONY: place route layout gds check-floorplan ci-flow layout-picture power-breakdown flow-clean FORCE
+.PHONY: place route layout gds check-floorplan ci-flow layout-picture power-breakdown power-cases flow-clean FORCE
 FORCE:
 
 # Sign-off checks that need only the sources

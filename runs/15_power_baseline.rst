@@ -99,9 +99,10 @@ about 0.1% below the nominal clock.
 Bad inputs
 ==========
 
-``tests/cases/power/make_cases.py`` writes small run folders, one good and
-one for each fault. Each fault ends the script with ``power breakdown:
-FAIL``:
+``make power-cases`` writes small run folders with
+``tests/cases/power/make_cases.py`` into ``build/power_cases``, one good and
+one for each fault, and runs the breakdown on each. The good run passes and
+each fault ends the script with ``power breakdown: FAIL``:
 
 .. list-table::
    :header-rows: 1

@@ -2,6 +2,7 @@
 # Small runs for the power breakdown
 
 import json
+import sys
 import shutil
 from pathlib import Path
 
@@ -116,20 +117,23 @@ CASES = {
 
 
 def main():
+    out = Path(sys.argv[1]) if len(sys.argv) > 1 else HERE
+    out.mkdir(parents=True, exist_ok=True)
+
     # Write the limits that every case shares
     limits = "[power]\n" + "".join(f"macro_mw.{cell} = {value}\n" for cell, value in ASSUMED_MW.items())
-    (HERE / "limits.toml").write_text(limits)
+    (out / "limits.toml").write_text(limits)
 
     # Write each case as a run folder
     for name, change in CASES.items():
-        folder = HERE / name
+        folder = out / name
         shutil.rmtree(folder, ignore_errors=True)
         files = good_run()
         change(files)
         for path, text in files.items():
             (folder / path).parent.mkdir(parents=True, exist_ok=True)
             (folder / path).write_text(text)
-        print(f"power cases: wrote {folder.relative_to(HERE)}")
+        print(f"power cases: wrote {folder}")
 
 
 if __name__ == "__main__":

@@ -1,22 +1,0 @@
-library(fakeregfile_32x46) {
-    voltage_unit : "1V";
-    capacitive_load_unit (1,pf);
-    cell(fakeregfile_32x46) {
-        pin(rclk) {
-            direction : input;
-            clock : true;
-            internal_power() {
-                rise_power(energy) { index_1 ("0.009, 0.227"); values ("1.345, 1.345"); }
-                fall_power(energy) { index_1 ("0.009, 0.227"); values ("1.345, 1.345"); }
-            }
-        }
-        pin(wclk) {
-            direction : input;
-            clock : true;
-            internal_power() {
-                rise_power(energy) { index_1 ("0.009, 0.227"); values ("1.345, 1.345"); }
-                fall_power(energy) { index_1 ("0.009, 0.227"); values ("1.345, 1.345"); }
-            }
-        }
-    }
-}
