@@ -12,3 +12,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # shift paths behind the clock gates are timed and get hold repair.
 
 source constraints/ports.sdc
+
+# Test inputs at the pclk flops
+# scan_en and test_mode are held in both sign-off modes and change only between shift and
+# capture, at the 10 ns shift clock. Bound their paths to the pclk flops by the pclk period
+# instead of the clk_core crossing bound, whose one core period, counted from the registers'
+# mean clock arrival, left only the flow's repair to pay for it, with SLVT cells (run 16).
+set_max_delay $apb_period -ignore_clock_latency -from $test_inputs -to [get_clocks pclk]

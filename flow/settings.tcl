@@ -329,9 +329,10 @@ set register_root_stages 8
 # Timing repair behind the tree, margins in ps
 set setup_margin 10
 set hold_margin 10
-# Threshold-voltage tags that setup repair leaves out in each of its passes: the
-# default is one pass with every approved cell
-set setup_repair_passes {{}}
+# Repair setup first without SLVT, and only then with it, so that a cell goes to SLVT
+# only where LVT does not close its path (SLVT leaks most). Each entry lists the
+# threshold-voltage tags that its pass leaves out.
+set setup_repair_passes {SL {}}
 
 # Repair setup once a pass, barring the pass's threshold voltages, then restore the cell list
 proc repair_setup {margin} {
@@ -501,8 +502,10 @@ proc report_timing_summary {} {
 # Global route
 # Share of each layer's tracks held back from global routing, for the router's own detours.
 # M6 holds back less, since it reaches no cell pin, and over the alias macros it is the
-# only layer on which the nets between the two alias groups can cross.
-set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.25}
+# only layer on which the nets between the two alias groups can cross. At 0.15 the
+# grade's seam between the back-to-back alias columns took one net more than the
+# reserve left there (run 16).
+set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.25}
 set global_route_iterations 100
 
 # Detailed route

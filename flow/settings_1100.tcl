@@ -1,10 +1,5 @@
 # Layout settings of the 1,100 MHz grade
 
-# Timing repair
-# Repair setup first without SLVT, and only then with it, so that a cell goes to SLVT
-# only where LVT does not close its path (SLVT leaks most).
-set setup_repair_passes {SL {}}
-
 # Clock tree
 # Lead the register mean by 45 ps at the fast corner, not 65. At 0.909 ns each delay stage
 # ahead of the register tree takes about 17 ps at the slow corner from the macro clock
