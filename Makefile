@@ -233,6 +233,15 @@ check-targets:
 	$(if $(PIN_TABLE),python3 scripts/pin_table.py --def $(TARGETS_DEF) --table $(PIN_TABLE) || status=1;) \
 	exit $$status
 
+# Macro clock pins, their lead and their gates' enable slack on the routed layout with
+# sign-off's parasitics
+MACRO_CLOCK_SPEF_DIR ?= build/signoff/$(CONFIG_NAME)/parasitics
+macro-clock-report:
+	@mkdir -p build/reports$(GRADE_SUFFIX)
+	MACRO_CLOCK_SPEF_DIR=$(MACRO_CLOCK_SPEF_DIR) $(PNR_RUN) scripts/macro_clock_report.tcl 2>&1 \
+	    | tee build/reports$(GRADE_SUFFIX)/macro_clock.log | grep -E "^macro clock|Error|slack|^[ ]*[-0-9.]+ +[-0-9.]+ +[-0-9.]+ " ; \
+	    grep -q "^macro clock: least lead" build/reports$(GRADE_SUFFIX)/macro_clock.log
+
 # Endpoints that each timing exception covers on the routed layout, one mode a session
 EXCEPTION_DIR ?= build/exceptions$(GRADE_SUFFIX)
 exception-report:
@@ -247,7 +256,7 @@ exception-report:
 	done; \
 	exit $$status
 
-.PHONY: cell-usage check-targets exception-report
+.PHONY: cell-usage check-targets exception-report macro-clock-report
 
 # Rebuild every grade to GDS, then run its whole sign-off and the project's own checks.
 # GRADE given to make narrows this to one grade.
