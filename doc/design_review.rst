@@ -527,3 +527,130 @@ add checks, or add cases only below 1.1 ns.
        with the commit one cycle later. At 1.111 ns ``test=region``
        catches the mutant by its random draw.
      - sign-off mutants of the grade (run 13)
+
+Gated macro clocks
+==================
+
+Release 1.3 gates each macro clock pin with its own enable, because sign-off's
+power figure of release 1.2 (95.5 mW at 900 MHz) spends 58.1 mW at the 24
+macro clock pins, which toggle in every cycle whether or not the macro reads
+or writes (run 15). Before the RTL changed, the plan for this was read
+against the requirements, the released RTL, clock-tree and floorplan scripts
+and the run records. The four faults below are fixed in the plan. A second
+reading of the changed RTL, clock-tree stage and constraints followed,
+before the first full layout, and its findings are listed after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock-tree stage disconnects every macro ``rclk`` and ``wclk``
+       pin and hangs both pins of each macro on an ungated buffer. With
+       gates in the wrappers, the routed netlist would hold 24 gates that
+       drive nothing, the macro clocks would run in every cycle (about
+       95 mW against 60 mW), and equivalence would fail at the 24 pins.
+     - serious
+     - The gates' clock pins take the macro pins' place on the macro
+       buffers, each gate drives its own pin, the lead is measured at every
+       gated pin, and the floorplan check fails when a macro clock pin is
+       not driven by a clock gate of its own on clk_core.
+     - sign-off power and equiv, the floorplan check seen failing on the
+       release 1.2 layout (run 15)
+   * - P2
+     - The alias write enables and the store buffer's read and write
+       enables come from the third memory stage, the block's deepest
+       logic (``u_alias.m3_set[4]`` to ``wen_in`` of way 2 was at -98.3 ps
+       at 0.909 ns on an early netlist). A gate clocked earlier than the
+       macro pin fails at 0.909 ns, and one enable shared by the eight ways
+       runs their write clocks in 49% of cycles and misses both power
+       targets.
+     - serious
+     - Each gate is clocked where its macro pin was clocked before, so its
+       enable keeps the macro enable's budget, and the pin trails by the
+       gate's delay. The register tree's delay stages are set again from
+       the lead at the gated pins. Where an exact enable can't make it, a
+       superset decided a stage earlier and registered drives the gate.
+     - both grades' slack at every corner, the power goals (run 16)
+   * - P3
+     - The register file's ``clock_gate`` is an x1 RVT gate, which gives
+       about 245 ps of transition into a macro clock pin at TT and 400 ps
+       at SS.
+     - serious
+     - The memory wrappers use ``macro_clock_gate``, an x5 LVT gate (about
+       47 ps at TT and 72 ps at SS), which the clock-tree stage places
+       beside the macro's clock pins.
+     - sign-off electrical and clocks (run 16)
+   * - P4
+     - The 900 MHz settings left the pin table empty, so a new netlist
+       moves release 1.0's pins (311 pins by up to 1.7 um in run 11), and
+       the pin-table check ran only for the grade.
+     - serious
+     - Both configurations place their pins from the release 1.0 table,
+       and both check it at placement and on the final layout.
+     - ``make check-floorplan`` and ``make own-checks`` of both grades
+       (run 16)
+   * - P5
+     - The gates are not clocked where the macro pins were. The macro
+       buffer now drives two gate pins of about 2 fF instead of two macro
+       pins of about 25 fF, so it switches earlier, and the gate's enable
+       setup is about 58 ps at SS against the macro's 50 ps. On release
+       1.2's grade layout with the gates put in, the worst enable slack
+       falls from 69.8 to 43.2 ps at 0.909 ns, and each delay stage ahead
+       of the register tree takes about 17 ps more (estimate).
+     - moderate
+     - The specification gives the enables' loss. The grade's lead at the
+       fast corner is 45 ps, not 65, so its tree takes three or four
+       delay stages rather than seven. The fast-corner hold of the macro
+       inputs is judged by sign-off, and no hold buffer drives a macro
+       input in either grade.
+     - both grades' sign-off slack (run 16)
+   * - P6
+     - The flow's SDC times ``scan_en`` into the gates' test enables
+       against the early macro clock, about 130 ps ahead of the flops'
+       (about -4 ps on release 1.2's grade layout with the gates put in).
+       Sign-off never times these paths, because ``scan_en`` is held in
+       both modes, so only the flow's repair pays for them.
+     - minor
+     - No change. The flow's repair met them in both grades at global
+       route, and the grade's SLVT count is given in run 16.
+     - the flow's slack at global route (run 16)
+   * - P7
+     - The new floorplan check followed a clock gate's clock pin through
+       other gates, and checked neither the gate's enable nor its test
+       enable, so a gate clocked by another gate or enabled by a tied
+       net passed.
+     - minor
+     - The gate's clock must reach clk_core through buffers alone, its
+       enable must come from the same driver as the macro's enable of
+       that port (through buffers and inverters of even count), and its
+       test enable from ``scan_en``.
+     - the check fails when one gate's enable is moved to another net
+       of a placed layout (run 16)
+   * - P8
+     - The documents were out of step with the change: the exception
+       table's counts of clock gates and endpoints behind ``scan_en``,
+       and the promise that no hold buffer sits on a macro input while
+       the grade's lead was lowered.
+     - minor
+     - The exception table takes the new counts from the routed layouts,
+       and no hold buffer drives a macro input net in either grade
+       (run 16).
+     - run 16
+
+The second change of release 1.3 reads an alias way only while it can hold a
+valid entry (``way_occupied``, loaded each cycle with the OR of the way's
+valid bits over all sets and the way's write). A reading of that change
+worked cycles through the candidate gathering, ``cand_live``, the in-flight
+compare, the entry updates and reset, and found no failing case. A way
+skipped at the read in M1 can hold a valid entry in M3 only if it was
+written at the edge that ends M1 or M2, and both writes mark it rewritten
+for the operation, so its stale read data never counts. Without the write
+term, the bench fails 9 of its 11 runs. With any one way's occupancy stuck
+at 0, the released bench fails 9 or 10 of its 11 runs, and a stuck-at-1
+only adds reads that no output uses.

@@ -77,7 +77,8 @@ place.
 The wrappers are ``sram_32x46`` and ``sram_128x64`` around the kit's
 ``fakeregfile_32x46`` and ``fakeregfile_128x64`` (the macro cell is named
 ``u_macro`` in each), ``clock_gate`` around an LVT or RVT integrated clock
-gate, and ``sync_cell`` with two flops and no reset. Slots 0 to 127 live in
+gate, ``macro_clock_gate`` around the x5 LVT gate that drives a macro clock
+pin, and ``sync_cell`` with two flops and no reset. Slots 0 to 127 live in
 the ``_lo`` macros and slots 128 to 255 in the ``_hi`` macros. The kit's
 behavioural models of both macros cannot be used (one ORs its writes and does
 not compile, the other is single-port while its views are 1R1W), so the
@@ -125,7 +126,9 @@ presentation.
      - The request is captured in flops at the south edge.
    * - M1
      - The doubleword address is hashed with the seed into a 5-bit set, and
-       the read address of the eight way macros is driven.
+       the read address of the eight way macros is driven. A way is read
+       only if it holds a valid entry in some set or was written in the
+       cycle before.
    * - M2
      - The eight ways and their valid bits give hit vectors (tag equal, masks
        overlap, kind). The operations in M3 and M4 are compared as two more
@@ -314,6 +317,16 @@ most of its branch. The register file's bits are placed by bit, so this
 order takes more wire than one that ignores the gates (44 mm against 30 mm
 in run 09).
 
+Each macro clock pin has a gate of its own in the memory wrapper, enabled by
+exactly that port's enable (``read_enable`` for ``rclk``, ``write_enable``
+for ``wclk``), so a macro's clock pins toggle only in the cycles in which it
+reads or writes. Each pin takes 1.345 pJ on every edge, or 2.42 mW at
+900 MHz when it runs in every cycle. The gate is an x5 LVT gate, because the
+register file's x1 gate would leave about 400 ps of transition on the pin at
+SS. The clock-tree stage clocks the two gates of each macro from one buffer
+beside the macro's pins, off the register tree, and places each gate beside
+its pin.
+
 Every clock gate takes ``scan_en`` on its test enable. The flow's SDC leaves
 ``scan_en`` and ``test_mode`` free, so that the shift paths behind the
 clock gates are timed and get hold repair in the flow. Only the sign-off
@@ -383,7 +396,15 @@ The macro inputs need 50 ps of hold at every corner, and hold uncertainty
 adds 8 ps. The macros are clocked 60 ps earlier than the flops that launch
 into them, so that hold is met with no data delay at any corner and no hold
 buffer sits on a macro input. The same 60 ps lengthen every path that starts
-at a macro, and shorten those that end at one.
+at a macro, and shorten those that end at one. The macro clock gates are
+clocked from the buffers that clocked the macro pins before the gates were
+added, and each pin trails its gate's clock by the gate's delay. The
+enables still lose about 40 ps at SS against the macro's own enable pins,
+because each buffer now drives two light gate pins and switches earlier, and
+the gate's enable setup is about 58 ps against the macro's 50 ps. The lead is measured at the
+gated pins: at least 65 ps at FF for 900 MHz and at least 45 ps for the
+1,100 MHz grade, where each delay stage ahead of the register tree costs
+about 17 ps at SS on the gates' enables (run 16).
 
 .. list-table:: Internal paths (estimates at SS with the derate)
    :header-rows: 1
@@ -430,8 +451,8 @@ The block has eight path exceptions, written once for both modes, and two
 ports held by case analysis in each mode. No multicycle path and no clock
 group is used. The table gives the endpoints that each one covers on the
 routed layout, as ``make exception-report`` reads them from the timer at the
-slow corner (run 09). Of 22,753 timed endpoints in func and 22,751 in shift,
-the path exceptions cover 94 in func and 5,465 in shift.
+slow corner (run 16, 900 MHz). Of 22,793 timed endpoints in func and 22,791
+in shift, the path exceptions cover 94 in func and 5,473 in shift.
 
 .. list-table::
    :header-rows: 1
@@ -445,13 +466,13 @@ the path exceptions cover 94 in func and 5,465 in shift.
    * - ``set_max_delay`` 1 period, ``-ignore_clock_latency``
      - ``core_rst_n``
      - 2
-     - 5,268
+     - 5,276
      - The pin is asynchronous and its first flop is in ``reset_sync``.
        The bound keeps the pin's wire to that flop short.
    * - ``set_false_path -hold``
      - ``core_rst_n``
      - 1
-     - 5,268
+     - 5,276
      - Hold has no meaning for an asynchronous pin.
    * - ``set_max_delay`` 1 period, ``-ignore_clock_latency``
      - ``presetn``
@@ -486,14 +507,14 @@ the path exceptions cover 94 in func and 5,465 in shift.
      - As above
    * - ``set_case_analysis``
      - ``scan_en``, 0 in func and 1 in shift
-     - 10,793
-     - 10,793
-     - Selects the mode. The port reaches the scan enables of 10,677 flops
-       and 116 clock gates, whose own checks the constant removes.
+     - 10,825
+     - 10,825
+     - Selects the mode. The port reaches the scan enables of 10,685 flops
+       and 140 clock gates, whose own checks the constant removes.
    * - ``set_case_analysis``
      - ``test_mode``, 0 in func and 1 in shift
-     - 5,373
-     - 5,373
+     - 5,381
+     - 5,381
      - Selects the reset source. The port reaches the flops with a
        synchronous reset through the synchronizers' bypass.
 
@@ -503,8 +524,18 @@ about. In shift ``test_mode`` hands both resets to the pins, so the bounds
 reach the D pin of every flop with a reset. That reach is right, because
 the pins are held steady through a shift (see the integration notes) and
 those D pins are not captured while ``scan_en`` is 1. The sign-off figure
-``excepted_endpoints`` (11,118 in run 09) counts the maximum-delay and the
-hold exceptions of both modes, 2 x (94 + 5,465).
+``excepted_endpoints`` (11,134 in run 16) counts the maximum-delay and the
+hold exceptions of both modes, 2 x (94 + 5,473).
+
+The layout flow's own SDCs leave ``scan_en`` and ``test_mode`` free and give
+them 40% of the core period, so that the shift paths are repaired. Their
+paths to the pclk flops are bounded by one pclk period with
+``-ignore_clock_latency`` instead of the clk_core crossing bound, because
+both pins change only between shift and capture at the 10 ns shift clock.
+The crossing bound, counted from the registers' mean clock arrival, left
+about 300 ps for a path from the north edge to the APB flops, which only the
+flow times (run 16). Sign-off holds both pins in each mode, so this bound
+appears in no sign-off mode.
 
 Floorplan
 =========
@@ -697,6 +728,35 @@ straps took a third of its tracks there, and global routing overflowed.
 Sign-off reads 9.2 mV on VDD and 9.8 mV on VSS at this pitch against the
 21 mV limit (run 07, estimates), where the 2.4 um pitch gave 6.2 and 6.8 mV
 (run 04).
+
+Block power
+-----------
+
+Sign-off's power figure runs the workload on the final netlist at TT with
+the routed parasitics, and adds the assumed macro power above. It must stay
+at or below 60 mW at 900 MHz and 73 mW for the 1,100 MHz grade, which are
+goals on ``power_mw`` in both sign-off configurations. Release 1.2 drew
+95.5 and 116.8 mW, of which 58.1 and 70.9 mW went to the 24 macro clock
+pins running in every cycle (run 15). With each pin gated by its own enable
+and each alias way read only while it may hold a valid entry, the macro
+clock pins toggle in the workload's shares of cycles below.
+
+.. list-table:: Macro enables in the workload (run 15)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macros
+     - Read enable high
+     - Write enable high
+   * - alias ways 0 to 7
+     - 0.658 each before the way check
+     - 0.281, 0.104, 0.051, 0.026, 0.015, 0.009, 0.003, 0.001
+   * - store buffer, low bank
+     - 0.134
+     - 0.186
+   * - store buffer, high bank
+     - 0.118
+     - 0.142
 
 Cell list and budgets
 =====================

@@ -160,6 +160,26 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,114 and 10,151
 
+   * - `15 <15_power_baseline.rst>`_
+     - 65b0914, both grades
+     - power breakdown of release 1.2's sign-off runs
+     - +100.7 and +29.1
+     - 0
+     - +15.5 and +13.0
+     - as run 14
+     - 0
+     - 10,114 and 10,151
+
+   * - `16 <16_gated_macro_clocks.rst>`_
+     - 446ca98 to 98b2110, both grades
+     - gated macro clocks; four layout attempts, whole sign-off of C and D
+     - +78.0 and +25.3
+     - 0
+     - +14.6 and +9.7
+     - 0 after global route and after repair (D)
+     - 0
+     - 10,010 and 10,155
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).
