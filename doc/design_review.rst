@@ -561,7 +561,7 @@ before the first full layout, and its findings are listed after them.
        gated pin, and the floorplan check fails when a macro clock pin is
        not driven by a clock gate of its own on clk_core.
      - sign-off power and equiv, the floorplan check seen failing on the
-       release 1.2 layout (run 15)
+       release 1.2 layout (run 16)
    * - P2
      - The alias write enables and the store buffer's read and write
        enables come from the third memory stage, the block's deepest

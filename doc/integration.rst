@@ -13,13 +13,16 @@ in the specification.
 Status
 ======
 
-Release 1.2 is the signed-off hand-off of both grades, built from commit
-65b0914: the block at 900 MHz, whose layout is release 1.0's, and the
-1,100 MHz grade, whose layout is release 1.1's. Both passed their sign-off
-with the release bars, so the grade is no longer a listed miss. Release 1.2
-changes only the testbench and its scripts, so the views of both grades are those of
-release 1.1, GDS headers aside. The release notes give each release's
-contents, figures against the targets and open weaknesses.
+Release 1.3 is the signed-off hand-off of both grades, built from commit
+bfa44ce: the block at 900 MHz and the 1,100 MHz grade. Both passed their
+sign-off with the release bars and with their power goals (run 17). No port,
+pin box, port budget or function changed since release 1.2, so your
+routing and your side of every port stay as they are, and the LEF abstract
+of both grades is byte for byte release 1.2's. The layouts are new,
+so take the new views of both grades: the macro clocks are now gated inside
+the block, and the block draws about half the power of release 1.2. The
+release notes give each release's contents, figures against the targets and
+open weaknesses.
 
 Speed grades
 ============
@@ -224,9 +227,8 @@ exception with the endpoints that it covers in each mode.
 
 To time the block at the chip from its clock pins, add the mean insertion
 delay below to each budget. The figures are the mean clock arrival at the
-registers in the routed block, read from sign-off run 09 (900 MHz) and run
-11 (1,100 MHz). Macros are clocked 60 ps or more ahead of the flops and are
-not counted.
+registers in the routed block, read from sign-off run 16 for both grades.
+Macros are clocked 45 ps or more ahead of the flops and are not counted.
 
 .. list-table:: Mean insertion delay from the clock pin (ps)
    :header-rows: 1
@@ -236,30 +238,38 @@ not counted.
      - SS
      - TT
      - FF
-   * - ``clk_core`` (10,509 flops), 900 MHz
-     - 274
-     - 206
-     - 168
-   * - ``clk_core`` (10,509 flops), 1,100 MHz
-     - 268
-     - 202
-     - 165
+   * - ``clk_core`` (10,517 flops), 900 MHz
+     - 287
+     - 214
+     - 174
+   * - ``clk_core`` (10,517 flops), 1,100 MHz
+     - 260
+     - 195
+     - 159
    * - ``pclk`` (168 flops), 900 MHz
-     - 116
-     - 91
+     - 119
+     - 92
      - 77
    * - ``pclk`` (168 flops), 1,100 MHz
-     - 116
-     - 90
-     - 76
+     - 121
+     - 92
+     - 77
 
-For example, ``mem_addr`` must arrive by 555 + 274 = 829 ps after the
-clk_core edge at the pin at SS, and must hold until 168 ps after that edge
+For example, ``mem_addr`` must arrive by 555 + 287 = 842 ps after the
+clk_core edge at the pin at SS, and must hold until 174 ps after that edge
 at FF. The timing models carry the same figures, so with them and
 propagated clocks no addition is needed.
 
 Power
 =====
+
+The block draws 45.3 mW at 900 MHz and 55.6 mW in the 1,100 MHz grade on
+the workload at TT, with the specification's 1.5 and 3 mW a macro included
+(sign-off run 16; estimates, since the macros have typical views only).
+Each macro clock pin is gated inside the block by its own enable, so a
+macro's clock runs only in the cycles in which it reads or writes. Budget
+your grid for the four copies at these figures. Release 1.2 drew 95.5 and
+116.8 mW.
 
 The block's VDD and VSS pins are horizontal straps on M8, 1.6 um wide, each net every
 5.4 um with the other between, and your core grid must connect

@@ -2,10 +2,181 @@
 Checkpoint and alias unit: releases
 =====================================================
 
-Release 1.2 signs off both grades of the block: the 900 MHz block of
-release 1.0 and the 1,100 MHz grade of release 1.1, on their unchanged
-layouts. Both are built from the same commit, and ``GRADE`` selects the
-grade (900 by default, or 1100).
+Release 1.3 signs off both grades of the block with the macro clocks gated
+inside the block: the 900 MHz block and the 1,100 MHz grade, in release
+1.0's outline and pin boxes. Both are built from the same commit, and
+``GRADE`` selects the grade (900 by default, or 1100).
+
+Release 1.3: gated macro clocks
+===============================
+
+Release 1.3 is built from commit bfa44ce. The RTL changed after release 1.2
+for one reason, which sign-off's power report gave: 58.1 of the block's
+95.5 mW at 900 MHz went to the 24 macro clock pins, which ran in every cycle
+whether or not the macro read or wrote (run 15). No port, pin box, port
+budget or function changed. Since release 1.2:
+
+- Each macro clock pin passes through a clock gate of its own in the memory
+  wrapper (``macro_clock_gate``, an x5 LVT gate), enabled by exactly that
+  port's enable, with ``scan_en`` on its test enable.
+- An alias way is read only while it can hold a valid entry. This was the
+  largest avoidable load left once the clocks were gated (about 12.7 mW of
+  read clocks at 900 MHz), and it saves about 8 mW.
+- The clock-tree stage clocks the gates from the macro buffers and places
+  them beside the pins. The grade's macros lead the register mean by at
+  least 45 ps at FF instead of 65 ps.
+- Both configurations place their pins from release 1.0's table and check
+  them. The flow's SDCs bound the test inputs at the pclk flops by the pclk
+  period, setup repair uses SLVT only where LVT does not close a path, and
+  M6 holds back 10% of its tracks in global routing.
+- Both sign-off configurations carry goals on ``power_mw``, and
+  ``make power-breakdown`` and ``make macro-clock-report`` split the power
+  and report the gated clocks.
+
+In a fresh clone of commit bfa44ce, ``make signoff`` built both grades and
+ended in SIGNOFF PASS for each, and ``--release`` passed for each (run 17).
+The record of figures was renewed in run 16, since power, slack, area and
+the endpoint counts moved.
+
+Power
+-----
+
+Sign-off's power figure on the workload at TT with routed parasitics, split
+by ``make power-breakdown`` (runs 15 and 16). The macro figures rest on the
+macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Class (mW)
+     - 900 MHz, 1.2
+     - 900 MHz, 1.3
+     - 1,100 MHz, 1.2
+     - 1,100 MHz, 1.3
+   * - Macro clock pins
+     - 58.06
+     - 8.48
+     - 70.94
+     - 10.32
+   * - Other macro pins and leakage
+     - 1.67
+     - 1.61
+     - 1.70
+     - 1.63
+   * - Assumed macro power
+     - 24.00
+     - 24.00
+     - 29.34
+     - 29.34
+   * - Flops
+     - 4.87
+     - 4.85
+     - 5.85
+     - 5.82
+   * - Clock tree
+     - 2.87
+     - 2.37
+     - 3.69
+     - 3.32
+   * - Clock gates
+     - 0.10
+     - 0.15
+     - 0.12
+     - 0.17
+   * - Hold buffers
+     - 0.37
+     - 0.36
+     - 0.47
+     - 0.41
+   * - Combinational
+     - 3.53
+     - 3.48
+     - 4.64
+     - 4.54
+   * - Total (sign-off's ``power_mw``)
+     - 95.48
+     - 45.30
+     - 116.75
+     - 55.55
+
+The macro clock pins now toggle in the cycles in which their macro reads or
+writes: the alias ways read in 63% of the cycles down to 0.4% (way 0 to way
+7) and write in 28% down to 0.1%, and the store-buffer banks read in 12 to
+13% and write in 14 to 19% of the cycles.
+
+Hand-off sets
+-------------
+
+``make handoff`` and ``make handoff GRADE=1100`` build the two sets with
+the same file names as release 1.2. Their manifests name commit bfa44ce
+(run 17). The LEF abstract of both grades is byte for byte that of releases
+1.0 to 1.2, pins and obstructions included. The netlist, parasitics, timing
+views and GDS change with the new layouts.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure (run 16)
+     - 900 MHz
+     - 1,100 MHz grade
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 28 checks passed
+   * - clk_core setup (SS) / hold (FF)
+     - +78.0 ps / +14.6 ps
+     - +25.3 ps / +9.7 ps
+   * - Shift setup (SS)
+     - +5.28 ns
+     - +5.14 ns
+   * - Power on the workload (TT), estimate
+     - 45.3 mW, goal 60 mW
+     - 55.6 mW, goal 73 mW
+   * - Static IR drop, VDD / VSS (estimate)
+     - 1.17% / 0.82%
+     - 0.90% / 0.93%
+   * - SLVT share, physical-only cells aside
+     - 0.3% (126 cells)
+     - 2.3% (1,149 cells)
+   * - Placed cells without fill and taps
+     - 48,646
+     - 50,414
+   * - Utilization of the L core, routed
+     - 51.3%
+     - 52.1%
+   * - Port registers from the mean arrival
+     - within 11.8 ps
+     - within 13.9 ps
+   * - Excepted endpoints
+     - 11,134
+     - 11,134
+   * - Coverage
+     - 100% of lines, 99.4% of branches
+     - the same
+   * - Mutants, all / control
+     - 96.7% / 100%, one clock inversion survives
+     - 96.7% / 100%, the same one
+   * - Throughput and latency
+     - 1000, 1000, 1000; 4 and 5 cycles
+     - the same
+
+Open
+----
+
+- One mutant survives in both grades, a clock inversion at a shadow
+  register's clock gate, which no zero-delay test can show. The inverted
+  write clock of alias way 0, a survivor of release 1.2, is now caught.
+- The flow's own SDCs still time ``scan_en`` into the macro gates' test
+  enables against the early macro clock (design review P6). The flow's
+  repair met it in both grades.
+- CI took 21.9 minutes on a clean clone of commit bfa44ce while the release
+  run shared the machine, over its 20-minute aim.
+- The worst hold path of the grade is a scan link at +9.7 ps (FF).
+- Release 1.2's open weaknesses hold for both grades.
 
 Release 1.2: both grades signed off
 ===================================

@@ -393,18 +393,23 @@ act in the rollback's own cycle. The ``mem_`` inputs have the narrowest
 window and go straight into their capture flops.
 
 The macro inputs need 50 ps of hold at every corner, and hold uncertainty
-adds 8 ps. The macros are clocked 60 ps earlier than the flops that launch
-into them, so that hold is met with no data delay at any corner and no hold
-buffer sits on a macro input. The same 60 ps lengthen every path that starts
-at a macro, and shorten those that end at one. The macro clock gates are
-clocked from the buffers that clocked the macro pins before the gates were
-added, and each pin trails its gate's clock by the gate's delay. The
-enables still lose about 40 ps at SS against the macro's own enable pins,
-because each buffer now drives two light gate pins and switches earlier, and
-the gate's enable setup is about 58 ps against the macro's 50 ps. The lead is measured at the
-gated pins: at least 65 ps at FF for 900 MHz and at least 45 ps for the
-1,100 MHz grade, where each delay stage ahead of the register tree costs
-about 17 ps at SS on the gates' enables (run 16).
+adds 8 ps. The macros are clocked earlier than the flops that launch into
+them, so that hold is met with little or no data delay and no hold buffer
+sits on a macro input. The lead lengthens every path that starts at a macro
+and shortens those that end at one. It is measured at the macro clock pins
+at FF: at least 65 ps at 900 MHz, and at least 45 ps for the 1,100 MHz
+grade, where the launching flops' clock-to-output (about 30 ps at FF) pays
+the rest of the hold. The clock-tree stage adds delay stages ahead of the
+register tree until the lead is reached, and each stage costs about 17 ps
+at SS on the paths into the macros and their clock gates (run 16).
+
+The macro clock gates are clocked from the buffers that clocked the macro
+pins before the gates were added, and each pin trails its gate's clock by
+the gate's delay. The enables still lose about 40 ps at SS against the
+macro's own enable pins, because each buffer now drives two light gate pins
+and switches earlier, and the gate's enable setup is about 58 ps against
+the macro's 50 ps. In run 16 the worst enable kept +92.0 ps at 900 MHz and
++71.7 ps in the grade.
 
 .. list-table:: Internal paths (estimates at SS with the derate)
    :header-rows: 1

@@ -187,6 +187,33 @@ the grade, since their enables come from two flops and an AND gate. The
 write gates and the store buffer's gates, whose enables come from the third
 memory stage, are the closest, at +71.7 ps in the grade.
 
+Layouts of D
+============
+
+.. image:: ../doc/img/layout.png
+   :width: 45%
+
+.. image:: ../doc/img/layout_1100.png
+   :width: 45%
+
+The routed layouts of both grades, 900 MHz first, with the M4 to M7 wires
+longer than 10 um in the colour of their driving cell. The macro places,
+outline and pins are release 1.0's.
+
+Function
+========
+
+The locked bench passed at both periods on the RTL, on the synthesized and
+on the final netlists, with coverage of 100% of lines and 99.4% of branches.
+Of sign-off's 30 drawn mutants, 29 were caught at both grades and one was
+proved equivalent and replaced. None was set aside. The one survivor is
+release 1.2's clock inversion at a shadow register's clock gate
+(``rtl/clock_gate.sv:11``; sign-off names it by the flattened clk_core net,
+``u_alias.u_way_0.u_read_gate.clk``). The inverted write clock of alias
+way 0, the other survivor of release 1.2, is now caught by
+``test=workload``, and a stuck-at-0 enable of a store-buffer read gate by
+``test=drain``. No new survivor needed a test of its own.
+
 Own checks
 ==========
 

@@ -180,6 +180,16 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,010 and 10,155
 
+   * - `17 <17_release_1_3.rst>`_
+     - bfa44ce, both grades
+     - ``make signoff`` from a fresh clone, then ``--release`` for each
+     - +78.0 and +25.3
+     - 0
+     - +14.6 and +9.7
+     - 0 after global route and after repair
+     - 0
+     - 10,010 and 10,155
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).

@@ -13,7 +13,7 @@ it (`GRADE=1100`).
 
 <img src="doc/img/placement.png" width="480" alt="placement of checkpoint_alias with cells coloured by unit">
 
-The picture shows the placement of run 09, with standard cells coloured by
+The picture shows the placement of run 16 at 900 MHz, with standard cells coloured by
 unit, the twelve SRAM macros outlined with their instance names, and the
 pins coloured by interface. The register file fills the west half beside
 the execution-lane pins, the alias ways stand in two groups along the notch
@@ -24,51 +24,48 @@ unit of most of its netlist neighbours, so the borders between units are
 approximate. Clock-tree, hold, scan-enable, tap and fill cells belong to no
 unit and are drawn in grey. `doc/img/placement.png` and `doc/img/layout.png`
 (the routed view, with the M4 to M7 wires longer than 10 um in the colour of
-their driving cell) are drawn by `scripts/unit_picture.py` through
+their driving cell), with `placement_1100.png` and `layout_1100.png` for the
+grade, are drawn by `scripts/unit_picture.py` through
 `make layout-picture`, from the placed and the final DEF.
 
-**Status.** Release 1.2 signs off both configurations: the 900 MHz
-block on release 1.0's layout and the 1,100 MHz grade on release 1.1's,
-each with SIGNOFF PASS from one `make signoff` in a fresh clone of commit
-65b0914 and with `--release` (run 14). Since release 1.1 only the
-testbench has changed, beside a make target that compares its stimulus and
-the grade's bench in CI. The testbench now holds its intent at every
-clk_core period from 0.909 to 1.111 ns and keeps the released stimulus at
-1.111 ns (run 13). Both layouts are byte for byte those of releases 1.0
-and 1.1, and so are both hand-off sets (`make handoff`), GDS headers aside.
-CI passed on a clean clone of commit 65b0914. Release 1.1 had handed the
-grade off as a listed miss, open only on that testbench. Memory operations
-carry their region's parity
-(`mem_region`), so the next region's operations enter before the open
-region commits and a region end costs no memory cycle. The outline is fixed
-at a side of 164.16 um.
+**Status.** Release 1.3 gates each macro clock pin by its own enable and
+reads an alias way only while it can hold a valid entry, which brings
+sign-off's power figure from 95.5 to 45.3 mW at 900 MHz and from 116.8 to
+55.6 mW for the 1,100 MHz grade. Both configurations were laid out again in
+the same outline, macro places and release 1.0 pin boxes, and each ends in
+SIGNOFF PASS with its power goal met (run 16), from one `make signoff` in a
+fresh clone of commit bfa44ce and with `--release` (run 17). CI passed on a
+clean clone of that commit. Release 1.3 is built from commit bfa44ce,
+release 1.2 from 65b0914, release 1.1 from 9ee6311 and release 1.0 from
+9b5cb64 (`GRADE=1100` for the grade). Memory operations carry their
+region's parity (`mem_region`), so the next region's operations enter
+before the open region commits and a region end costs no memory cycle. The
+outline is fixed at a side of 164.16 um.
 
 ## Targets
 
-The 900 MHz figures come from run 10, the release run in a fresh clone of
-commit 9b5cb64, whose layout and figures repeated run 09 exactly, as did
-runs 12 and 14 at commits 9ee6311 and 65b0914. The 1,100 MHz figures come
-from run 11, the grade's whole sign-off on the layout of commit 39b63f3,
-which runs 12 and 14 rebuilt byte for byte and whose record they matched.
-The testbench row comes from run 14. Figures that rest on the macros'
-typical-only views are estimates.
+Figures come from run 16, the whole sign-off of both grades on the layouts
+of commit 98b2110, which the release run 17 rebuilt from a fresh clone of
+commit bfa44ce. Figures that rest on the macros' typical-only views are
+estimates.
 
-| Target | Specification | 900 MHz (run 10) | 1,100 MHz grade (run 11) | Source |
+| Target | Specification | 900 MHz (run 16) | 1,100 MHz grade (run 16) | Source |
 |---|---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.111 ns (grade 0.909 ns), 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +100.7 ps (SS), hold +15.5 ps (FF) | setup +29.1 ps (SS), hold +13.0 ps (FF) | sign-off slack, func and shift; paths through the macros are estimates |
-| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.32 ns in shift (SS) | setup +5.42 ns in shift (SS) | sign-off slack |
+| clk_core at SS, 0.63 V, 100 C | 1.111 ns (grade 0.909 ns), 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +78.0 ps (SS), hold +14.6 ps (FF) | setup +25.3 ps (SS), hold +9.7 ps (FF) | sign-off slack, func and shift; paths through the macros are estimates |
+| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.28 ns in shift (SS) | setup +5.14 ns in shift (SS) | sign-off slack |
 | Modes | func and shift, full scan, clock gating | 16 chains shift correctly in simulation | the same | `make scan-sim` |
-| Port budgets | per edge in ps, from the mean clock arrival | met; port registers within 12.5 ps of the mean | met; within 10.4 ps | sign-off sdc and clocks |
-| Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,118 excepted endpoints, each tabled in the specification | the same 10, 11,118 endpoints | `make exception-report`, sign-off exceptions |
-| SLVT share | at most 28% of instances | 0.3% (physical-only cells aside) | 4.6% | `make cell-report` in `make handoff` |
+| Port budgets | per edge in ps, from the mean clock arrival | met; port registers within 11.8 ps of the mean | met; within 13.9 ps | sign-off sdc and clocks |
+| Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,134 excepted endpoints, each tabled in the specification | the same 10, 11,134 endpoints | `make exception-report`, sign-off exceptions |
+| SLVT share | at most 28% of instances | 0.3% (126 cells, physical-only cells aside) | 2.3% (1,149 cells) | `make cell-report` in `make handoff` |
 | Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | none | `make cell-report` in `make handoff` |
-| Outline and pins | L-shaped, 46% starting utilization | side 164.16 um, frozen; 51.8% of the L core when routed (cells, taps and macros) | the same outline and pin boxes; 52.0% | `make check-targets DEF=...final.def` in `make own-checks` |
-| Size | about 48,000 instances | 49,255 placed cells without fill and taps (corrected planned size) | 50,481 | `make cell-report` in `make handoff` |
+| Outline and pins | L-shaped, 46% starting utilization | side 164.16 um, frozen; release 1.0's pin boxes; 51.3% of the L core when routed (cells, taps and macros) | the same outline and pin boxes; 52.1% | `make check-targets DEF=...final.def` in `make own-checks` |
+| Size | about 48,000 instances | 48,646 placed cells without fill and taps (corrected planned size) | 50,414 | `make cell-report` in `make handoff` |
 | Signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router markers, DRC clean | the same | sign-off routing and drc |
-| Static IR drop | 3% per rail | VDD 1.31%, VSS 1.40% (estimate) | VDD 1.59%, VSS 1.70% (estimate) | sign-off ir |
+| Static IR drop | 3% per rail | VDD 1.17%, VSS 0.82% (estimate) | VDD 0.90%, VSS 0.93% (estimate) | sign-off ir |
+| Power | at most 60 mW at 900 MHz, 73 mW for the grade, on the workload at TT | 45.3 mW (estimate) | 55.6 mW (estimate) | sign-off power, `make power-breakdown` |
 | Throughput | 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations | 1000, 1000, 1000 | 1000, 1000, 1000 | bench `workload` |
 | Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | 4 and 5 | bench figures, sign-off goals |
-| Testbench | every run passes | 11 runs pass, stimulus as released (run 14) | 11 runs pass at 0.909 ns (run 14) | sign-off bench and gatesim, `make bench-compare` |
+| Testbench | every run passes | 11 runs of the locked bench pass | 11 runs pass at 0.909 ns | sign-off bench and gatesim |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -96,12 +93,20 @@ hand-off set (`make handoff GRADE=1100`), its early sign-off and bench in
 CI, and one `make signoff` for both grades. The testbench's audit of every
 timed and counted wait at both periods, its fixes, and the grade's whole
 sign-off with the bench, gate-level runs, coverage and mutants at 0.909 ns
-(run 13), and release 1.2 with `--release` for both grades (run 14).
+(run 13), and release 1.2 with `--release` for both grades (run 14). For
+release 1.3: the power breakdown of release 1.2 (run 15), the design review
+of the gated macro clocks (P1 to P8 and the alias read change), a clock gate
+of its own on each macro clock pin and alias reads only of occupied ways,
+both grades laid out again in four attempts and signed off with their power
+goals and a renewed record (run 16), and the release run (run 17).
 
 Open:
 
-- Two mutants survive, clock inversions at a shadow register's clock gate
-  and at the write clock of alias way 0, which no zero-delay test can show.
+- One mutant survives in both grades, a clock inversion at a shadow
+  register's clock gate, which no zero-delay test can show.
+- The flow's own SDCs time `scan_en` into the macro clock gates' test
+  enables against the early macro clock, a path that sign-off never times
+  (design review P6); the flow's repair met it in both grades.
 - Regions of fewer than 5 memory operations leave 5 - m idle memory cycles
   each, because a one-bit parity holds only two uncommitted regions (design
   review R25).
@@ -119,8 +124,8 @@ Open:
 - The APB logic is placed at the inner corner of the notch rather than near
   its north-edge pins, so its wires cross the north of the register file
   (pclk setup slack is above 5 ns).
-- The worst hold path is a scan link from QN straight to SI (+15.5 ps at
-  FF, +13.0 ps in the grade), where the hold repair stops at its 10 ps
+- The worst hold path is a scan link from QN straight to SI (+14.6 ps at
+  FF, +9.7 ps in the grade), where the hold repair stops at its 10 ps
   margin on the flow's extraction.
 - At 1.111 ns no trap comes while presetn is well into a reset: the
   cases named -10 and -5 ns fall 2.8 ns before the trap pulse (design
@@ -129,9 +134,12 @@ Open:
 - At 1.111 ns the inverted store bit of an alias entry (mutant 13 of
   sign-off's draw) is caught only by the random draw of `test=region`; the
   late commit sweep that catches it by design runs below 1.1 ns (G13).
-- CI took 17.6 minutes of its 20-minute aim on a clean clone of commit
-  65b0914 with the machine otherwise idle, now that it also runs the
-  grade's bench (13.6 to 18.6 minutes before, depending on the load).
+- CI took 21.9 minutes on a clean clone of commit bfa44ce, over its
+  20-minute aim, while the release run shared the machine (17.6 minutes for
+  release 1.2 on an idle machine).
+- The grade's whole sign-off takes about 50 minutes, most of it in
+  sign-off's audit of the constraints (about 45 minutes against 21 on
+  release 1.1's layout); the cause was not found.
 
 ## Use
 
@@ -153,6 +161,8 @@ its installed platform folder.
 | `make cell-report` | the cell-usage report of the routed layout, by class, threshold voltage and removal rule |
 | `make exception-report` | the endpoints that each timing exception covers, mode by mode |
 | `make layout-picture` | the placed and routed pictures by unit |
+| `make power-breakdown` | sign-off's power figure by class, unit and macro enable (`POWER_RUN` and `POWER_DEF` name another run); `make power-cases` runs it on small broken runs |
+| `make macro-clock-report` | the gated macro clock pins, their lead and their gates' enable slack, with sign-off's parasitics |
 | `make own-checks` | scan shift, four-state, cell-usage and target checks on the routed layout |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 
