@@ -40,7 +40,7 @@ export FLOW_GRADE_SETTINGS
 export THREADS
 
 # Layout stages: each stage's inputs, its script and settings included
-STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global route_detail finish eco
+STAGES := floorplan scan_swap pdn place_global spares scan_stitch place_detail cts route_global route_detail finish eco
 floorplan_inputs := $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(PIN_TABLE)
 floorplan_result := 1_floorplan
 scan_swap_inputs := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC_FILES)
@@ -49,7 +49,9 @@ pdn_inputs := $(FLOW_DIR)/1_scan.odb $(FLOW_SDC_FILES)
 pdn_result := 2_pdn
 place_global_inputs := $(FLOW_DIR)/2_pdn.odb $(FLOW_SDC_FILES) $(CELL_LIST)
 place_global_result := 2_place_global
-scan_stitch_inputs := $(FLOW_DIR)/2_place_global.odb $(FLOW_SDC_FILES)
+spares_inputs := $(FLOW_DIR)/2_place_global.odb $(FLOW_SDC_FILES) $(CELL_LIST)
+spares_result := 2_spares
+scan_stitch_inputs := $(FLOW_DIR)/2_spares.odb $(FLOW_SDC_FILES)
 scan_stitch_result := 2_scan_stitch
 place_detail_inputs := $(FLOW_DIR)/2_scan_stitch.odb $(FLOW_SDC_FILES) $(CELL_LIST)
 place_detail_result := 3_place
@@ -104,7 +106,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
 	@cat $(FLOW_DIR)/gds.time
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl --chains $(FLOW_DIR)/chains.txt
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl --chains $(FLOW_DIR)/chains.txt \
+	    --cells $(CELL_LIST)
 	$(if $(PIN_TABLE),python3 scripts/pin_table.py --def $(FLOW_DIR)/3_place.def --table $(PIN_TABLE))
 
 ci-flow: place_global place_detail check-floorplan
@@ -139,6 +142,39 @@ power-cases:
 	  echo "power-cases: $$case $$verdict, $$(tail -n 1 $(POWER_CASES)/$$case.log)"; \
 	  [ $$verdict = $$expected ] || status=1; \
 	done; exit $$status
+
+# The floorplan check on copies of a placed layout with spare modules: the layout as
+# built passes and every copy with one spare fault fails
+SPARE_CASES = build/spare_cases
+SPARE_CASES_DEF ?= $(FLOW_DIR)/3_place.def
+SPARE_CASES_CHAINS ?= $(FLOW_DIR)/chains.txt
+spare-cases: $(CELL_LIST)
+	@python3 tests/cases/spares/make_cases.py $(SPARE_CASES) $(SPARE_CASES_DEF) $(SPARE_CASES_CHAINS)
+	@status=0; for run in $(SPARE_CASES)/*/; do \
+	  case=$$(basename $$run); \
+	  if python3 scripts/check_floorplan.py --def $$run/3_place.def --settings flow/settings.tcl --chains $$run/chains.txt \
+	      --cells $(CELL_LIST) > $(SPARE_CASES)/$$case.log 2>&1; \
+	  then verdict=passed; else verdict=failed; fi; \
+	  expected=$$([ $$case = good ] && echo passed || echo failed); \
+	  echo "spare-cases: $$case $$verdict, $$(tail -n 1 $(SPARE_CASES)/$$case.log)"; \
+	  [ $$verdict = $$expected ] || status=1; \
+	done; exit $$status
+
+.PHONY: spare-cases
+
+# Spare flops' clock arrival and the hold of their scan links, and the routing demand map
+# from the guides, at global route (SPARE_STAGE, CONGESTION_ODB name others)
+spare-report:
+	@mkdir -p build/reports$(GRADE_SUFFIX)
+	$(PNR_RUN) scripts/spare_report.tcl 2>&1 | tee build/reports$(GRADE_SUFFIX)/spare_report.log | grep -E "^(spare_|spare report|flop )"
+
+CONGESTION_ODB ?= $(FLOW_DIR)/5_route_global.odb
+congestion-map:
+	@mkdir -p build/reports$(GRADE_SUFFIX)
+	CONGESTION_ODB=$(CONGESTION_ODB) $(PNR_RUN) scripts/congestion_map.tcl 2>&1 | tee build/reports$(GRADE_SUFFIX)/congestion_map.log \
+	    | grep -E "^( +[0-9]|congestion map)"
+
+.PHONY: spare-report congestion-map
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
@@ -223,7 +259,7 @@ PORT_CLOCK_TABLE = $(PORT_CLOCK_DIR)/$(basename $(notdir $(TARGETS_DEF))).txt
 check-targets:
 	@status=0; \
 	python3 scripts/check_floorplan.py --def $(TARGETS_DEF) --settings flow/settings.tcl \
-	    --chains $(or $(SCAN_CHAINS),$(FLOW_DIR)/chains.txt) || status=1; \
+	    --chains $(or $(SCAN_CHAINS),$(FLOW_DIR)/chains.txt) --cells $(CELL_LIST) || status=1; \
 	mkdir -p $(PORT_CLOCK_DIR); rm -f $(PORT_CLOCK_TABLE); \
 	echo "port clock report of $(TARGETS_DEF), log in $(PORT_CLOCK_TABLE:.txt=.log)"; \
 	PORT_CLOCK_DEF=$(TARGETS_DEF) PORT_CLOCK_TABLE=$(PORT_CLOCK_TABLE) $(PNR_RUN) scripts/port_clock_report.tcl 2>&1 \

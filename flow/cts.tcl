@@ -30,6 +30,17 @@ clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer 
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts
 
+# Hold the spare flops as they are once the tree is built, because setup repair would
+# otherwise swap their threshold voltage like any cell with slack to spare
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spares: $spare_flops flops held from here on"
+
 # Read the constraints again, so that port budgets count from the mean arrival of the tree
 set ::clock_tree_built 1
 read_constraints

@@ -49,6 +49,7 @@ filler_placement $fill_cells
 global_connect
 check_supplies 1
 detailed_route -check_only -output_drc $results_dir/eco_final_drc.rpt
+check_spares
 write_db $results_dir/eco.odb
 write_def $results_dir/eco.def
 write_verilog -remove_cells $fill_cells $results_dir/eco.v

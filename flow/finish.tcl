@@ -13,7 +13,8 @@ check_supplies 1
 detailed_route -check_only -output_drc $results_dir/7_final_drc.rpt
 puts "antenna violations: [check_antennas]"
 
-# Save the final database, DEF and netlist before extraction
+# Check the spares, then save the final database, DEF and netlist before extraction
+check_spares
 write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog -remove_cells $fill_cells $results_dir/final.v

@@ -1,6 +1,6 @@
 # Scan chain stitch
 source flow/settings.tcl
-load_stage 2_place_global
+load_stage 2_spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

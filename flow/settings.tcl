@@ -182,7 +182,80 @@ proc apply_cell_list {} {
   puts "cell list: [dict size $approved] approved, [llength $barred] library cells barred"
 }
 
+# Stop on a spare module that lost a cell, changed one or had a tie taken off
+proc check_spares {{used {}}} {
+  set block [ord::get_db_block]
+  set expected [lsort [concat {*}$::spare_rows]]
+  set modules [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> module]} {
+      dict lappend modules $module $inst
+    }
+  }
+  if {[dict size $modules] != $::spare_module_count} {
+    error "spares: [dict size $modules] modules, $::spare_module_count expected"
+  }
+  dict for {module insts} $modules {
+    set masters {}
+    foreach inst $insts {
+      lappend masters [[$inst getMaster] getName]
+    }
+    if {[lsort $masters] ne $expected} {
+      error "spares: $module holds [lsort $masters]"
+    }
+    set tie_low [$block findNet ${module}_tie_lo]
+    set tie_high [$block findNet ${module}_tie_hi]
+    if {$tie_low eq "NULL" || $tie_high eq "NULL"} {
+      error "spares: $module has lost a tie net"
+    }
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        error "spares: [$inst getName] is no longer fixed at its place"
+      }
+      if {[$inst getName] in $used} {
+        continue
+      }
+      if {[string match SDFH* $master]} {
+        if {[[$inst findITerm D] getNet] ne $tie_low || [[$inst findITerm CLK] getNet] eq "NULL"} {
+          error "spares: [$inst getName] has D off its tie or no clock"
+        }
+        if {[info exists ::clock_tree_built] && $::clock_tree_built && ![$inst isDoNotTouch]} {
+          error "spares: [$inst getName] is not held behind the clock tree"
+        }
+        continue
+      }
+      if {![$inst isDoNotTouch]} {
+        error "spares: [$inst getName] has lost dont_touch"
+      }
+      set tie [expr {$master in $::spare_tied_high ? $tie_high : $tie_low}]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] && ![$iterm isInputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[string match TIEHI* $master]} {
+          set ok [expr {$net eq $tie_high}]
+        } elseif {[string match TIELO* $master]} {
+          set ok [expr {$net eq $tie_low}]
+        } elseif {[$iterm isOutputSignal]} {
+          set ok [expr {$net eq "NULL"}]
+        } else {
+          set ok [expr {$net eq $tie}]
+        }
+        if {!$ok} {
+          error "spares: [$inst getName]/[[$iterm getMTerm] getName] is not as the module ties it"
+        }
+      }
+    }
+  }
+  puts "spares: [dict size $modules] modules of [llength $expected] cells in place, all tied but [llength $used] that an ECO uses"
+}
+
 proc save_stage {stage} {
+  if {$stage ni {1_floorplan 1_scan 2_pdn 2_place_global}} {
+    check_spares
+  }
   write_db $::results_dir/$stage.odb
   write_def $::results_dir/$stage.def
   puts "saved $::results_dir/$stage.odb and .def"
@@ -256,6 +329,26 @@ set pdn_cut_pitch {0.078 0.078}
 
 # Global placement
 set place_density 0.62
+
+# Spare modules
+# Cells of one module, a list for each of its two rows from the west. A spare flop is
+# an LVT scan flop on the ungated clk_core tree, and the gates' inputs are tied.
+set spare_rows {
+  {SDFHx1_ASAP7_75t_L ICGx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+   INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L XOR2x1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}
+  {SDFHx1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L
+   AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L BUFx4_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
+}
+# Gates whose inputs go to the module's tie-high net; every other input goes to its tie-low net
+set spare_tied_high {NOR2x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L}
+# Grid of 7 by 7 points over the die's square, 23.45 um apart, less the 9 in the notch: 40 modules
+set spare_grid 7
+set spare_module_count 40
+# Room kept free around a module beyond each macro's halo, and the furthest a point may move
+set spare_clearance 1.0
+set spare_search 14.0
+# Every standard cell lies this close to the centre of a module
+set spare_reach 20.0
 
 # Scan
 set scan_chain_count 16

@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import math
 import os
 import re
 import sys
@@ -13,14 +14,46 @@ MAX_HALO = 2.0
 MIN_ROW_CHANNEL = 14.0
 
 
+# Split a Tcl list, nested braces giving nested lists
+def split_tcl_list(text):
+    items = []
+    position = 0
+    while position < len(text):
+        if text[position].isspace():
+            position += 1
+        elif text[position] == "{":
+            depth = 0
+            for end in range(position, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            if depth:
+                raise SystemExit(f"FAIL unbalanced braces in setting value {text[:60]}")
+            items.append(split_tcl_list(text[position + 1:end]))
+            position = end + 1
+        else:
+            word = re.match(r"\S+", text[position:]).group(0)
+            items.append(word)
+            position += len(word)
+    return items
+
+
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    lines = iter(open(path))
+    for line in lines:
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             value = match.group(2).strip()
+
+            # Join the lines of a braced list that spans several
+            while value.startswith("{") and value.count("{") > value.count("}"):
+                following = next(lines, None)
+                if following is None:
+                    raise SystemExit(f"FAIL setting {match.group(1)} ends inside its braces")
+                value += " " + following.strip()
             if value.startswith("{") and value.endswith("}"):
-                value = value[1:-1].split()
+                value = split_tcl_list(value[1:-1])
             settings[match.group(1)] = value
     return settings
 
@@ -37,6 +70,27 @@ def read_lef_sizes(paths):
             if match and name:
                 sizes[name] = (float(match.group(1)), float(match.group(2)))
     return sizes
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        name = pin = None
+        for line in open(path):
+            match = re.match(r"MACRO\s+(\S+)", line)
+            if match:
+                name = match.group(1)
+                pins[name] = {}
+            match = re.match(r"\s*PIN\s+(\S+)", line)
+            if match and name:
+                pin = match.group(1)
+            match = re.match(r"\s*DIRECTION\s+(\w+)", line)
+            if match and name and pin:
+                pins[name][pin] = match.group(1)
+            match = re.match(r"\s*USE\s+(POWER|GROUND)", line)
+            if match and name and pin:
+                pins[name].pop(pin, None)
+    return pins
 
 
 def read_def(path):
@@ -91,6 +145,8 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/flow/3_place.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chains", default="build/flow/chains.txt")
+    parser.add_argument("--cells", help="approved cell list, one master a line")
+    parser.add_argument("--spares-used", help="metal-only ECO patch whose named instances are exempt from the spare tie rules")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
@@ -100,6 +156,7 @@ def main():
     print(f"reading {arguments.settings}, {arguments.def_file} and {arguments.chains}")
     settings = read_settings(arguments.settings)
     sizes = read_lef_sizes(lefs)
+    lef_pins = read_lef_pins(lefs)
     die, components, pins, nets = read_def(arguments.def_file)
     check = Checker()
     margin = float(settings["core_margin"])
@@ -306,6 +363,160 @@ def main():
     check.expect(not ungated and not shared and len(gates) == 2 * len(macros),
                  f"every macro clock pin driven by a gate of its own, on clk_core, enabled by the pin's enable, tested by scan_en "
                  f"({len(gates)} gates{', ungated ' + ungated[0] if ungated else ''}{', shared ' + shared[0] if shared else ''})")
+
+    # Spare modules: count, names on the grid and the mix of each
+    spare_rows = settings["spare_rows"]
+    tied_high = settings["spare_tied_high"]
+    mix = sorted(master for row in spare_rows for master in row)
+    grid = int(settings["spare_grid"])
+    pitch = side / grid
+    grid_names = {f"spare_{row}_{column}" for row in range(grid) for column in range(grid)
+                  if not ((column + 0.5) * pitch > half + 1e-6 and (row + 0.5) * pitch > half + 1e-6)}
+    modules = {}
+    misnamed = []
+    for name, (master, *_) in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = re.match(r"(spare_\d+_\d+)_([a-z]+)_\d+$", name)
+        if not match or match.group(2) != re.match(r"[A-Z]*", master).group(0).lower():
+            misnamed.append(name)
+            continue
+        modules.setdefault(match.group(1), []).append(name)
+    spare_cells = {name for names in modules.values() for name in names}
+    count = int(settings["spare_module_count"])
+    off_grid = sorted(set(modules) - grid_names)
+    check.expect(len(modules) == count and not off_grid and not misnamed,
+                 f"{len(modules)} spare modules, {count} expected, on the {grid} by {grid} grid less the notch"
+                 f"{', off the grid ' + off_grid[0] if off_grid else ''}{', misnamed ' + misnamed[0] if misnamed else ''}")
+    unlike = [module for module, names in sorted(modules.items()) if sorted(components[name][0] for name in names) != mix]
+    check.expect(not unlike, f"every spare module holds the {len(mix)} cells of spare_rows "
+                             f"({len(unlike)} differ{': ' + unlike[0] if unlike else ''})")
+    if arguments.cells:
+        if not os.path.isfile(arguments.cells):
+            raise SystemExit(f"FAIL no cell list {arguments.cells}")
+        approved = {line.strip() for line in open(arguments.cells) if line.strip() and not line.startswith("#")}
+        barred = sorted({components[name][0] for name in spare_cells} - approved)
+        check.expect(not barred, f"every spare cell on the approved list ({len(barred)} masters off it{': ' + barred[0] if barred else ''})")
+
+    # Module boxes from their cells
+    module_boxes = {}
+    for module, names in modules.items():
+        corners = [(x, y, x + sizes[master][0], y + sizes[master][1])
+                   for master, x, y, _ in (components[name] for name in names)]
+        module_boxes[module] = (min(box[0] for box in corners), min(box[1] for box in corners),
+                                max(box[2] for box in corners), max(box[3] for box in corners))
+    module_centres = {module: ((x0 + x1) / 2, (y0 + y1) / 2) for module, (x0, y0, x1, y1) in module_boxes.items()}
+
+    # Reach: each cell centre to its nearest module centre. Buckets have the reach as side,
+    # so a centre within reach lies in the cell's bucket or one of its eight neighbours.
+    reach = float(settings["spare_reach"])
+    buckets = {}
+    for module, (x, y) in module_centres.items():
+        buckets.setdefault((int(x // reach), int(y // reach)), []).append((x, y, module))
+    worst = (0.0, None, None)
+    beyond = 0
+    cells = 0
+    for name, (master, x, y, _) in components.items():
+        if master.startswith(("fakeregfile", "TAPCELL", "FILLER", "DECAP")) or name in spare_cells:
+            continue
+        cells += 1
+        x += sizes[master][0] / 2
+        y += sizes[master][1] / 2
+        column, row = int(x // reach), int(y // reach)
+        near = [centre for dx in (-1, 0, 1) for dy in (-1, 0, 1) for centre in buckets.get((column + dx, row + dy), ())]
+        distance, module = min(((math.hypot(x - cx, y - cy), module) for cx, cy, module in near), default=(math.inf, None))
+        if distance > reach:
+            beyond += 1
+            distance, module = min(((math.hypot(x - cx, y - cy), module) for cx, cy, module in
+                                    (centre for group in buckets.values() for centre in group)), default=(math.inf, None))
+        if distance > worst[0]:
+            worst = (distance, name, module)
+    farthest = f"worst {worst[0]:.2f} um at {worst[1]} from {worst[2]}" if modules else "no module"
+    check.expect(modules and beyond == 0,
+                 f"every one of {cells} standard cells within {reach:g} um of a spare module centre ({beyond} beyond, {farthest})")
+
+    # Keep-outs: spare cells off the macro halos
+    halo_boxes = [(x0 - halo, y0 - halo, x1 + halo, y1 + halo) for _, x0, y0, x1, y1 in boxes]
+
+    def meets_halo(x0, y0, x1, y1):
+        return any(x0 < a1 - 1e-6 and a0 < x1 - 1e-6 and y0 < b1 - 1e-6 and b0 < y1 - 1e-6 for a0, b0, a1, b1 in halo_boxes)
+
+    in_halo = sorted(name for name in spare_cells if meets_halo(components[name][1], components[name][2],
+                                                                components[name][1] + sizes[components[name][0]][0],
+                                                                components[name][2] + sizes[components[name][0]][1]))
+    check.expect(not in_halo, f"no spare cell in a macro halo ({len(in_halo)} found{': ' + in_halo[0] if in_halo else ''})")
+
+    # Room around each module to the core edge and to the nearest halo. The module grown by
+    # the clearance must fit, so that no module sits in a channel narrower than itself.
+    clearance = float(settings["spare_clearance"])
+    rooms = {}
+    for module, (x0, y0, x1, y1) in module_boxes.items():
+        edge = min(x0 - margin, y0 - margin, side - margin - x1, side - margin - y1, max(half - margin - x1, half - margin - y1))
+        gaps = [max(a0 - x1, x0 - a1, b0 - y1, y0 - b1) for a0, b0, a1, b1 in halo_boxes]
+        rooms[module] = min([edge] + gaps)
+    crowded = sorted((room, module) for module, room in rooms.items() if room < clearance - 1e-6)
+    check.expect(not crowded, f"every spare module at least {clearance:g} um inside the L core and clear of the macro halos "
+                              f"({len(crowded)} not{f', least {crowded[0][0]:.3f} um at {crowded[0][1]}' if crowded else ''})")
+
+    # Ties: gate inputs on the module's own tie nets, gate outputs open, tie nets within the module
+    connections = {net: [(instance.replace("\\", ""), pin) for instance, pin in pairs
+                         if instance == "PIN" or instance.replace("\\", "") in components]
+                   for net, pairs in nets.items()}
+    used = set()
+    if arguments.spares_used:
+        with open(arguments.spares_used) as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].split()
+                if words:
+                    if words[0] not in ("connect", "disconnect") or len(words) < 3:
+                        sys.exit(f"FAIL unread line in {arguments.spares_used}: {line.strip()}")
+                    used.add(words[1].replace("\\", ""))
+        print(f"spares: {len(used)} instances named by {arguments.spares_used} are exempt from the tie rules")
+    untied = []
+    for module, names in sorted(modules.items()):
+        ties = {"TIELO": f"{module}_tie_lo", "TIEHI": f"{module}_tie_hi"}
+        for net in ties.values():
+            if net not in connections:
+                untied.append(f"{net} missing")
+            elif any(instance not in names and instance not in used for instance, _ in connections[net]):
+                untied.append(f"{net} reaches outside {module}")
+        for name in sorted(names):
+            master = components[name][0]
+            if master.startswith("SDFH") or name in used:
+                continue
+            kind = master[:5]
+            for pin, direction in lef_pins[master].items():
+                net = pin_net.get((name, pin))
+                if kind in ties:
+                    wanted = ties[kind]
+                elif direction == "OUTPUT":
+                    wanted = None
+                else:
+                    wanted = ties["TIEHI"] if master in tied_high else ties["TIELO"]
+                if net != wanted:
+                    untied.append(f"{name}/{pin} on {net}")
+    check.expect(not untied, f"every spare gate input on its module's tie net, every gate output open, tie nets within "
+                             f"their module ({len(untied)} found{': ' + untied[0] if untied else ''})")
+
+    # Spare flops: tied data, scan enable and an ungated clk_core, each in a clk_core chain
+    chain_clock = {flop: clock for _, clock, _, members in chains for flop in members}
+    spare_flops = sorted(name for name in spare_cells if components[name][0].startswith("SDFH"))
+    misfed = []
+    for flop in spare_flops:
+        if flop in used:
+            continue
+        module = flop.rsplit("_", 2)[0]
+        if pin_net.get((flop, "D")) != f"{module}_tie_lo":
+            misfed.append(f"{flop}/D on {pin_net.get((flop, 'D'))}")
+        if source(pin_net.get((flop, "SE"))) != (("PIN", "scan_en"), 0):
+            misfed.append(f"{flop}/SE not from scan_en")
+        if trace(pin_net.get((flop, "CLK")), through_gates=False) != "clk_core":
+            misfed.append(f"{flop}/CLK not from clk_core through buffers and inverters")
+    check.expect(not misfed, f"every spare flop with D on its tie-low net, SE from scan_en, CLK from clk_core through "
+                             f"buffers and inverters ({len(misfed)} found{': ' + misfed[0] if misfed else ''})")
+    unchained = [flop for flop in spare_flops if chain_clock.get(flop) != "clk_core"]
+    check.expect(not unchained, f"every one of {len(spare_flops)} spare flops in a clk_core chain "
+                                f"({len(unchained)} not{': ' + unchained[0] if unchained else ''})")
 
     print(f"check_floorplan: {'FAIL, ' + str(check.failures) + ' failed' if check.failures else 'PASS'}")
     return 1 if check.failures else 0

@@ -47,6 +47,7 @@ unit_picture.UNITS = [entry for entry in unit_picture.UNITS if entry[0] != "apb"
     ("reset", "Reset synchronizers", ("u_core_reset", "u_apb_reset"), 0),
 ]
 UNIT_ROWS = [(key, label) for key, label, *_ in unit_picture.UNITS] + [
+    ("spare", "Spare modules"),
     ("clock", "Clock tree"),
     ("other", "Other"),
     ("physical", "Taps and fill"),
@@ -255,6 +256,7 @@ def main():
     by_unit = defaultdict(lambda: [0, 0.0, 0.0])
     tree_parts = defaultdict(float)
     other_parts = defaultdict(int)
+    spare_flops = [0, 0.0]
     for inst, cell, watts in instances:
         kind = cell_class(inst, cell, macros, clock_cells)
         by_class[kind] += 1e3 * watts
@@ -263,7 +265,10 @@ def main():
             part = CLOCK_TREE_NAMES.match(inst)
             tree_parts[CLOCK_TREE_PARTS[part.group(1) if part else None]] += 1e3 * watts
         label = labels.get(inst)
-        unit = label if label in UNIT_KEYS else kind if kind in ("clock", "physical") else "other"
+        unit = label if label in UNIT_KEYS or label == "spare" else kind if kind in ("clock", "physical") else "other"
+        if label == "spare" and kind == "flop":
+            spare_flops[0] += 1
+            spare_flops[1] += 1e3 * watts
         if unit == "other":
             other_parts[OTHER_PARTS[label]] += 1
         by_unit[unit][0] += 1
@@ -313,6 +318,9 @@ def main():
     method = "by name and netlist neighbours" if args.def_file else "by name only"
     table(f"Power by unit ({method}), {heading}", ["Unit", "Cells", "Macros mW", "Logic mW", "Total mW"], rows, "lrrrr")
     print(f"power breakdown: {other_label} holds " + ", ".join(f"{count} {part}" for part, count in other_parts.items()))
+    if by_unit["spare"][0]:
+        print(f"power breakdown: spare modules {by_unit['spare'][2]:.3f} mW in {by_unit['spare'][0]} cells, "
+              f"of which {spare_flops[1]:.3f} mW in {spare_flops[0]} flops on the clk_core tree")
 
     # Print the enables and clock rates of every macro
     rows = []

@@ -42,6 +42,10 @@ PHYSICAL_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL_MASTERS = re.compile(r"^(FILLER|DECAP)")
 REPEATER_MASTERS = re.compile(r"^(BUF|INV|CKINV)")
 HOLD_NAMES = re.compile(r"^hold\d+$")
+SPARE_NAMES = re.compile(r"^(spare_\d+_\d+)_")
+SPARE_FILL = 0xffe000
+# Spare modules are drawn grown by this much, so that a module of two rows shows at the picture's scale
+SPARE_MARGIN = 1.0
 SCAN_PORTS = re.compile(r"^(scan_en|scan_in\[\d+\]|test_mode)$")
 
 # Scan pins join flops of every unit, so they are not followed
@@ -201,6 +205,8 @@ def attribute_by_name(components, nets, clock_nets, clock_pins):
             labels[inst] = "physical"
         elif HOLD_NAMES.match(inst):
             labels[inst] = "hold"
+        elif SPARE_NAMES.match(inst):
+            labels[inst] = "spare"
 
     # Mark the clock network
     for net, terminals in nets.items():
@@ -453,6 +459,19 @@ def main():
         print(f"unit picture: {sum(len(value) for value in wire_boxes.values())} wires of {MIN_WIRE_LENGTH:g} um "
               f"or longer on {', '.join(UPPER_WIRE_LAYERS)}")
 
+    # Mark each spare module by its cells' bounding box
+    spare_boxes = {}
+    for inst, (master, x, y, orient) in components.items():
+        match = SPARE_NAMES.match(inst)
+        if match:
+            box = cell_box(x, y, orient, sizes[master])
+            module = match.group(1)
+            spare_boxes[module] = spare_boxes[module] + box if module in spare_boxes else box
+    spare_layer = picture.layer(SPARE_FILL, 0x000000, width=2)
+    picture.boxes(spare_layer, [box.enlarged(SPARE_MARGIN, SPARE_MARGIN) for box in spare_boxes.values()])
+    if spare_boxes:
+        print(f"unit picture: {len(spare_boxes)} spare modules")
+
     # Outline the macros with the name of their wrapper
     macro_layer = picture.layer(MACRO_FILL, 0x000000, width=2)
     # Text layers take the colour of what lies under them, because the view marks every
@@ -485,6 +504,8 @@ def main():
     entries += [("swatch", cell_layers[key], label if key != "physical" or fill_placed else "Taps")
                 for key, label, _colour in NEUTRAL if cell_boxes[key]]
     entries += [("swatch", macro_layer, "SRAM macro, wrapper instance")]
+    if spare_boxes:
+        entries += [("swatch", spare_layer, "Spare module")]
     if args.routing:
         entries += [("note", f"Wires on M4 to M7 over {MIN_WIRE_LENGTH:g} um, coloured as their driver")]
     entries += [("head", "Pins by interface")]
