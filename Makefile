@@ -143,6 +143,22 @@ power-cases:
 	  [ $$verdict = $$expected ] || status=1; \
 	done; exit $$status
 
+# The ECO wiring check on edited copies of a routed base DEF: the good case passes and every broken one fails
+ECO_WIRING_CASES = build/eco_wiring_cases
+ECO_WIRING_BASE ?= $(FLOW_DIR)/final.def
+eco-wiring-cases:
+	@python3 tests/cases/eco_wiring/make_cases.py $(ECO_WIRING_CASES) $(ECO_WIRING_BASE)
+	@status=0; for run in $(ECO_WIRING_CASES)/*/; do \
+	  case=$$(basename $$run); \
+	  if python3 scripts/check_eco_wiring.py --base $$run/base.def --eco $$run/eco.def --touched $$run/touched.txt \
+	      > $(ECO_WIRING_CASES)/$$case.log 2>&1; \
+	  then verdict=passed; else verdict=failed; fi; \
+	  expected=$$([ $$case = good ] && echo passed || echo failed); \
+	  echo "eco-wiring-cases: $$case $$verdict, $$(tail -n 1 $(ECO_WIRING_CASES)/$$case.log)"; \
+	  [ $$verdict = $$expected ] || status=1; \
+	done; exit $$status
+.PHONY: eco-wiring-cases
+
 # The floorplan check on copies of a placed layout with spare modules: the layout as
 # built passes and every copy with one spare fault fails
 SPARE_CASES = build/spare_cases
@@ -259,7 +275,8 @@ PORT_CLOCK_TABLE = $(PORT_CLOCK_DIR)/$(basename $(notdir $(TARGETS_DEF))).txt
 check-targets:
 	@status=0; \
 	python3 scripts/check_floorplan.py --def $(TARGETS_DEF) --settings flow/settings.tcl \
-	    --chains $(or $(SCAN_CHAINS),$(FLOW_DIR)/chains.txt) --cells $(CELL_LIST) || status=1; \
+	    --chains $(or $(SCAN_CHAINS),$(FLOW_DIR)/chains.txt) --cells $(CELL_LIST) \
+	    $(if $(SPARES_USED),--spares-used $(SPARES_USED)) || status=1; \
 	mkdir -p $(PORT_CLOCK_DIR); rm -f $(PORT_CLOCK_TABLE); \
 	echo "port clock report of $(TARGETS_DEF), log in $(PORT_CLOCK_TABLE:.txt=.log)"; \
 	PORT_CLOCK_DEF=$(TARGETS_DEF) PORT_CLOCK_TABLE=$(PORT_CLOCK_TABLE) $(PNR_RUN) scripts/port_clock_report.tcl 2>&1 \
@@ -310,7 +327,7 @@ signoff:
 
 signoff-grade: layout
 	@passed=0; failed=0; \
-	for step in signoff-run own-checks; do \
+	for step in signoff-run own-checks $(addprefix eco-signoff-,$(ECOS)); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
@@ -319,6 +336,9 @@ signoff-grade: layout
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+eco-signoff-%:
+	$(MAKE) --no-print-directory eco-signoff ECO=$*
 
 own-checks:
 	@status=0; \
@@ -329,6 +349,116 @@ own-checks:
 	exit $$status
 
 .PHONY: signoff signoff-grade signoff-run own-checks
+
+# Metal-only ECO on the released base layout. ECO names a patch of connection edits,
+# eco/ECO_GRADE.eco; its touched nets are routed in a session of their own, with every
+# other net held, and spliced into the base's DEF.
+ECO ?= rehearsal
+ECOS := rehearsal
+ECO_PATCH ?= eco/$(ECO)_$(GRADE).eco
+ECO_DIR ?= build/eco$(GRADE_SUFFIX)/$(ECO)
+ECO_CONFIG ?= signoff/$(CONFIG_NAME)_$(ECO).toml
+ECO_BASE_CHECKSUMS ?= eco/base_layouts.sha256
+ECO_ENV = ECO_PATCH=$(ECO_PATCH) ECO_RESULTS=$(ECO_DIR) ECO_BASE_CHECKSUMS=$(ECO_BASE_CHECKSUMS) ECO_BASE_NAME=$(CONFIG_NAME)
+eco_patch_inputs := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb $(ECO_PATCH) $(ECO_BASE_CHECKSUMS) $(FLOW_SDC_FILES)
+eco_route_inputs := $(ECO_DIR)/patched.def $(ECO_DIR)/touched_nets.txt
+eco_finish_inputs := $(ECO_DIR)/eco.def $(ECO_PATCH) $(FLOW_SDC_FILES)
+
+# Rewrite an ECO step's hash stamp only when the content of its inputs changed
+# $(call eco_stamp,STEP)
+define eco_stamp
+$(ECO_DIR)/$(1).hash: $$($(1)_inputs) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum flow/$(1).tcl flow/settings.tcl flow/eco_settings.tcl $(FLOW_GRADE_SETTINGS) $$($(1)_inputs) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach step,eco_patch eco_route eco_finish,$(eval $(call eco_stamp,$(step))))
+
+$(ECO_DIR)/patched.def $(ECO_DIR)/touched_nets.txt &: $(ECO_DIR)/eco_patch.hash
+	@echo "eco $(ECO): connection edits on the base"
+	rm -f $(ECO_DIR)/patched.def
+	$(ECO_ENV) $(PNR_RUN) flow/eco_patch.tcl 2>&1 | tee $(ECO_DIR)/eco_patch.log
+	@test -s $(ECO_DIR)/patched.def
+
+$(ECO_DIR)/routed.def: $(ECO_DIR)/eco_route.hash
+	@echo "eco $(ECO): route the touched nets with every other net held"
+	rm -f $@
+	$(ECO_ENV) $(PNR_RUN) flow/eco_route.tcl 2>&1 | tee $(ECO_DIR)/eco_route.log
+	@test -s $@
+
+$(ECO_DIR)/eco.def: $(ECO_DIR)/routed.def scripts/eco_splice.py
+	python3 scripts/eco_splice.py --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/routed.def \
+	    --touched $(ECO_DIR)/touched_nets.txt --out $@
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco_finish.hash
+	@echo "eco $(ECO): checks, netlist and extraction"
+	rm -f $@
+	$(ECO_ENV) $(PNR_RUN) flow/eco_finish.tcl 2>&1 | tee $(ECO_DIR)/eco_finish.log
+	@test -s $@
+
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py --def $(ECO_DIR)/eco.def --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(GDS_LIBRARIES)) --black-box 'fakeregfile_*' --out $@ 2>&1 | tee $(ECO_DIR)/gds.log
+
+# Nets beside each spare module where a patch keeps its timing, on the base's extracted wires
+eco-sites: $(FLOW_DIR)/final.odb
+	@mkdir -p build/reports$(GRADE_SUFFIX)
+	$(PNR_RUN) scripts/eco_sites.tcl 2>&1 | tee build/reports$(GRADE_SUFFIX)/eco_sites.log | grep "^eco site"
+
+# An RTL or test change that goes with an ECO is eco/ECO.diff, applied to a copy of the
+# sources, never to the frozen design itself
+ECO_DIFF = eco/$(ECO).diff
+eco-sources:
+	@if [ -f $(ECO_DIFF) ]; then \
+	  rm -rf $(ECO_DIR)/sources && mkdir -p $(ECO_DIR)/sources && \
+	  git archive HEAD | tar -x -C $(ECO_DIR)/sources && \
+	  patch -d $(ECO_DIR)/sources -p1 --forward < $(ECO_DIFF) && \
+	  echo "eco $(ECO): $(ECO_DIFF) applied to a copy in $(ECO_DIR)/sources"; \
+	else echo "eco $(ECO): no RTL or test change ($(ECO_DIFF) does not exist)"; fi
+
+# Record each grade's base layout as released, for the ECO stage to compare its rebuild with
+base-checksums:
+	@{ echo "# Checksums of the released base layouts (final.def of each configuration), written by make base-checksums"; \
+	  for grade in $(GRADES); do \
+	    suffix=$$([ $$grade = 900 ] || echo _$$grade); \
+	    echo "$$(sha256sum build/flow$$suffix/final.def | cut -d' ' -f1)  checkpoint_alias$$suffix"; \
+	  done; } > $(ECO_BASE_CHECKSUMS)
+	@cat $(ECO_BASE_CHECKSUMS)
+
+# Every untouched net's wiring, the cells, pins and supply wiring equal the base's
+eco-wiring: $(ECO_DIR)/eco.def
+	python3 scripts/check_eco_wiring.py --base $(FLOW_DIR)/final.def --eco $(ECO_DIR)/eco.def \
+	    --touched $(ECO_DIR)/touched_nets.txt --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --report $(ECO_DIR)/wiring.txt \
+	    --frozen-config $(ECO_CONFIG)
+
+eco-metal: eco-sources $(ECO_DIR)/eco.gds eco-wiring
+
+# Sign-off of an ECO and the project's checks on its layout
+eco-signoff: eco-metal
+	@status=0; \
+	signoff run $(ECO_CONFIG) --out build/signoff/$(CONFIG_NAME)_$(ECO) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_DIR)/eco.v SCAN_CHAINS=$(FLOW_DIR)/chains.txt || status=1; \
+	$(MAKE) --no-print-directory x-check NETLIST=$(ECO_DIR)/eco.v || status=1; \
+	$(MAKE) --no-print-directory cell-usage DEF=$(ECO_DIR)/eco.def || status=1; \
+	$(MAKE) --no-print-directory check-targets DEF=$(ECO_DIR)/eco.def SPARES_USED=$(ECO_PATCH) || status=1; \
+	exit $$status
+
+# The ECO stage on written patches of the base: the rehearsal passes, and a changed base,
+# an edit that is not a connection, an open input and a flop without a rising clock edge each stop it
+ECO_CASES = build/eco_cases$(GRADE_SUFFIX)
+eco-cases: $(FLOW_DIR)/final.odb
+	@python3 tests/cases/eco/make_cases.py $(ECO_CASES) $(FLOW_DIR)/final.def $(ECO_BASE_CHECKSUMS) $(CONFIG_NAME) $(ECO_PATCH)
+	@status=0; for case in $(ECO_CASES)/*/; do \
+	  name=$$(basename $$case); \
+	  ECO_PATCH=$$case/patch.eco ECO_RESULTS=$$case/out ECO_BASE_CHECKSUMS=$$case/base_layouts.sha256 ECO_BASE_NAME=$(CONFIG_NAME) \
+	    $(PNR_RUN) flow/eco_patch.tcl > $$case/eco_patch.log 2>&1 && verdict=pass || verdict=fail; \
+	  expected=$$(sed -n 1p $$case/expected); message=$$(sed -n 2p $$case/expected); \
+	  seen=$$(grep -E -m 1 "$$message" $$case/eco_patch.log); \
+	  echo "eco-cases: $$name $$verdict, expected $$expected: $${seen:-no line matching '$$message'}"; \
+	  [ $$verdict = $$expected ] && [ -n "$$seen" ] || status=1; \
+	done; exit $$status
+
+.PHONY: eco-sites eco-sources base-checksums eco-wiring eco-metal eco-signoff eco-cases
 
 # Hand-off views
 # Each timing view is written in a session of its own corner, since with several
