@@ -240,8 +240,9 @@ CI_STEPS := ci-function ci-flow ci-equiv ci-early ci-grade
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
+	  echo "ci: $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

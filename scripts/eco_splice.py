@@ -74,8 +74,8 @@ def main():
         if "+ ROUTED" not in new:
             raise SystemExit(f"eco splice: net {name} was not routed")
         replacement[patched_nets[name][0]] = (patched_nets[name][1], routed[first:last + 1])
-        layers = sorted(set(re.findall(r"(?:ROUTED|NEW) (\S+)", new)))
-        print(f"eco splice: {name} routed on {' '.join(layers)}")
+        layers = sorted(set(re.findall(r"(?:ROUTED|NEW) (\S+) \( [-\d*]+ [-\d*]+ \) \(", new)))
+        print(f"eco splice: {name} wired on {' '.join(layers)}")
 
     out = []
     index = 0
