@@ -654,3 +654,186 @@ for the operation, so its stale read data never counts. Without the write
 term, the bench fails 9 of its 11 runs. With any one way's occupancy stuck
 at 0, the released bench fails 9 or 10 of its 11 runs, and a stuck-at-1
 only adds reads that no output uses.
+
+Spare cells and metal-only ECOs
+===============================
+
+The plan for release 1.4 puts 40 spare modules into the base of both grades
+and adds a metal-only ECO stage that joins their pins to the design's nets.
+Before any work, a reading of the plan against the flow scripts, the
+floorplan check and the sign-off configuration found the first four faults
+below (E1 to E4). The first clock-tree stage with spares found E5. Before
+the first full layout, a fresh review of the spare stage, the ECO stage and
+the rehearsal's sign-off configuration, with small experiments on copies of
+the layout, found E6 to E17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Routing the touched nets on the whole database moves neighbouring
+       nets and clock trunks, whatever their wire type, so a patch of two
+       inverters could change every mask from V1 to M7 and move clock
+       arrivals where the grade's hold is +9.7 ps, with no repair after it.
+     - serious
+     - The touched nets are routed in a scratch session from the DEF in
+       which every other net is held as special wiring with exactly its
+       shapes, and their wiring is spliced into the base's DEF. A check of
+       the project compares every untouched net's wiring, the cells, pins
+       and supply wiring with the base, and reports the changed layers.
+       The sign-off configuration holds every unchanged layer.
+     - ``make eco-wiring-cases`` (six broken DEFs fail, run 18), the
+       rehearsal's sign-off at both grades
+   * - E2
+     - The database refuses to connect or disconnect a pin of a dont_touch
+       instance or net, so the patch's first edit would stop the stage.
+     - serious
+     - The stage lifts dont_touch from exactly the instances that the
+       patch names, and from the nets that its edits touch for the time of
+       the edits. The tie nets get it back.
+     - the rehearsal at both grades (run 18)
+   * - E3
+     - A spare flop behind a clock gate held off has no clock edge in
+       function, and one behind a gate held on was said to pass no rising
+       edge in the flow's timer, so an ECO's flop would be left untimed.
+     - serious
+     - The spare flops hang on the ungated clk_core tree, in the chains,
+       with their clock power recorded. The stage stops when a flop that the
+       patch names has no rising clock edge (see also E12 and E13).
+     - ``make eco-cases``: ``no_clock_edge`` stops (run 18)
+   * - E4
+     - Nothing shows that the rebuilt base is the released base. A changed
+       placer could legalize one cell elsewhere, and the metal would no
+       longer fit the released base layers.
+     - serious
+     - The release records each base layout's checksum in
+       ``eco/base_layouts.sha256``, and the stage stops before any edit
+       when the rebuilt ``final.def`` differs.
+     - ``make eco-cases``: ``base_changed`` stops (run 18)
+   * - E5
+     - Setup repair after the clock tree swapped both spare flops of
+       ``spare_0_0`` to RVT in each grade, as it swaps any cell with slack
+       to spare. The stage's spare check stopped the clock-tree stage.
+     - serious
+     - The spare flops get dont_touch once the tree is built. The tree
+       builder, which stops at a dont_touch flop, has then finished with
+       them.
+     - the spare check after every stage of both grades (run 18)
+   * - E6
+     - A new via on a spare's output pin is counted by sign-off's frozen
+       check as an M1 change even when its M1 enclosure lies inside the pin
+       (seen on a copy with one VIA12 added inside a pin: ``layer/M1``
+       fails), so a configuration that holds M1 fails every patch.
+     - serious
+     - M1 is not listed among the held layers. The project's wiring check
+       holds the M1 mask: an M1 wire or patch, or a via enclosure outside
+       the pin it lands on, fails it.
+     - ``m1_segment_added`` in ``make eco-wiring-cases``, the rehearsal's
+       sign-off (run 18)
+   * - E7
+     - The ECO's final session reads the spliced DEF, which carries no
+       dont_touch, so its spare check failed on the first module for every
+       patch.
+     - serious
+     - The session holds every spare again, all but those that the patch
+       names, before the check, and the ECO database keeps them held for a
+       later patch.
+     - the rehearsal at both grades (run 18)
+   * - E8
+     - The floorplan check required every spare input on its tie and every
+       spare output open, so the project's checks failed on every patched
+       layout.
+     - serious
+     - The check takes the patch and exempts exactly the instances that it
+       names from the tie and open-output rules.
+     - ``make spare-cases``, the ECO's own checks (run 18)
+   * - E9
+     - Detailed placement moved spare cells to within 0.47 um of a macro
+       halo and spread a module to 6.9 by 1.9 um (9 modules of the 900 MHz
+       placement, 8 of the grade's), so the floorplan check failed in CI.
+     - serious
+     - Each module is placed at a free footprint of its rows, clear of taps
+       and end caps, in the rows' orientation, and fixed, so that the
+       legalizer moves the logic around it.
+     - ``make ci-flow`` at both grades (run 18)
+   * - E10
+     - The held layers were a guess, and the router could take any signal
+       layer (a two-pin trial swap reached M5), so a rehearsal could fail
+       ``layer/M5`` only at the end of a whole sign-off, or leave an unused
+       layer unheld.
+     - lesser
+     - The ECO routes on M2 to M4 unless the ECO settings name more, and the
+       wiring check fails unless the configuration's held layers are
+       exactly the unchanged layers besides M1.
+     - the rehearsal at both grades (run 18)
+   * - E11
+     - Only the project's own check bounded the nets that the ECO routed
+       again.
+     - lesser
+     - Each rehearsal configuration has a goal of at most 4 rerouted nets.
+     - the rehearsal's sign-off (run 18)
+   * - E12
+     - A flop behind a spare gate whose enable is tied high does have a
+       rising clock edge in this timer (a three-flop netlist showed it with
+       normal setup slack), so the premise of E3 does not hold for a gate
+       held on.
+     - lesser
+     - No change to the rule. The stage's case for that patch expects it to
+       go on, with the flop timed.
+     - ``gate_held_on`` in ``make eco-cases`` (run 18)
+   * - E13
+     - The clock-edge check looked only at flops that the patch names, so a
+       patch that drives a leaf clock net from the spare gate, enable tied
+       low, would leave 55 flops unclocked unseen.
+     - lesser
+     - The stage counts the register pins that the timer finds unclocked
+       before and after the edits and stops if any is.
+     - ``leaf_gated_off`` in ``make eco-cases`` (run 18)
+   * - E14
+     - A patch that touches a clock net routes it again with every
+       neighbour held, and every sink's arrival moves, where the grade's hold
+       margin is 9.7 ps and nothing repairs it.
+     - lesser
+     - The stage records the clock arrival of every clock pin at the fast
+       corner on the base's parasitics and stops when the ECO's differ by
+       more than 0.5 ps.
+     - the rehearsal at both grades (run 18)
+   * - E15
+     - The stage counted every port as a driver, so a patch that drives an
+       output port's net from a spare stopped with two drivers.
+     - lesser
+     - An output port counts as a load.
+     - ``port_redriven`` in ``make eco-cases`` (run 18)
+   * - E16
+     - The ECO's settings stood in the layout's settings file, which every
+       base stage hashes, so changing one for a later fix would edit the
+       frozen design's scripts and rebuild the base.
+     - lesser
+     - The ECO's settings have a file of their own, which only the ECO's
+       steps read.
+     - ``make -n layout`` after a change of that file runs no stage
+   * - E17
+     - The settings gave the grid pitch as 23.14 um (it is 164.16 / 7 =
+       23.45 um), and the stage restored dont_touch to held nets by
+       comparing net names with instance names.
+     - minor
+     - Both corrected.
+     - reading
+
+The review also checked the following and found them sound: the untouched
+nets of the trial ECO's DEF equal the base's, and its via definitions are
+unchanged; the special wiring that holds a net keeps its patches exactly;
+sign-off's base-layer, pin, pin-order, outline, port and clock-tree
+comparisons pass on the trial; the mix of 20 LVT cells on the approved list;
+the reach of 18.0 um (900 MHz) and 17.7 um (grade) against 20 um; all 80
+spare flops in clk_core chains of 706 or 707 flops. It did not check timing,
+equivalence or power on a routed base with spares, the rehearsal's choice of
+net, or whether ``final.def`` repeats byte for byte at another thread count.
+A check that the routing session made no via definition of its own was added
+after the review.

@@ -317,3 +317,60 @@ Chain 15 is clocked by pclk and chains 0 to 14 by clk_core. In shift mode
 (``scan_en`` at 1) both clocks run at 10 ns. Connect ``test_mode`` to your
 test controller, because it hands the resets to the pins. The chain lengths
 come with the netlist.
+
+Spare cells and metal-only fixes
+================================
+
+From release 1.4, the base layers of both grades hold 40 spare modules, so
+that a later fix of the block's function can be made in metal alone, with
+no new base layers for the chip. Every module has the same 20 cells, all on
+the approved list and all LVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Count
+     - Instance names
+   * - ``SDFHx1_ASAP7_75t_L`` (scan flop)
+     - 2
+     - ``spare_R_C_sdfh_0``, ``_1``
+   * - ``ICGx1_ASAP7_75t_L`` (clock gate)
+     - 1
+     - ``spare_R_C_icg_0``
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx2``
+     - 3 each
+     - ``spare_R_C_nand_0`` to ``_2``, ``_nor_``, ``_inv_``
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - ``spare_R_C_aoi_0``, ``_1``, ``_oai_``
+   * - ``XOR2x1``, ``BUFx4``
+     - 1 each
+     - ``spare_R_C_xor_0``, ``spare_R_C_buf_0``
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - ``spare_R_C_tiehi_0``, ``spare_R_C_tielo_0``
+
+R and C are the module's row (0 at the south) and column (0 at the west) on
+a grid of 7 by 7 points 23.45 um apart over the die's square, less the 9
+points in the notch. Points that fall on a macro or its halo move to the
+nearest free rows, into the channels between the alias and store-buffer
+macros and the strips around them. Every standard cell of the block lies
+within 20 um of a module's centre (at most 18.0 um at 900 MHz and 17.7 um
+in the grade). The modules take 800 instances and 106 um\ :sup:`2` in each
+grade. The spare flops are in the scan chains, clocked by the ungated
+clk_core tree, so their chain lengths and the netlist's flop count include
+them, and their clocks cost about 0.4 mW (run 18).
+
+A metal-only fix can join spare pins to the design's nets and take pins off
+them, with any metal and via layer from V1 up. It can add a few gates of
+logic, a state bit on clk_core with scan, a gated clock, a buffer for a long
+wire, or invert or re-drive a signal, wherever the nearest module has the
+cells. It cannot add, move or resize a cell, change a macro, a pin, the
+outline or the clock tree's cells, or repair timing, so a fix is chosen
+where its paths have slack (``make eco-sites`` lists such nets by module).
+Each fix is signed off as its own configuration with the base's limits and
+a ``[frozen]`` table that holds the base layers and every metal layer that
+it did not touch, and the project's wiring check holds every untouched net
+of the base as it was. Release 1.4 rehearsed such a fix in both grades.

@@ -830,7 +830,166 @@ At 48 registers the placed block has about 40,000 instances, so
 ``NUM_REGS`` is set to 56, the top of the accepted range. The clock trees
 and hold repair add to the placed count. The corrected planned size is the
 routed count at 56 registers, 49,694 instances with the macros (run 03), of
-which 4,716 are hold buffers.
+which 4,716 are hold buffers. From release 1.4 the base also holds 800
+spare cells in 40 modules, and run 18 gives the counts with and without them.
+
+Spare cells and metal-only ECOs
+===============================
+
+The chip places four copies of one layout. Once its base layers are
+released, a change of the block's function can only be made in metal, with
+cells that are already placed. The base of both grades therefore holds 40
+spare modules, and a metal-only ECO stage joins their pins to the design's
+nets.
+
+Spare modules
+-------------
+
+Every module has the same 20 cells, all from the approved list, so a fix can
+be planned from the module nearest to the logic that it changes.
+
+.. list-table:: Cells of a spare module
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - D on the module's tie-low net, CLK on the ungated clk_core tree, SE
+       on ``scan_en``, SI in a clk_core chain
+   * - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - CLK, ENA and SE tied low
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 3
+     - tied low
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 3
+     - tied high
+   * - ``INVx2_ASAP7_75t_L``
+     - 3
+     - tied low
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 2
+     - tied low
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 2
+     - tied high
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - tied low
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - tied low
+   * - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - drive the module's nets ``spare_R_C_tie_hi`` and ``spare_R_C_tie_lo``
+
+Gate outputs are left open. A module is two rows of 5.02 um, 2.64 um\ :sup:`2`
+of cells, and its cells are named ``spare_R_C_KIND_N`` after its grid row R
+(from the south), its column C (from the west), the cell kind and an index.
+
+The modules stand on a grid of 7 by 7 points over the die's square, 23.45 um
+apart, and the 9 points in the notch are left out, which gives 40 modules,
+800 cells and 106 um\ :sup:`2`. Logic fills every row of the L outside the
+macros, so the grid is regular over the whole core. A cell inside a grid
+square lies at most 23.45 / sqrt(2) = 16.6 um from the square's centre, which
+leaves 3.4 um of the 20 um reach for the points that must move. A point whose
+module would meet a macro's halo, plus 1 um of clearance, or leave the core,
+moves to the nearest free footprint within 14 um. At the alias and store
+macros this puts modules in the channels between the macro columns and in
+the strips around them, and at the notch edge it moves the middle column of
+the north half 4.7 um west.
+
+The spares are created after the first global placement, before the scan
+chains are stitched, and are legalized with the rest of the block. Synthesis
+and the RTL do not see them. Spare gates and tie cells carry dont_touch from
+the start, so repair, buffer removal and the clock tree leave them alone.
+The flops get dont_touch only once the clock tree is built, because the tree
+builder stops at a dont_touch flop, and because without it setup repair
+swaps their threshold voltage like that of any cell with slack to spare.
+Every stage from the spares on checks that no spare cell was removed,
+changed or untied.
+
+The spare flops hang on the ungated clk_core tree, so a flop that an ECO
+takes keeps a clock that every timer propagates. They are stitched into the
+clk_core chains like every other flop, and the scan shift simulation passes
+through them.
+
+Metal-only ECO stage
+--------------------
+
+A metal-only ECO starts from the released base, which make rebuilds from the
+frozen RTL and scripts. Before it edits anything, the stage compares the
+rebuilt ``final.def`` with the checksum that the release recorded in
+``eco/base_layouts.sha256`` and stops on a mismatch, because a changed tool
+could legalize one cell elsewhere. The fix itself is a patch of connection
+edits in ``eco/``, one line each:
+
+.. list-table:: Patch lines
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Line
+     - Edit
+   * - ``disconnect INSTANCE PIN``
+     - takes the pin off its net (a spare input off its tie, a load off its
+       driver)
+   * - ``connect INSTANCE PIN NET``
+     - joins an open pin to a net, which is created when it does not exist
+
+A patch adds, moves and resizes no instance, so the base layers stay as they
+are. Any other line stops the stage, and so does a touched net left with
+other than one driver and at least one load, an input of a named instance
+left open, a register clock pin that no clock reaches, or a named flop
+without a rising clock edge. The stage lifts dont_touch from exactly the
+instances that the patch names. An RTL or test change that goes with a fix
+is a patch of its own in ``eco/``, which make applies to a copy of the
+sources, so that the frozen design is never edited.
+
+The stage runs in four steps, each in its own session:
+
+1. The edits are applied to the base's database, and the wires of every
+   touched net are removed (``flow/eco_patch.tcl``). The clock arrival at
+   every clock pin is recorded on the base's extracted wires.
+2. A scratch session reads the patched DEF, turns every other net into
+   special wiring with exactly its shapes, and routes the touched nets alone
+   on M2 to M4 (``flow/eco_route.tcl``). The router moves neighbouring nets
+   and clock trunks when it runs on the whole database, whatever their wire
+   type, which is why every other net is held.
+3. The touched nets' new wiring is spliced into the patched DEF
+   (``scripts/eco_splice.py``).
+4. The final session checks placement, supplies, the spares, the router's
+   rules and antennas, writes the database, netlist and parasitics, and
+   stops if any clock pin's arrival at the fast corner moved by more than
+   0.5 ps (``flow/eco_finish.tcl``). The GDS is merged as for the base.
+
+There is no repair in a metal-only stage, so the patch is chosen where its
+timing is met. ``make eco-sites`` lists, for each module, two-pin nets within
+8 um of it with at least 300 ps of setup and 30 ps of hold slack. The
+project's wiring check (``make eco-wiring``) then compares the ECO's DEF with
+the base's: cells and fill, pins, rows and supply wiring must be equal, and
+so must every untouched net's wiring. It reports which metal and via layers
+changed and fails if M1 or a layer below it changed (a via enclosure on M1
+counts only where it leaves the pin that it lands on), and it fails unless
+the ECO's sign-off configuration holds every other unchanged layer.
+
+Each ECO has its own sign-off configuration with the base's limits. Its
+``[frozen]`` table starts from the base's ``final.def``, keeps the base
+layers, pins, pin order, outline, ports and clock tree, and lists under
+``layers`` every layer that the patch did not need. M1 cannot be listed
+there, because sign-off counts a new via on a pin as an M1 change even
+inside the pin's shape, so the wiring check holds the M1 mask. Goals bound
+the cells added, removed, moved and resized to zero and the nets routed again
+to those that the patch touched.
+
+The rehearsal is the first patch: in each grade, the D input of one shadow
+register, with over 600 ps of setup and over 30 ps of hold slack, is
+re-driven through two inverters of the nearest module, which leaves its
+function as it was. ``make signoff`` builds and signs off the rehearsal of
+each grade after its base.
 
 Verification
 ============

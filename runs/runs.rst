@@ -190,6 +190,17 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,010 and 10,155
 
+   * - `18 <18_spares_and_eco.rst>`_
+     - 90071c7 and 7fe2fc8, both grades
+     - spare modules in the base; whole sign-off of both bases; metal-only
+       rehearsal ECO of each grade and its sign-off
+     - +89.7 and +42.9
+     - 0
+     - +11.9 and +9.4
+     - 0 after global route and after repair
+     - 0
+     - 10,205 and 10,225
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).

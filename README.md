@@ -13,9 +13,9 @@ it (`GRADE=1100`).
 
 <img src="doc/img/placement.png" width="480" alt="placement of checkpoint_alias with cells coloured by unit">
 
-The picture shows the placement of run 16 at 900 MHz, with standard cells coloured by
-unit, the twelve SRAM macros outlined with their instance names, and the
-pins coloured by interface. The register file fills the west half beside
+The picture shows the placement of run 18 at 900 MHz, with standard cells coloured by
+unit, the twelve SRAM macros outlined with their instance names, the 40 spare
+modules as yellow boxes, and the pins coloured by interface. The register file fills the west half beside
 the execution-lane pins, the alias ways stand in two groups along the notch
 edge, and the store-buffer macros stand above the memory and drain pins of
 the south edge. Flops, clock gates and macros take their unit from their
@@ -28,41 +28,43 @@ their driving cell), with `placement_1100.png` and `layout_1100.png` for the
 grade, are drawn by `scripts/unit_picture.py` through
 `make layout-picture`, from the placed and the final DEF.
 
-**Status.** Release 1.3 gates each macro clock pin by its own enable and
-reads an alias way only while it can hold a valid entry, which brings
-sign-off's power figure from 95.5 to 45.3 mW at 900 MHz and from 116.8 to
-55.6 mW for the 1,100 MHz grade. Both configurations were laid out again in
-the same outline, macro places and release 1.0 pin boxes, and each ends in
-SIGNOFF PASS with its power goal met (run 16), from one `make signoff` in a
-fresh clone of commit bfa44ce and with `--release` (run 17). CI passed on a
-clean clone of that commit. Release 1.3 is built from commit bfa44ce,
-release 1.2 from 65b0914, release 1.1 from 9ee6311 and release 1.0 from
-9b5cb64 (`GRADE=1100` for the grade). Memory operations carry their
-region's parity (`mem_region`), so the next region's operations enter
-before the open region commits and a region end costs no memory cycle. The
-outline is fixed at a side of 164.16 um.
+**Status.** Release 1.4 puts 40 spare modules of 20 approved cells into the
+base of both grades and adds a metal-only ECO stage that joins their pins to
+the design's nets, so that a later fix of the block's function needs no new
+base layers. Both grades were laid out again in the same outline, macro
+places and release 1.0 pin boxes, with the RTL unchanged, and each grade's
+rehearsal ECO (one net re-driven through two spare inverters) was built on
+its base with every untouched wire and base layer held (run 18). The
+release run of 1.4 from a fresh clone has not been made yet, so release 1.3
+is the signed-off hand-off: it is built from commit bfa44ce, release 1.2
+from 65b0914, release 1.1 from 9ee6311 and release 1.0 from 9b5cb64
+(`GRADE=1100` for the grade). Memory operations carry their region's parity
+(`mem_region`), so the next region's operations enter before the open region
+commits and a region end costs no memory cycle. The outline is fixed at a
+side of 164.16 um.
 
 ## Targets
 
-Figures come from run 16, the whole sign-off of both grades on the layouts
-of commit 98b2110, which the release run 17 rebuilt from a fresh clone of
-commit bfa44ce. Figures that rest on the macros' typical-only views are
-estimates.
+Figures come from run 18, the whole sign-off of both grades on the layouts
+with spare modules of commit 7fe2fc8. Figures that rest on the macros'
+typical-only views are estimates.
 
-| Target | Specification | 900 MHz (run 16) | 1,100 MHz grade (run 16) | Source |
+| Target | Specification | 900 MHz (run 18) | 1,100 MHz grade (run 18) | Source |
 |---|---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.111 ns (grade 0.909 ns), 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +78.0 ps (SS), hold +14.6 ps (FF) | setup +25.3 ps (SS), hold +9.7 ps (FF) | sign-off slack, func and shift; paths through the macros are estimates |
-| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.28 ns in shift (SS) | setup +5.14 ns in shift (SS) | sign-off slack |
-| Modes | func and shift, full scan, clock gating | 16 chains shift correctly in simulation | the same | `make scan-sim` |
-| Port budgets | per edge in ps, from the mean clock arrival | met; port registers within 11.8 ps of the mean | met; within 13.9 ps | sign-off sdc and clocks |
-| Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,134 excepted endpoints, each tabled in the specification | the same 10, 11,134 endpoints | `make exception-report`, sign-off exceptions |
-| SLVT share | at most 28% of instances | 0.3% (126 cells, physical-only cells aside) | 2.3% (1,149 cells) | `make cell-report` in `make handoff` |
-| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap and filler cells | none | `make cell-report` in `make handoff` |
-| Outline and pins | L-shaped, 46% starting utilization | side 164.16 um, frozen; release 1.0's pin boxes; 51.3% of the L core when routed (cells, taps and macros) | the same outline and pin boxes; 52.1% | `make check-targets DEF=...final.def` in `make own-checks` |
-| Size | about 48,000 instances | 48,646 placed cells without fill and taps (corrected planned size) | 50,414 | `make cell-report` in `make handoff` |
+| clk_core at SS, 0.63 V, 100 C | 1.111 ns (grade 0.909 ns), 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +89.7 ps (SS), hold +11.9 ps (FF) | setup +42.9 ps (SS), hold +9.4 ps (FF) | sign-off slack, func and shift; paths through the macros are estimates |
+| pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.21 ns in shift (SS) | setup +5.14 ns in shift (SS) | sign-off slack |
+| Modes | func and shift, full scan, clock gating | 16 chains shift correctly in simulation, spare flops included | the same | `make scan-sim` |
+| Port budgets | per edge in ps, from the mean clock arrival | met | met | sign-off sdc and clocks, `make check-targets` |
+| Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,134 excepted endpoints, each tabled in the specification | the same 10, 11,134 endpoints | sign-off exceptions |
+| SLVT share | at most 28% of instances | 0.3% (140 cells, physical-only cells aside) | 1.6% (825 cells) | `make cell-report` |
+| Cell list | no instance outside the approved list | none, with tree, hold, tie, tap, filler and spare cells | none | `make cell-report` |
+| Outline and pins | L-shaped, 46% starting utilization | side 164.16 um, frozen; release 1.0's pin boxes | the same outline and pin boxes | `make check-targets DEF=...final.def` in `make own-checks` |
+| Size | about 48,000 instances | 50,176 placed cells without fill and taps, 49,376 without the spares (corrected planned size) | 50,465, 49,665 without the spares | `make cell-report` |
+| Spare cells | about 40 modules of 20 approved cells, every cell within about 20 um of one, spare flops in the chains | 40 modules, 800 cells, 106 um2; every cell within 18.0 um; 80 flops in clk_core chains | 40 modules; within 17.7 um | `make check-floorplan`, `make check-targets` |
+| Metal-only ECO | rehearsal signed off with base layers and untouched wiring held | SIGNOFF PASS: 0 cells added, moved or resized, 4 nets rerouted on V1 to M4, every untouched net and held layer equal to the base | rehearsal built the same way; its sign-off is in run 18 | `make eco-metal`, `make eco-wiring`, `signoff/checkpoint_alias_rehearsal.toml` |
 | Signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router markers, DRC clean | the same | sign-off routing and drc |
-| Static IR drop | 3% per rail | VDD 1.17%, VSS 0.82% (estimate) | VDD 0.90%, VSS 0.93% (estimate) | sign-off ir |
-| Power | at most 60 mW at 900 MHz, 73 mW for the grade, on the workload at TT | 45.3 mW (estimate) | 55.6 mW (estimate) | sign-off power, `make power-breakdown` |
+| Static IR drop | 3% per rail | worst rail 1.08% (estimate) | worst rail 0.97% (estimate) | sign-off ir |
+| Power | at most 60 mW at 900 MHz, 73 mW for the grade, on the workload at TT | 45.8 mW (estimate), 0.09 mW of it in the spare flops | 55.8 mW (estimate) | sign-off power, `make power-breakdown` |
 | Throughput | 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations | 1000, 1000, 1000 | 1000, 1000, 1000 | bench `workload` |
 | Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | 4 and 5 | bench figures, sign-off goals |
 | Testbench | every run passes | 11 runs of the locked bench pass | 11 runs pass at 0.909 ns | sign-off bench and gatesim |
@@ -98,10 +100,19 @@ release 1.3: the power breakdown of release 1.2 (run 15), the design review
 of the gated macro clocks (P1 to P8 and the alias read change), a clock gate
 of its own on each macro clock pin and alias reads only of occupied ways,
 both grades laid out again in four attempts and signed off with their power
-goals and a renewed record (run 16), and the release run (run 17).
+goals and a renewed record (run 16), and the release run (run 17). For
+release 1.4: the design review of the spare cells and the metal-only ECO
+stage (E1 to E17), 40 spare modules in the base of both grades with their
+checks, both grades laid out again and signed off with a renewed record, and
+the metal-only ECO stage with its checks seen failing and each grade's
+rehearsal built with every untouched wire held (run 18).
 
 Open:
 
+- Release 1.4 is not released yet: one `make signoff` from a fresh clone
+  of the release commit (bases and rehearsals), `--release` for each base,
+  `make handoff`, the release record and CI on that commit are still to run.
+  The hand-off sets of release 1.3 stand until then.
 - One mutant survives in both grades, a clock inversion at a shadow
   register's clock gate, which no zero-delay test can show.
 - The flow's own SDCs time `scan_en` into the macro clock gates' test
@@ -124,9 +135,12 @@ Open:
 - The APB logic is placed at the inner corner of the notch rather than near
   its north-edge pins, so its wires cross the north of the register file
   (pclk setup slack is above 5 ns).
-- The worst hold path is a scan link from QN straight to SI (+14.6 ps at
-  FF, +9.7 ps in the grade), where the hold repair stops at its 10 ps
+- The worst hold path is a scan link from QN straight to SI (+11.9 ps at
+  FF, +9.4 ps in the grade), where the hold repair stops at its 10 ps
   margin on the flow's extraction.
+- A metal-only fix has no repair behind it: it holds only where the chosen
+  nets have slack, and a fix that touches a clock net stops if any clock
+  arrival moves by more than 0.5 ps.
 - At 1.111 ns no trap comes while presetn is well into a reset: the
   cases named -10 and -5 ns fall 2.8 ns before the trap pulse (design
   review G11). The cases that start the reset ahead of the load run only
@@ -136,10 +150,10 @@ Open:
   late commit sweep that catches it by design runs below 1.1 ns (G13).
 - CI took 21.9 minutes on a clean clone of commit bfa44ce, over its
   20-minute aim, while the release run shared the machine (17.6 minutes for
-  release 1.2 on an idle machine).
-- The grade's whole sign-off takes about 50 minutes, most of it in
-  sign-off's audit of the constraints (about 45 minutes against 21 on
-  release 1.1's layout); the cause was not found.
+  release 1.2 on an idle machine). CI now prints each step's time.
+- The grade's whole sign-off took about 50 minutes at release 1.3, most of
+  it in sign-off's audit of the constraints; run 18's took 37 minutes. The
+  cause of the spread was not found.
 
 ## Use
 
@@ -156,7 +170,7 @@ its installed platform folder.
 | `make bench-compare` | the bench's case and FIGURE lines at 1.111 ns against those of `BENCH_REF` (release 1.1's commit) |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make layout` | the whole flow to the routed GDS in `build/flow/` |
-| `make signoff` | for each grade, the flow to GDS, the whole sign-off run and the project's own checks |
+| `make signoff` | for each grade, the flow to GDS, the whole sign-off run and the project's own checks, then each rehearsal ECO and its sign-off |
 | `make handoff` | the hand-off set (GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, cell-usage report) with a manifest |
 | `make cell-report` | the cell-usage report of the routed layout, by class, threshold voltage and removal rule |
 | `make exception-report` | the endpoints that each timing exception covers, mode by mode |
@@ -165,12 +179,37 @@ its installed platform folder.
 | `make macro-clock-report` | the gated macro clock pins, their lead and their gates' enable slack, with sign-off's parasitics |
 | `make own-checks` | scan shift, four-state, cell-usage and target checks on the routed layout |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
+| `make eco-metal ECO=NAME` | the metal-only ECO `eco/NAME_GRADE.eco` on the base: database, netlist, parasitics, GDS and the wiring check into `build/eco/NAME/` |
+| `make eco-signoff ECO=NAME` | that ECO's whole sign-off (`signoff/CONFIG_NAME.toml`) and the project's checks on its layout |
+| `make eco-sites` | two-pin nets beside each spare module with the slack for a metal-only patch |
+| `make spare-report`, `make congestion-map` | the spare flops' clock and scan-link hold, and the routing demand by tile, at global route |
+| `make spare-cases`, `make eco-cases`, `make eco-wiring-cases` | the spare, ECO-stage and wiring checks on broken copies, each seen failing |
 
 Every command builds the 900 MHz configuration into `build/flow/` and
 its siblings. Add `GRADE=1100` for the 1,100 MHz grade, which builds into
 folders ending in `_1100` and signs off with
 `signoff/checkpoint_alias_1100.toml`; with `make signoff` it narrows the run
 to that grade.
+
+## Metal-only ECO
+
+Once the base layers are released, a fix of the block's function is made in
+metal with the spare modules. You write the fix as a patch of
+`connect INSTANCE PIN NET` and `disconnect INSTANCE PIN` lines in
+`eco/NAME_900.eco` and `eco/NAME_1100.eco`, choosing spare cells of the
+module nearest to the logic (`make eco-sites` lists nets with slack beside
+each module), and add `NAME` to `ECOS` in the Makefile. Copy
+`signoff/checkpoint_alias_rehearsal.toml` (and its `_1100` twin) to
+`signoff/checkpoint_alias_NAME.toml`, point its files at `build/eco/NAME/`,
+and set its `nets_rerouted` goal and its held layers. An RTL or test change
+that goes with the fix is `eco/NAME.diff`, which make applies to a copy of
+the sources. `make eco-metal ECO=NAME` rebuilds the base if needed, stops
+unless it equals the released one in `eco/base_layouts.sha256`, applies the
+patch, routes only the touched nets on M2 to M4 with every other net held,
+and runs the wiring check, which names the changed layers and fails unless
+the configuration holds all the others. `make eco-signoff ECO=NAME` then
+signs it off. The specification's section on spare cells and metal-only
+ECOs gives every rule that the stage enforces.
 
 `build/` is a scratch folder. Every result is rebuilt from committed files,
 and a stage is redone only when the content of its inputs changes.
