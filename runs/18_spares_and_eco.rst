@@ -212,12 +212,19 @@ release 1.3's (0.24 mW in the grade), so the spare flops' clocks cost about
 the goals of 60 and 73 mW. SLVT enters only where setup repair without it
 left a path short, as in release 1.3.
 
-The rehearsal at 900 MHz ended in SIGNOFF PASS under its own configuration
-(29 checks passed, frozen among them, in 34 minutes). Its frozen check found
+Each grade's rehearsal ended in SIGNOFF PASS under its own configuration
+(29 checks passed, frozen among them, in 34 minutes at 900 MHz and 41 in
+the grade). Its frozen check found
 0 changes in the base layers, pins, pin order, outline, ports and clock tree
 and on every held layer (V0, V4 to M9, V9, Pad), and its goals held:
-0 cells added, removed, moved or resized, and 4 nets rerouted. Its slack,
-power and area equal the base's (+89.7 and +11.9 ps, 45.79 mW), because the
-re-driven path is far from the worst ones. The project's checks on its
-netlist and DEF pass: scan shift, four-state, cell usage, and the floorplan
+0 cells added, removed, moved or resized, and 4 nets rerouted. Their slack,
+power and area equal their bases' (+89.7 and +11.9 ps, 45.79 mW; +42.9 and
++9.4 ps, 55.83 mW), because the re-driven paths are far from the worst ones.
+The project's checks on each netlist and DEF pass: scan shift, four-state, cell usage, and the floorplan
 and target checks with the patch's instances exempt from the tie rules.
+
+CI passed on a clean clone of commit cbf616d in 24.9 minutes, while the
+grade's rehearsal sign-off ran beside it at 10 jobs: ``ci-function`` took
+557 s, ``ci-flow`` 116 s, ``ci-equiv`` 18 s, ``ci-early`` 178 s and
+``ci-grade`` 617 s. The bench, mutant and coverage runs of the two grades
+take most of it.

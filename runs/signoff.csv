@@ -39,6 +39,26 @@ checkpoint_alias_1100,setup_slack_ns,0.042893
 checkpoint_alias_1100,synth_cells,41633
 checkpoint_alias_1100,timed_endpoints,45744
 checkpoint_alias_1100,wire_length_um,469427
+checkpoint_alias_1100_rehearsal,bench_bundles_per_kcycle,1000
+checkpoint_alias_1100_rehearsal,bench_cycles,2966
+checkpoint_alias_1100_rehearsal,bench_drains_per_kcycle,1000
+checkpoint_alias_1100_rehearsal,bench_false_match_latency_max_cycles,5
+checkpoint_alias_1100_rehearsal,bench_fwd_latency_max_cycles,5
+checkpoint_alias_1100_rehearsal,bench_memops_per_kcycle,1000
+checkpoint_alias_1100_rehearsal,bench_trap_latency_max_cycles,4
+checkpoint_alias_1100_rehearsal,cell_area_um2,8188.45
+checkpoint_alias_1100_rehearsal,core_area_um2,26244
+checkpoint_alias_1100_rehearsal,die_area_um2,26948.5
+checkpoint_alias_1100_rehearsal,excepted_endpoints,11134
+checkpoint_alias_1100_rehearsal,exceptions,12
+checkpoint_alias_1100_rehearsal,hold_slack_ns,0.009373
+checkpoint_alias_1100_rehearsal,max_delays_ns,10.909
+checkpoint_alias_1100_rehearsal,period_ns,0.909
+checkpoint_alias_1100_rehearsal,power_mw,55.8302
+checkpoint_alias_1100_rehearsal,setup_slack_ns,0.042893
+checkpoint_alias_1100_rehearsal,synth_cells,41633
+checkpoint_alias_1100_rehearsal,timed_endpoints,45744
+checkpoint_alias_1100_rehearsal,wire_length_um,469432
 checkpoint_alias_rehearsal,bench_bundles_per_kcycle,1000
 checkpoint_alias_rehearsal,bench_cycles,2953
 checkpoint_alias_rehearsal,bench_drains_per_kcycle,1000

@@ -61,7 +61,7 @@ typical-only views are estimates.
 | Outline and pins | L-shaped, 46% starting utilization | side 164.16 um, frozen; release 1.0's pin boxes | the same outline and pin boxes | `make check-targets DEF=...final.def` in `make own-checks` |
 | Size | about 48,000 instances | 50,176 placed cells without fill and taps, 49,376 without the spares (corrected planned size) | 50,465, 49,665 without the spares | `make cell-report` |
 | Spare cells | about 40 modules of 20 approved cells, every cell within about 20 um of one, spare flops in the chains | 40 modules, 800 cells, 106 um2; every cell within 18.0 um; 80 flops in clk_core chains | 40 modules; within 17.7 um | `make check-floorplan`, `make check-targets` |
-| Metal-only ECO | rehearsal signed off with base layers and untouched wiring held | SIGNOFF PASS: 0 cells added, moved or resized, 4 nets rerouted on V1 to M4, every untouched net and held layer equal to the base | rehearsal built the same way; its sign-off is in run 18 | `make eco-metal`, `make eco-wiring`, `signoff/checkpoint_alias_rehearsal.toml` |
+| Metal-only ECO | rehearsal signed off with base layers and untouched wiring held | SIGNOFF PASS: 0 cells added, moved or resized, 4 nets rerouted on V1 to M4, every untouched net and held layer equal to the base | SIGNOFF PASS, the same figures | `make eco-metal`, `make eco-wiring`, `signoff/checkpoint_alias_rehearsal.toml` |
 | Signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router markers, DRC clean | the same | sign-off routing and drc |
 | Static IR drop | 3% per rail | worst rail 1.08% (estimate) | worst rail 0.97% (estimate) | sign-off ir |
 | Power | at most 60 mW at 900 MHz, 73 mW for the grade, on the workload at TT | 45.8 mW (estimate), 0.09 mW of it in the spare flops | 55.8 mW (estimate) | sign-off power, `make power-breakdown` |
@@ -150,7 +150,9 @@ Open:
   late commit sweep that catches it by design runs below 1.1 ns (G13).
 - CI took 21.9 minutes on a clean clone of commit bfa44ce, over its
   20-minute aim, while the release run shared the machine (17.6 minutes for
-  release 1.2 on an idle machine). CI now prints each step's time.
+  release 1.2 on an idle machine), and 24.9 minutes on commit cbf616d beside
+  a sign-off run. CI now prints each step's time: the two grades' bench,
+  mutant and coverage runs take most of it.
 - The grade's whole sign-off took about 50 minutes at release 1.3, most of
   it in sign-off's audit of the constraints; run 18's took 37 minutes. The
   cause of the spread was not found.
