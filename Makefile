@@ -235,16 +235,32 @@ ci-grade:
 	done; \
 	exit $$status
 
-# Every landing: function with coverage since RTL freeze, flow through placement, equivalence, early sign-off
-CI_STEPS := ci-function ci-flow ci-equiv ci-early ci-grade
+# Every landing: function with coverage since RTL freeze, flow through placement, equivalence,
+# early sign-off. The two grades share no build folder, so each phase runs them side by side,
+# each into a log of its own that is printed once the phase ends.
+CI_LOGS = build/ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	@mkdir -p $(CI_LOGS); failed=0; \
+	step() { name=$$1; shift; begin=$$(date +%s); \
+	  if "$$@" > $(CI_LOGS)/$$name.log 2>&1; then verdict=passed; else verdict=failed; fi; \
+	  echo "$$verdict in $$(( $$(date +%s) - begin )) s" > $(CI_LOGS)/$$name.verdict; }; \
+	report() { for name in "$$@"; do \
+	    echo "ci: ---- $$name"; cat $(CI_LOGS)/$$name.log; \
+	    verdict=$$(cat $(CI_LOGS)/$$name.verdict 2>/dev/null || echo "failed, no verdict"); \
+	    echo "ci: $$name $$verdict"; \
+	    case "$$verdict" in passed*) ;; *) failed=$$((failed + 1));; esac; \
+	  done; }; \
+	echo "ci: approved cell list, which both grades' flows read"; \
+	step cells $(MAKE) --no-print-directory cells; report cells; \
+	echo "ci: function checks of 900 MHz and the grade's bench at 0.909 ns"; \
+	step ci-function $(MAKE) --no-print-directory ci-function & \
+	step grade-bench $(MAKE) --no-print-directory bench GRADE=1100 & \
+	wait; report ci-function grade-bench; \
+	echo "ci: flow through placement, equivalence and early sign-off of both grades"; \
+	step flow-900 $(MAKE) --no-print-directory -k ci-flow ci-equiv ci-early & \
+	step flow-1100 $(MAKE) --no-print-directory -k ci-flow ci-equiv ci-early GRADE=1100 & \
+	wait; report flow-900 flow-1100; \
+	echo "ci: $$failed of 5 steps failed"; \
 	test $$failed -eq 0
 
 .PHONY: bench bench-compare ci ci-function ci-early ci-equiv ci-grade

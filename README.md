@@ -167,7 +167,7 @@ its installed platform folder.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run, for the 900 MHz configuration and then for the grade (`make ci-grade`: its bench at 0.909 ns, flow through placement, equivalence and early sign-off); ends with one summary line |
+| `make ci` | the test command: the approved cell list; sign-off checks of the sources (lock, design, bench, mutants, coverage) at 900 MHz beside the grade's bench at 0.909 ns; then, for both grades side by side, the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off run. Each step's log is printed when its phase ends, and one summary line closes it (`make ci-grade` runs the grade's part alone) |
 | `make bench` | the testbench runs alone |
 | `make bench-compare` | the bench's case and FIGURE lines at 1.111 ns against those of `BENCH_REF` (release 1.1's commit) |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
