@@ -817,7 +817,8 @@ the layout, found E6 to E17.
      - lesser
      - The ECO's settings have a file of their own, which only the ECO's
        steps read.
-     - ``make -n layout`` after a change of that file runs no stage
+     - the layout stages' stamps in the Makefile, which hash the layout's
+       settings and not the ECO's
    * - E17
      - The settings gave the grid pitch as 23.14 um (it is 164.16 / 7 =
        23.45 um), and the stage restored dont_touch to held nets by

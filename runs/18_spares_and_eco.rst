@@ -98,6 +98,9 @@ wire moved by one track each fail.
    eco-cases: open_input fail, expected fail: ... spare_0_0_inv_0/A is left open
    eco-cases: port_redriven pass, expected pass: saved build/eco_cases/port_redriven//out/patched.def and touched_nets.txt
 
+``make eco-cases GRADE=1100`` gave the same verdicts on the grade's base
+(its leaf clock net holds 23 register pins).
+
 Rehearsal
 =========
 
@@ -228,3 +231,8 @@ grade's rehearsal sign-off ran beside it at 10 jobs: ``ci-function`` took
 557 s, ``ci-flow`` 116 s, ``ci-equiv`` 18 s, ``ci-early`` 178 s and
 ``ci-grade`` 617 s. The bench, mutant and coverage runs of the two grades
 take most of it.
+
+With the two grades side by side (commit dcfa77d), CI passed on a clean clone
+in 12.4 minutes on an otherwise idle machine: the cell list 10 s, the 900 MHz
+function checks 444 s beside the grade's bench (253 s), then the two grades'
+flow, equivalence and early sign-off 261 and 281 s side by side.

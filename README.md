@@ -148,11 +148,10 @@ Open:
 - At 1.111 ns the inverted store bit of an alias entry (mutant 13 of
   sign-off's draw) is caught only by the random draw of `test=region`; the
   late commit sweep that catches it by design runs below 1.1 ns (G13).
-- CI took 21.9 minutes on a clean clone of commit bfa44ce, over its
-  20-minute aim, while the release run shared the machine (17.6 minutes for
-  release 1.2 on an idle machine), and 24.9 minutes on commit cbf616d beside
-  a sign-off run. CI now prints each step's time: the two grades' bench,
-  mutant and coverage runs take most of it.
+- CI runs the two grades side by side and passed on a clean clone of
+  commit dcfa77d in 12.4 minutes on an idle machine (run 18). With its
+  steps in turn and a sign-off run beside it, it took 24.9 minutes on
+  cbf616d, so a shared machine can still push it over its 20-minute aim.
 - The grade's whole sign-off took about 50 minutes at release 1.3, most of
   it in sign-off's audit of the constraints; run 18's took 37 minutes. The
   cause of the spread was not found.
