@@ -13,16 +13,18 @@ in the specification.
 Status
 ======
 
-Release 1.3 is the signed-off hand-off of both grades, built from commit
-bfa44ce: the block at 900 MHz and the 1,100 MHz grade. Both passed their
-sign-off with the release bars and with their power goals (run 17). No port,
-pin box, port budget or function changed since release 1.2, so your
-routing and your side of every port stay as they are, and the LEF abstract
-of both grades is byte for byte release 1.2's. The layouts are new,
-so take the new views of both grades: the macro clocks are now gated inside
-the block, and the block draws about half the power of release 1.2. The
-release notes give each release's contents, figures against the targets and
-open weaknesses.
+Release 1.4 is the signed-off hand-off of both grades, built from commit
+d51b361: the block at 900 MHz and the 1,100 MHz grade. Both bases passed
+their sign-off with the release bars, and each grade's rehearsal metal-only
+ECO passed its own sign-off with the base layers, pins, outline, ports,
+clock tree and every untouched wire held (run 19). No port, pin box, port
+budget or function changed since release 1.3, so your routing and your side
+of every port stay as they are. The LEF abstract of both grades is
+byte for byte release 1.3's. The layouts are new, since
+they hold 40 spare modules for later metal-only fixes (see "Spare cells and
+metal-only fixes" below), so take the new views of both grades. The release
+notes give each release's contents, figures against the targets and open
+weaknesses.
 
 Speed grades
 ============
@@ -364,7 +366,8 @@ clk_core tree, so their chain lengths and the netlist's flop count include
 them, and their clocks cost about 0.4 mW (run 18).
 
 A metal-only fix can join spare pins to the design's nets and take pins off
-them, with any metal and via layer from V1 up. It can add a few gates of
+them, with wires on the layers that the ECO settings give the router (M2
+to M4 with V1 to V3 as released; M1 and below never change). It can add a few gates of
 logic, a state bit on clk_core with scan, a gated clock, a buffer for a long
 wire, or invert or re-drive a signal, wherever the nearest module has the
 cells. It cannot add, move or resize a cell, change a macro, a pin, the

@@ -2,10 +2,227 @@
 Checkpoint and alias unit: releases
 =====================================================
 
-Release 1.3 signs off both grades of the block with the macro clocks gated
-inside the block: the 900 MHz block and the 1,100 MHz grade, in release
-1.0's outline and pin boxes. Both are built from the same commit, and
-``GRADE`` selects the grade (900 by default, or 1100).
+Release 1.4 signs off both grades of the block with 40 spare modules in
+their base and a metal-only ECO stage rehearsed on each: the 900 MHz block
+and the 1,100 MHz grade, in release 1.0's outline and pin boxes. Both are
+built from the same commit, and ``GRADE`` selects the grade (900 by default,
+or 1100).
+
+Release 1.4: spare cells and metal-only ECOs
+============================================
+
+Release 1.4 is built from commit d51b361. The chip places four copies of
+one layout, and once its base layers are released a change of the block's
+function can be made only in metal, with cells that are already placed.
+Release 1.3 has no spare cells. Release 1.4 puts spare cells into the base
+of both grades and adds the metal-only ECO stage that uses them. The RTL,
+ports, pin boxes, port budgets and function are those of release 1.3. Since
+release 1.3:
+
+- 40 spare modules stand in the base of each grade, each of 20 approved
+  cells (2 LVT scan flops, 1 clock gate, 3 NAND2, 3 NOR2, 3 INVx2, 2 AOI22,
+  2 OAI22, 1 XOR2, 1 BUFx4, a tie-high and a tie-low), on a grid of 7 by 7
+  points 23.45 um apart, less the 9 points in the notch, each placed at a
+  free footprint of its rows and fixed. Every standard cell lies within 18.0 um of a module
+  (17.7 um in the grade). Spare gates have their inputs tied and outputs
+  open, with dont_touch; the 80 spare flops hang on the ungated clk_core
+  tree with tied data inputs and are stitched into the clk_core chains.
+- A stage after the first global placement creates the modules, and every
+  later stage checks that none was removed, resized or untied. The
+  floorplan check carries the spare targets.
+- ``make eco-metal ECO=NAME`` applies a patch of connection edits to the
+  rebuilt base once its ``final.def`` equals the released checksum in
+  ``eco/base_layouts.sha256``, routes only the touched nets on M2 to M4 in a
+  session of their own with every other net held, splices them into the
+  base's DEF, and writes DEF, GDS, netlist and parasitics. Its wiring check
+  compares every untouched net, cell, pin and supply shape with the base.
+  ``make eco-signoff ECO=NAME`` signs the result off under its own
+  configuration with a ``[frozen]`` table, and ``make signoff`` includes
+  each ECO of ``ECOS``.
+- Each grade has a rehearsal ECO, ``eco/rehearsal_900.eco`` and
+  ``eco/rehearsal_1100.eco``: one net re-driven through two spare inverters
+  of its nearest module, equal in function.
+- The design review of the spare cells and the ECO stage is E1 to E17.
+
+In a fresh clone of commit d51b361, ``make signoff`` built both grades and
+ended in SIGNOFF PASS for both bases and both rehearsals, and
+``--release`` passed for each base configuration (run 19). Both
+``final.def`` files equal run 18's and the released checksums byte for
+byte, so every figure of run 18 holds for the release.
+
+Hand-off sets
+-------------
+
+``make handoff`` and ``make handoff GRADE=1100`` build the two sets with the
+file names of release 1.3. Their manifests name commit d51b361 (run 19).
+The LEF abstract of both grades is byte for byte that of releases 1.0 to
+1.3 (``11865af5...``), pins and obstructions included, so no pin moved.
+The netlist, parasitics, timing views and GDS change with the new layouts,
+which hold the spare modules.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 900 MHz, 1.3 (run 16)
+     - 900 MHz, 1.4 (run 18)
+     - 1,100 MHz, 1.3 (run 16)
+     - 1,100 MHz, 1.4 (run 18)
+   * - Sign-off of the base
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Rehearsal ECO
+     - none
+     - SIGNOFF PASS, 0 cells changed, 4 nets rerouted
+     - none
+     - SIGNOFF PASS, the same
+   * - clk_core setup (SS) / hold (FF)
+     - +78.0 / +14.6 ps
+     - +89.7 / +11.9 ps
+     - +25.3 / +9.7 ps
+     - +42.9 / +9.4 ps
+   * - Power on the workload (TT), estimate
+     - 45.30 mW
+     - 45.79 mW
+     - 55.55 mW
+     - 55.83 mW
+   * - Cell area
+     - 7,973.2 um\ :sup:`2`
+     - 8,168.9 um\ :sup:`2`, 8,063.3 without the spares
+     - 8,117.8 um\ :sup:`2`
+     - 8,188.4 um\ :sup:`2`, 8,082.8 without the spares
+   * - Placed cells without fill and taps
+     - 48,646
+     - 50,176, 49,376 without the spares
+     - 50,414
+     - 50,465, 49,665 without the spares
+   * - SLVT (physical-only cells aside)
+     - 126 (0.3%)
+     - 140 (0.3%)
+     - 1,149 (2.3%)
+     - 825 (1.6%)
+   * - Hold buffers
+     - 2,449
+     - 2,773
+     - 2,190
+     - 1,891
+   * - Timed endpoints
+     - 45,584
+     - 45,744
+     - 45,584
+     - 45,744
+   * - Farthest cell from a spare module
+     - no spares
+     - 18.0 um
+     - no spares
+     - 17.7 um
+
+The 160 new endpoints are the D and SI pins of the 80 spare flops.
+
+Power
+-----
+
+Sign-off's power figure on the workload at TT with routed parasitics, split
+by ``make power-breakdown`` (release 1.3 from run 16, release 1.4 from the
+base sign-offs of run 19). The macro figures rest on the macros'
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Class (mW)
+     - 900 MHz, 1.3
+     - 900 MHz, 1.4
+     - 1,100 MHz, 1.3
+     - 1,100 MHz, 1.4
+   * - Macro clock pins
+     - 8.48
+     - 8.48
+     - 10.32
+     - 10.32
+   * - Other macro pins and leakage
+     - 1.61
+     - 1.61
+     - 1.63
+     - 1.63
+   * - Assumed macro power
+     - 24.00
+     - 24.00
+     - 29.34
+     - 29.34
+   * - Flops
+     - 4.85
+     - 4.95
+     - 5.82
+     - 5.94
+   * - Clock tree
+     - 2.37
+     - 2.67
+     - 3.32
+     - 3.56
+   * - Clock gates
+     - 0.15
+     - 0.17
+     - 0.17
+     - 0.20
+   * - Hold buffers
+     - 0.36
+     - 0.38
+     - 0.41
+     - 0.31
+   * - Combinational
+     - 3.48
+     - 3.53
+     - 4.54
+     - 4.54
+   * - Total (sign-off's ``power_mw``)
+     - 45.30
+     - 45.79
+     - 55.55
+     - 55.83
+
+The spare modules draw 0.09 mW at 900 MHz (0.11 mW in the grade), all of it
+in their 80 flops, and the clock tree draws 0.30 mW more than release 1.3's
+(0.24 mW in the grade), so the spare flops with their clocks cost about
+0.4 mW in each grade. The macro clock pins draw what they drew in release
+1.3, since the RTL and the workload are the same.
+
+What a metal-only fix can do
+----------------------------
+
+A patch joins the pins of spare cells to the design's nets with
+``connect`` and ``disconnect`` lines only; it adds, moves and resizes no
+cell and keeps every filler, and M1 and below stay as released. It holds
+only where the chosen nets have slack, since no repair follows it, and a
+patch that moves a clock arrival by more than 0.5 ps stops. The integration
+notes list what such a fix can and can't do.
+
+Open
+----
+
+- A metal-only fix has no repair behind it: it holds only where the chosen
+  nets have slack, and a fix that touches a clock net stops if any clock
+  arrival moves by more than 0.5 ps. The spare flops all hang on clk_core; a
+  fix that needs a pclk state bit would have to move a spare flop's clock
+  pin onto a pclk net, which no rehearsal has tried.
+- The worst hold path of the grade is a scan link at +9.4 ps (FF), 0.3 ps
+  below release 1.3's, where the hold repair stops at its 10 ps margin on
+  the flow's extraction.
+- One mutant survives in both grades, a clock inversion at a shadow
+  register's clock gate, which no zero-delay test can show.
+- The flow's own SDCs still time ``scan_en`` into the macro gates' test
+  enables against the early macro clock (design review P6).
+- The time of the grade's whole sign-off varies between runs (about 50
+  minutes at release 1.3, 39 minutes in this release run), mostly in
+  sign-off's audit of the constraints; the cause was not found.
+- Release 1.3's open weaknesses hold for both grades.
 
 Release 1.3: gated macro clocks
 ===============================

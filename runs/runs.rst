@@ -201,6 +201,17 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,205 and 10,225
 
+   * - `19 <19_release_1_4.rst>`_
+     - d51b361, both grades
+     - ``make signoff`` from a fresh clone (bases and rehearsals), then
+       ``--release`` for each base
+     - +89.7 and +42.9
+     - 0
+     - +11.9 and +9.4
+     - 0 after global route and after repair
+     - 0
+     - 10,205 and 10,225
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).

@@ -28,25 +28,34 @@ their driving cell), with `placement_1100.png` and `layout_1100.png` for the
 grade, are drawn by `scripts/unit_picture.py` through
 `make layout-picture`, from the placed and the final DEF.
 
-**Status.** Release 1.4 puts 40 spare modules of 20 approved cells into the
-base of both grades and adds a metal-only ECO stage that joins their pins to
-the design's nets, so that a later fix of the block's function needs no new
-base layers. Both grades were laid out again in the same outline, macro
-places and release 1.0 pin boxes, with the RTL unchanged, and each grade's
-rehearsal ECO (one net re-driven through two spare inverters) was built on
-its base with every untouched wire and base layer held (run 18). The
-release run of 1.4 from a fresh clone has not been made yet, so release 1.3
-is the signed-off hand-off: it is built from commit bfa44ce, release 1.2
-from 65b0914, release 1.1 from 9ee6311 and release 1.0 from 9b5cb64
-(`GRADE=1100` for the grade). Memory operations carry their region's parity
-(`mem_region`), so the next region's operations enter before the open region
-commits and a region end costs no memory cycle. The outline is fixed at a
-side of 164.16 um.
+**Status.** Release 1.4 is the signed-off hand-off of both grades, built
+from commit d51b361 (`GRADE=1100` for the grade): from a fresh clone of that
+commit, `make signoff` ended in SIGNOFF PASS for both bases and both
+rehearsal ECOs, and `--release` passed for both bases (run 19). It puts 40
+spare modules of 20 approved cells into the base of both grades and adds a
+metal-only ECO stage that joins their pins to the design's nets, so that a
+later fix of the block's function needs no new base layers. The RTL, ports,
+pin boxes and port budgets are release 1.3's. Release 1.3 is built from
+commit bfa44ce, release 1.2 from 65b0914, release 1.1 from 9ee6311 and
+release 1.0 from 9b5cb64. The released base layouts, which the ECO stage
+compares each rebuild with (`eco/base_layouts.sha256`), have these
+checksums of `final.def`:
+
+| Configuration | sha256 of `final.def` (release 1.4) |
+|---|---|
+| `checkpoint_alias` (900 MHz) | `18a9369a1f729c16fa8ed19898ef1d406e6bab4d82b76bdafe771f47bd791331` |
+| `checkpoint_alias_1100` | `1dcc834a4a46cc619405ba24369408a2ed9edd5f2768fd56bc75e9d3475c7180` |
+
+Memory operations carry their region's parity (`mem_region`), so the next
+region's operations enter before the open region commits and a region end
+costs no memory cycle. The outline is fixed at a side of 164.16 um.
 
 ## Targets
 
 Figures come from run 18, the whole sign-off of both grades on the layouts
-with spare modules of commit 7fe2fc8. Figures that rest on the macros'
+with spare modules of commit 7fe2fc8. The release run of commit d51b361
+(run 19) rebuilt both layouts byte for byte and passed the record check
+against them. Figures that rest on the macros'
 typical-only views are estimates.
 
 | Target | Specification | 900 MHz (run 18) | 1,100 MHz grade (run 18) | Source |
@@ -105,14 +114,12 @@ release 1.4: the design review of the spare cells and the metal-only ECO
 stage (E1 to E17), 40 spare modules in the base of both grades with their
 checks, both grades laid out again and signed off with a renewed record, and
 the metal-only ECO stage with its checks seen failing and each grade's
-rehearsal built with every untouched wire held (run 18).
+rehearsal built with every untouched wire held (run 18), and the release
+run from a fresh clone of commit d51b361 with both bases and both rehearsals
+signed off, `--release` for both bases and both hand-off sets (run 19).
 
 Open:
 
-- Release 1.4 is not released yet: one `make signoff` from a fresh clone
-  of the release commit (bases and rehearsals), `--release` for each base,
-  `make handoff`, the release record and CI on that commit are still to run.
-  The hand-off sets of release 1.3 stand until then.
 - One mutant survives in both grades, a clock inversion at a shadow
   register's clock gate, which no zero-delay test can show.
 - The flow's own SDCs time `scan_en` into the macro clock gates' test
@@ -148,10 +155,10 @@ Open:
 - At 1.111 ns the inverted store bit of an alias entry (mutant 13 of
   sign-off's draw) is caught only by the random draw of `test=region`; the
   late commit sweep that catches it by design runs below 1.1 ns (G13).
-- CI runs the two grades side by side and passed on a clean clone of
-  commit dcfa77d in 12.4 minutes on an idle machine (run 18). With its
-  steps in turn and a sign-off run beside it, it took 24.9 minutes on
-  cbf616d, so a shared machine can still push it over its 20-minute aim.
+- CI runs the two grades side by side and passed on a clean clone of the
+  release commit d51b361 in 16.9 minutes while a sign-off run shared the
+  machine (run 19), and in 12.4 minutes on an idle machine (commit dcfa77d,
+  run 18). A busier machine can still push it over its 20-minute aim.
 - The grade's whole sign-off took about 50 minutes at release 1.3, most of
   it in sign-off's audit of the constraints; run 18's took 37 minutes. The
   cause of the spread was not found.
