@@ -116,3 +116,9 @@ the base sign-off of the 900 MHz grade ran beside it at 12 jobs: the cell
 list 11 s, the 900 MHz function checks 615 s beside the grade's bench
 (295 s), then the two grades' flow, equivalence and early sign-off 366 and
 379 s side by side.
+
+After the record of this run was committed (commit 5dd1888, which changes
+only documents), CI passed on a clean clone of it in 826 s (13.8 minutes) on
+an otherwise idle machine: the cell list 8 s, the 900 MHz function checks
+482 s beside the grade's bench (236 s), then the two grades' flow,
+equivalence and early sign-off 307 and 332 s side by side.

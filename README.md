@@ -157,8 +157,8 @@ Open:
   late commit sweep that catches it by design runs below 1.1 ns (G13).
 - CI runs the two grades side by side and passed on a clean clone of the
   release commit d51b361 in 16.9 minutes while a sign-off run shared the
-  machine (run 19), and in 12.4 minutes on an idle machine (commit dcfa77d,
-  run 18). A busier machine can still push it over its 20-minute aim.
+  machine, and on commit 5dd1888 in 13.8 minutes on an idle machine
+  (run 19). A busier machine can still push it over its 20-minute aim.
 - The grade's whole sign-off took about 50 minutes at release 1.3, most of
   it in sign-off's audit of the constraints; run 18's took 37 minutes. The
   cause of the spread was not found.
