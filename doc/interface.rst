@@ -95,7 +95,7 @@ Port              Dir  Width   Clock     Edge    Meaning
 ``drain_valid``   out  1       clk_core  rising  a committed store is offered
 ``drain_addr``    out  [47:3]  clk_core  rising  its doubleword address
 ``drain_mask``    out  8       clk_core  rising  its byte mask
-``drain_data``    out  64      clk_core  rising  its data, in the byte lanes as written
+``drain_data``    out  64      clk_core  rising  its data in the bytes that ``drain_mask`` selects, in the byte lanes as written, other bytes free
 ``drain_ready``   in   1       clk_core  rising  the L1 accepts the offered store
 ================  ===  ======  ========  ======  ================================================
 
@@ -187,17 +187,18 @@ offered drain store is withdrawn by a clk_core reset without a handshake.
        record is emptied, as described under Trap record.
    * - pclk reset
      - ``fe_ready`` stays 1 and traffic goes on. The reset values of
-       ``CTRL`` and ``SEED`` arrive as an ordinary configuration change and
-       apply as described under Configuration.
+       ``CTRL`` and ``SEED`` arrive as an ordinary configuration change
+       written in the cycle in which ``apb_pready`` rises, and apply as
+       described under Configuration.
      - Every register returns to its reset value, and a held trap record is
        dropped. ``apb_pready`` is 0 until the reset has left its
        synchronizer, at most 3 pclk cycles after ``presetn`` rises.
 
 A transfer whose setup phase starts in a cycle in which ``apb_pready`` is
 already 1 after a pclk reset completes normally, including the first one.
-You must start no transfer before that. If you do, its read returns 0 and
-whether its write takes effect is free, and no register changes while the
-reset is active.
+You must start no transfer before that. If you do, its read returns 0 or
+the register's value after the reset, whether its write takes effect is
+free, and no register changes while the reset is active.
 
 Register file
 =============
@@ -437,7 +438,10 @@ like any older store, so it forwards from them and can trap PARTIAL or
 FALSE_MATCH on them. It is not checked against the load entries of the open
 region, it is not covered by them, and a store of the next region never
 takes over a store entry of the open region. Those loads come earlier in
-program order, and their entries go at the open region's commit.
+program order, and their entries go at the open region's commit. For
+SET_FULL, an operation of the next region presented in the five cycles
+before a commit may or may not count the open region's load entries that
+the commit clears.
 
 .. list-table:: Operations of the open and the next region on one doubleword
    :header-rows: 1
@@ -514,11 +518,12 @@ committed is offered in cycle c+2 at the earliest. If no older committed
 store waits and no forwarding load takes the buffer read in cycles c to c+3,
 it is offered in cycle c+4 at the latest.
 
-With ``drain_ready`` held at 1 and committed stores waiting, a store is
-transferred in every cycle. A load that matches a buffered store (with
-``fwd_hit`` = 1 or a FALSE_MATCH) takes the buffer read of its cycle, and
-the drain then skips that read. A burst of drains therefore loses at most one
-transfer for each such load, and never changes the order.
+With ``drain_ready`` at 1 and committed stores waiting, a store is
+transferred in every cycle, the first cycle after a stall included. A load
+that matches a buffered store (with ``fwd_hit`` = 1 or a FALSE_MATCH) takes
+the buffer read of its cycle, and the drain then skips that read. A burst of
+drains therefore loses at most one transfer for each such load, and never
+changes the order.
 
 Release
 ~~~~~~~
@@ -558,8 +563,8 @@ sets ``STATUS.CFG_PENDING``, and a further write while the change is pending
 replaces the values to be sent. The core applies the configuration at once
 when the table holds no valid entry and no operation is in flight, which is
 always the case after a clk_core reset. In an idle block a write applies
-within 50 ns after its access phase, and a read of ``STATUS`` whose setup
-phase starts 100 ns or more after that access phase returns
+within 70 ns after its access phase, and a read of ``STATUS`` whose setup
+phase starts 120 ns or more after that access phase returns
 ``CFG_PENDING`` = 0.
 
 Otherwise the change waits for the next commit or rollback. Every memory
@@ -569,7 +574,8 @@ applies, and operations are served under it. If the table's last entry is
 cleared at the end of cycle e, by a release or by a commit or rollback
 acting in e, operations presented up to e trap QUIESCE, those presented in
 e+1 to e+4 either trap QUIESCE or are served under the new configuration,
-and those presented in e+5 or later are served under it. Once an operation
+and those presented in e+5 or later are served under it. If the table is
+already empty at that commit or rollback, e is its cycle. Once an operation
 has been served under the new configuration, every later one is served
 under it too. An operation that traps QUIESCE is not logged, takes no
 slot and does not count as in flight, so the change also applies under
@@ -577,9 +583,12 @@ traffic of protected loads alone, with no store buffered. Operations of the
 next region that were presented before that commit are served as usual and
 keep their entries until their region commits or is rolled back. Register
 traffic is not affected, and the change cannot wait forever while stores
-drain. With ``drain_ready`` held at 0 it waits.
+drain. With ``drain_ready`` held at 0 it waits. After a change that waited,
+a read whose setup phase starts 120 ns or more after the write's access
+phase and 30 ns or more after the configuration applied returns
+``CFG_PENDING`` = 0.
 
-Operations presented within 50 ns after a write either find the change
+Operations presented within 70 ns after a write either find the change
 applied or are served under the old configuration, in which case the change
 waits as above. The order is free.
 
@@ -637,18 +646,23 @@ release it by writing 1 to ``TRAP_CLEAR`` bit 0. A reported trap that finds
 the record full is dropped and sets ``OVERRUN``. While ``TRAP_VALID`` is 0,
 ``TRAP_CAUSE`` and both address registers read 0.
 
-A read whose setup phase starts 40 ns or more after the ``fe_trap`` pulse
-shows the trap if the record took it. After a ``TRAP_CLEAR`` write, ``TRAP_VALID`` and
-``OVERRUN`` read 0 until a new trap is held. A trap reported more than 20 ns
-after the access phase of that write is held. One reported earlier may be
-held or dropped, and whether it sets ``OVERRUN`` is free.
+A read whose setup phase starts 40 ns or more after the start of the
+``fe_trap`` pulse shows the trap if the record took it. After a
+``TRAP_CLEAR`` write, ``TRAP_VALID`` and ``OVERRUN`` read 0 until a new trap
+is held. A trap reported more than 25 ns after the end of the access phase
+of that write is held. One reported earlier may be held or dropped, and
+whether it sets ``OVERRUN`` is free.
 
 After a clk_core reset alone the record reads empty by the time
-``CORE_READY`` reads 1 again, and a read before that may return the old
-record or an empty one. After a pclk reset alone the record reads empty.
-A trap reported while ``presetn`` is low, or within 50 ns after it rises,
-may be held or lost, and a ``fe_trap`` pulse that overlaps the fall of
-``presetn`` counts as reported while it is low.
+``CORE_READY`` reads 1 again, unless it has taken a trap reported after
+``fe_ready`` rose, and a read before that may return the old record, whose
+``OVERRUN`` may already read 0, or an empty one. A trap reported before
+``CORE_READY`` reads 1 again may be held or lost.
+
+After a pclk reset alone the record reads empty. A trap reported while
+``presetn`` is low, or within 50 ns after it rises, may be held or lost, and
+a ``fe_trap`` pulse that overlaps the fall of ``presetn`` counts as reported
+while it is low.
 
 Throughput
 ==========
