@@ -256,11 +256,13 @@ ci:
 	step ci-function $(MAKE) --no-print-directory ci-function & \
 	step grade-bench $(MAKE) --no-print-directory bench GRADE=1100 & \
 	wait; report ci-function grade-bench; \
-	echo "ci: flow through placement, equivalence and early sign-off of both grades"; \
+	echo "ci: flow through placement, equivalence and early sign-off of both grades, beside the bench of the release's ECO"; \
 	step flow-900 $(MAKE) --no-print-directory -k ci-flow ci-equiv ci-early & \
 	step flow-1100 $(MAKE) --no-print-directory -k ci-flow ci-equiv ci-early GRADE=1100 & \
-	wait; report flow-900 flow-1100; \
-	echo "ci: $$failed of 5 steps failed"; \
+	step eco-bench-900 $(MAKE) --no-print-directory eco-bench ECO=$(ECO_RELEASE) SIGNOFF_JOBS=3 & \
+	step eco-bench-1100 $(MAKE) --no-print-directory eco-bench ECO=$(ECO_RELEASE) GRADE=1100 SIGNOFF_JOBS=3 & \
+	wait; report flow-900 flow-1100 eco-bench-900 eco-bench-1100; \
+	echo "ci: $$failed of 7 steps failed"; \
 	test $$failed -eq 0
 
 .PHONY: bench bench-compare ci ci-function ci-early ci-equiv ci-grade
@@ -371,7 +373,9 @@ own-checks:
 # eco/ECO_GRADE.eco; its touched nets are routed in a session of their own, with every
 # other net held, and spliced into the base's DEF.
 ECO ?= rehearsal
-ECOS := rehearsal
+ECOS := rehearsal fix_1_5
+# The ECO that the current release is built from
+ECO_RELEASE := fix_1_5
 ECO_PATCH ?= eco/$(ECO)_$(GRADE).eco
 ECO_DIR ?= build/eco$(GRADE_SUFFIX)/$(ECO)
 ECO_CONFIG ?= signoff/$(CONFIG_NAME)_$(ECO).toml
@@ -423,15 +427,29 @@ eco-sites: $(FLOW_DIR)/final.odb
 	$(PNR_RUN) scripts/eco_sites.tcl 2>&1 | tee build/reports$(GRADE_SUFFIX)/eco_sites.log | grep "^eco site"
 
 # An RTL or test change that goes with an ECO is eco/ECO.diff, applied to a copy of the
-# sources, never to the frozen design itself
+# sources, never to the frozen design itself. The copy builds into a folder beside it, so
+# that a fresh copy keeps what the last one built, and its synthesized netlist is what
+# sign-off proves the ECO's netlist equal to.
 ECO_DIFF = eco/$(ECO).diff
+ECO_SOURCES = $(ECO_DIR)/sources
 eco-sources:
 	@if [ -f $(ECO_DIFF) ]; then \
-	  rm -rf $(ECO_DIR)/sources && mkdir -p $(ECO_DIR)/sources && \
-	  git archive HEAD | tar -x -C $(ECO_DIR)/sources && \
-	  patch -d $(ECO_DIR)/sources -p1 --forward < $(ECO_DIFF) && \
-	  echo "eco $(ECO): $(ECO_DIFF) applied to a copy in $(ECO_DIR)/sources"; \
+	  rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) $(ECO_DIR)/build && \
+	  git archive HEAD | tar -x -C $(ECO_SOURCES) && \
+	  patch -d $(ECO_SOURCES) -p1 --forward < $(ECO_DIFF) && \
+	  ln -s ../build $(ECO_SOURCES)/build && \
+	  echo "eco $(ECO): $(ECO_DIFF) applied to a copy in $(ECO_SOURCES)"; \
 	else echo "eco $(ECO): no RTL or test change ($(ECO_DIFF) does not exist)"; fi
+
+# The bench of an ECO's patched sources, with the runs that its patch adds
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/eco_bench$(GRADE_SUFFIX)_$(ECO) -j $(SIGNOFF_JOBS)
+
+eco-synth: eco-sources
+	@if [ -f $(ECO_DIFF) ]; then \
+	  echo "eco $(ECO): synthesis of the patched RTL in $(ECO_SOURCES)"; \
+	  $(MAKE) --no-print-directory -C $(ECO_SOURCES) synth GRADE=$(GRADE) THREADS=$(THREADS); \
+	fi
 
 # Record each grade's base layout as released, for the ECO stage to compare its rebuild with
 base-checksums:
@@ -448,14 +466,15 @@ eco-wiring: $(ECO_DIR)/eco.def
 	    --touched $(ECO_DIR)/touched_nets.txt --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --report $(ECO_DIR)/wiring.txt \
 	    --frozen-config $(ECO_CONFIG)
 
-eco-metal: eco-sources $(ECO_DIR)/eco.gds eco-wiring
+eco-metal: eco-synth $(ECO_DIR)/eco.gds eco-wiring
 
-# Sign-off of an ECO and the project's checks on its layout
+# Sign-off of an ECO and the project's checks on its layout, with the patched RTL where there is one
+ECO_RTL_FILES = $(if $(wildcard $(ECO_DIFF)),RTL_FILES="$(addprefix $(ECO_SOURCES)/,$(RTL_FILES))")
 eco-signoff: eco-metal
 	@status=0; \
 	signoff run $(ECO_CONFIG) --out build/signoff/$(CONFIG_NAME)_$(ECO) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_DIR)/eco.v SCAN_CHAINS=$(FLOW_DIR)/chains.txt || status=1; \
-	$(MAKE) --no-print-directory x-check NETLIST=$(ECO_DIR)/eco.v || status=1; \
+	$(MAKE) --no-print-directory x-check NETLIST=$(ECO_DIR)/eco.v $(ECO_RTL_FILES) || status=1; \
 	$(MAKE) --no-print-directory cell-usage DEF=$(ECO_DIR)/eco.def || status=1; \
 	$(MAKE) --no-print-directory check-targets DEF=$(ECO_DIR)/eco.def SPARES_USED=$(ECO_PATCH) || status=1; \
 	exit $$status
@@ -475,7 +494,7 @@ eco-cases: $(FLOW_DIR)/final.odb
 	  [ $$verdict = $$expected ] && [ -n "$$seen" ] || status=1; \
 	done; exit $$status
 
-.PHONY: eco-sites eco-sources base-checksums eco-wiring eco-metal eco-signoff eco-cases
+.PHONY: eco-sites eco-sources eco-bench eco-synth base-checksums eco-wiring eco-metal eco-signoff eco-cases
 
 # Hand-off views
 # Each timing view is written in a session of its own corner, since with several
@@ -486,14 +505,18 @@ VIEWS_DIR ?= build/views$(GRADE_SUFFIX)
 VIEWS_PERIOD ?= $(if $(GRADE_SUFFIX),909,1111)
 HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 VIEWS_CORNERS := SS TT FF
+# The routed layout that the views are written from: the base's, or an ECO's (make eco-handoff)
+VIEWS_DB ?= $(FLOW_DIR)/final.odb
+VIEWS_GDS_SOURCE ?= $(FLOW_DIR)/final.gds
+VIEWS_DEF ?= $(FLOW_DIR)/final.def
 VIEWS_READER ?= openroad -no_init -exit
 VIEWS_ABSTRACT := $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.lef .v .spef .sdc)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
 VIEWS_SHIFT := $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc
 VIEWS := $(VIEWS_ABSTRACT) $(VIEWS_SHIFT) $(VIEWS_LIBERTY) $(VIEWS_DIR)/$(VIEWS_NAME).gds
-views_abstract_inputs := $(FLOW_DIR)/final.odb $(SIGNOFF_FUNC_SDC) constraints/ports.sdc
-views_shift_inputs := $(FLOW_DIR)/final.odb $(SIGNOFF_SHIFT_SDC) constraints/ports.sdc
-views_corner_inputs := $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(VIEWS_NAME).spef constraints/views.sdc $(FLOW_SDC_FILES)
+views_abstract_inputs := $(VIEWS_DB) $(SIGNOFF_FUNC_SDC) constraints/ports.sdc
+views_shift_inputs := $(VIEWS_DB) $(SIGNOFF_SHIFT_SDC) constraints/ports.sdc
+views_corner_inputs := $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME).spef constraints/views.sdc $(FLOW_SDC_FILES)
 
 # Rewrite a view's hash stamp only when the content of its inputs changed
 # $(call views_stamp,STAMP,INPUTS)
@@ -508,24 +531,24 @@ $(eval $(call views_stamp,$(VIEWS_DIR)/abstract.hash,$(views_abstract_inputs)))
 $(VIEWS_ABSTRACT) &: $(VIEWS_DIR)/abstract.hash
 	@echo "views: abstract, netlist, parasitics and constraints"
 	rm -f $(VIEWS_ABSTRACT)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_FUNC_SDC=$(SIGNOFF_FUNC_SDC) VIEWS_PART=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_FUNC_SDC=$(SIGNOFF_FUNC_SDC) VIEWS_PART=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
 
 $(eval $(call views_stamp,$(VIEWS_DIR)/shift.hash,$(views_shift_inputs)))
 $(VIEWS_SHIFT): $(VIEWS_DIR)/shift.hash
 	@echo "views: shift-mode constraints"
 	rm -f $@
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_PART=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/shift.log
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_PART=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/shift.log
 
 define views_corner_rule
 $(eval $(call views_stamp,$(VIEWS_DIR)/$(1).hash,$(views_corner_inputs)))
 $(VIEWS_DIR)/$(VIEWS_NAME)_$(1).lib: $(VIEWS_DIR)/$(1).hash
 	@echo "views: timing model at $(1)"
 	rm -f $$@
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_PART=$(1) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1).log
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_PART=$(1) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1).log
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner_rule,$(corner))))
 
-$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_GDS_SOURCE)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -544,11 +567,16 @@ handoff: check-views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(VIEWS) $(HANDOFF_DIR)/
-	$(MAKE) --no-print-directory cell-report DEF=$(FLOW_DIR)/final.def CELL_REPORT=$(HANDOFF_DIR)/$(HANDOFF_CELLS)
+	$(MAKE) --no-print-directory cell-report DEF=$(VIEWS_DEF) CELL_REPORT=$(HANDOFF_DIR)/$(HANDOFF_CELLS)
 	@commit=$$(git rev-parse HEAD); \
 	if ! git diff --quiet HEAD; then commit="$$commit with uncommitted changes"; fi; \
 	{ echo "$(VIEWS_NAME) hand-off views from commit $$commit"; echo; \
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(VIEWS)) $(HANDOFF_CELLS); } > $(HANDOFF_DIR)/manifest.txt
 	@cat $(HANDOFF_DIR)/manifest.txt
 
-.PHONY: views check-views handoff
+# The hand-off set of an ECO, written from its routed database
+eco-handoff: eco-metal
+	$(MAKE) --no-print-directory handoff VIEWS_DB=$(ECO_DIR)/eco.odb VIEWS_GDS_SOURCE=$(ECO_DIR)/eco.gds VIEWS_DEF=$(ECO_DIR)/eco.def \
+	    VIEWS_DIR=build/views$(GRADE_SUFFIX)_$(ECO) HANDOFF_DIR=build/handoff$(GRADE_SUFFIX)_$(ECO)
+
+.PHONY: views check-views handoff eco-handoff

@@ -838,3 +838,103 @@ equivalence or power on a routed base with spares, the rehearsal's choice of
 net, or whether ``final.def`` repeats byte for byte at another thread count.
 A check that the routing session made no via definition of its own was added
 after the review.
+
+Release 1.5: the answer to a clk_core reset
+===========================================
+
+Release 1.5 changes the crossing by which the core learns, after its reset,
+that pclk has emptied the trap record, and sends the configuration with that
+answer, and it stops logging protected loads while ``CTRL.ALIAS_EN`` is 0.
+A fresh review of the changed plan, given the requirements, the
+specification and the port interface but not the RTL, worked cases of
+overlapping resets of both domains, writes around a reset, power-up and the
+64-cycle bound. It found F1 to F5. The testbench's author found F6 and F7
+while writing the cases for the two faults that the release mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At power-up, ``core_rst_n`` released before pclk's reset has set the
+       answer to 0 and that value has crossed leaves the request unknown, so
+       the core can match the reset answer while pclk is still in reset and
+       apply configuration values that no reset has set. The same order let
+       the previous release capture an unknown configuration request.
+     - serious
+     - The port interface states the power-up order: ``core_rst_n`` is
+       released no earlier than 40 ns after ``presetn`` has fallen with pclk
+       running. No change of the RTL.
+     - the four-state check (``make x-check``), which applies both resets
+       in that order
+   * - F2
+     - ``presetn`` falling just after ``core_rst_n`` is released and held
+       40 ns delays the answer until pclk leaves its reset: ``fe_ready``
+       rises in cycle 75 at 0.909 ns. The interface's exception covered only
+       a ``presetn`` low at the release or released less than 50 ns before.
+       The previous release waited for a configuration launch after the
+       pclk reset in the same case.
+     - lesser
+     - The exception counts from 50 ns after ``presetn`` last rises whenever
+       it is low between 50 ns before the release and the rise of
+       ``fe_ready``.
+     - reading; no bench case
+   * - F3
+     - A write still waiting for its launch when pclk answers the reset was
+       sent twice, with the answer and by its own launch after ``fe_ready``
+       rose. The second delivery waited for a commit, so operations trapped
+       QUIESCE and ``CFG_PENDING`` read 1 past its bound.
+     - serious
+     - The answer clears the pending change, since it sends the current
+       ``CTRL`` and ``SEED``.
+     - the last case of ``reset_record`` (run 20)
+   * - F4
+     - With alias checking off, a protected load of the next region
+       presented before a commit that lets a change to 1 apply leaves no
+       entry, so a store of that region served after the change is not
+       checked against it.
+     - lesser
+     - No change of the RTL. This follows from treating every operation as
+       unprotected while ``ALIAS_EN`` is 0, and the port interface now
+       states it.
+     - reading
+   * - F5
+     - The plan did not say what a clk_core reset does to the held trap, and
+       one reading lets pclk copy a mix of the old record and zeros.
+     - minor
+     - The specification states that the reset clears the held level but
+       not the cause and address, so a copy during the reset is the old
+       record, which pclk then empties.
+     - ``reset_record`` (run 20)
+   * - F6
+     - A trap reported in T+5 to T+8 after a short reset, while pclk still
+       holds a copied record from before it, is lost with no ``OVERRUN``,
+       because pclk releases its taken level one pclk cycle after it
+       answers.
+     - minor
+     - No change. The port interface lets a trap reported before
+       ``CORE_READY`` reads 1 again be held or lost.
+     - probe of the testbench's author; not a bench case
+   * - F7
+     - A pclk reset while the core waits with a request of 0 lets the core
+       take the reset answer without pclk having seen it not ready, with the
+       configuration last sent before the pclk reset.
+     - minor
+     - No change. The pclk reset empties the record, and the reset values of
+       ``CTRL`` and ``SEED`` follow as an ordinary change, which the rules
+       for a reset of one domain allow.
+     - reading
+
+The review also worked these cases and found them sound: the 64-cycle bound
+recomputed from the synchronizer latencies (at most 40 ns plus 7 clk_core
+cycles, 51 cycles at 0.909 ns); a long reset, in which the request and the
+answer take turns but only one change is ever in flight; an answer on its
+way when a second reset begins; a reset within 30 ns of ``fe_ready``
+rising; a pclk reset during a clk_core reset; the stability of the held
+configuration against the core's sampling; writes during a reset; the record
+against ``CORE_READY``; and a change of ``ALIAS_EN`` from 1 to 0.

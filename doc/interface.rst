@@ -153,8 +153,12 @@ Ready and reset
 clk_core reset and afterwards until the core has applied its first
 configuration from the APB side, and then stays 1 until the next clk_core
 reset. It rises at most 64 clk_core cycles after ``core_rst_n`` is released.
-If ``presetn`` is low at that time, or was released less than 50 ns earlier,
-the 64 cycles count from 50 ns after ``presetn`` rises, and pclk must run.
+If ``presetn`` is low at any time from 50 ns before that release until
+``fe_ready`` rises, the 64 cycles count from 50 ns after ``presetn`` last
+rises, and pclk must run. At power-up, release ``core_rst_n`` no earlier than
+40 ns after ``presetn`` has fallen with pclk running, so that the APB side's
+reset has reached the core. Otherwise the first configuration that the core
+applies is undefined.
 
 While ``fe_ready`` is 0 the block ignores ``ex_rd_valid``, ``ex_wr_valid``,
 ``mem_valid``, ``fe_commit``, ``fe_rollback`` and ``drain_ready``, so no
@@ -255,7 +259,10 @@ buffered stores through the table. A protected load is logged as a load
 entry, unless a logged load entry with the same tag in the same set covers
 its mask. A protected store is checked against the logged load entries.
 Unprotected stores are not checked, and unprotected loads are not logged.
-While ``CTRL.ALIAS_EN`` is 0, every operation is treated as unprotected.
+While ``CTRL.ALIAS_EN`` is 0, every operation is treated as unprotected. A
+protected load served while ``ALIAS_EN`` is 0 therefore leaves no entry, and
+a store of the same region served after a change to 1 is not checked
+against it.
 
 A store whose mask covers the mask of an uncommitted store entry with the
 same tag in the same set takes that entry over instead of taking a new way.

@@ -165,7 +165,10 @@ can find and clear the entry of its slot.
 
 A store that covers an uncommitted store entry with the same tag takes that
 entry over, and a protected load covered by a logged load of the same tag
-logs nothing new. Without these rules, repeated stores of one doubleword fill
+logs nothing new. While ``CTRL.ALIAS_EN`` is 0 a protected load is treated
+as unprotected and logs nothing, so it takes no way and cannot trap
+SET_FULL, and the table can empty for a configuration change under such
+loads. Without these rules, repeated stores of one doubleword fill
 a set after eight, and a region of 128 stores to distinct addresses traps
 about half the time. One owner bit per slot says whether the slot still holds
 its entry, so that a drain clears only an entry that its slot owns.
@@ -239,19 +242,42 @@ The trap record is frozen in clk_core until pclk acknowledges it, because
 traps can follow each other by 6.7 ns while pclk needs 10 to 30 ns to sample
 a request. An overrun bit counts a trap that found the record full.
 
-Every crossing is a level that is held until the other side has answered,
-never a toggle. A toggle compares the level before and after, so a reset of
-one side alone that returns it to 0 and sets it again between two edges of
-the other clock is lost. A level request is held until the acknowledge is
-seen, and a new one starts only after the acknowledge is seen low. The
-acknowledge flop of the configuration follows the request without a reset,
-so a clk_core reset leaves the handshake consistent, and the core's own
-request for a configuration is a level that stays set until a configuration
-has been taken. The pclk side restarts after its reset from an idle
-handshake and waits for the core's acknowledge to fall before it launches.
-A pclk reset sets the trap record's taken level, so the core drops a record
-that the APB side had not yet shown, and the record reads empty after the
-reset as the interface states.
+Every crossing is a level that is held until the other side has answered.
+A level request is held until the acknowledge is seen, and a new one starts
+only after the acknowledge is seen low. The acknowledge flop of the
+configuration follows the request without a reset, so a clk_core reset
+leaves the handshake consistent. The pclk side restarts after its reset from
+an idle handshake and waits for the core's acknowledge to fall before it
+launches. A pclk reset sets the trap record's taken level, so the core drops
+a record that the APB side had not yet shown, and the record reads empty
+after the reset as the interface states.
+
+After a clk_core reset the core must not become ready before pclk has seen
+it not ready, since only then has pclk emptied the trap record, and it must
+not take an answer given before its reset began. Two resets can follow each
+other faster than pclk samples, so a level that only says that pclk has seen
+the core not ready can still be set from the first reset when the second
+ends. The core therefore holds, while its reset is active, the answer that it
+sees, and requests its complement. pclk answers by copying the request while
+it sees the core not ready, and sends the configuration again in the same
+cycle. The core takes the configuration and becomes ready once the answer
+equals its request. An answer given before the reset began equals the
+complement of the request and is never taken. An answer on its way when the
+reset begins matches a request that the core made earlier and has not been
+ready since, so it is valid. The core never resets its request to a fixed
+value. A pclk reset sets the answer to 0, which a waiting request of 0 then
+takes, and that is valid too, since the pclk reset empties the record. The
+configuration taken with it is the one last sent, and the reset values
+follow as an ordinary change. Sending the configuration with the answer
+also takes a write whose launch still waits, so the APB side clears its
+pending change there and the write reaches the core once. The round trip
+takes two synchronizers and one pclk cycle, which keeps the first
+``fe_ready`` within 64 clk_core cycles of the release at 0.909 ns.
+
+A clk_core reset clears the level that says a trap is held, but not the
+held cause and address. A copy that pclk takes while the reset is active is
+therefore the old record, which pclk empties once it sees the core not
+ready.
 
 .. list-table:: Clock crossings, all in ``apb_regs``
    :header-rows: 1
@@ -269,9 +295,12 @@ reset as the interface states.
    * - configuration not yet applied
      - clk_core to pclk
      - level through ``sync_cell``
-   * - configuration request after a clk_core reset
+   * - request to empty the trap record after a clk_core reset
      - clk_core to pclk
      - level through ``sync_cell``
+   * - answer to that request, with the configuration sent again
+     - pclk to clk_core
+     - level through ``sync_cell``, held data for the configuration
    * - trap record
      - clk_core to pclk
      - held data, level through ``sync_cell``
@@ -296,8 +325,8 @@ and the memory side, and the tree is built from there.
 Each reset is synchronized in its own domain by ``reset_sync`` and used as a
 synchronous reset, because no scan flop of the kit has an asynchronous
 reset. A clk_core reset alone empties the table and the buffer and clears the
-registers, and the core then requests its configuration again, with
-``fe_ready`` low until it arrives. A pclk reset alone restores the APB
+registers, and the core then asks pclk to empty the trap record and send the
+configuration again, with ``fe_ready`` low until both have arrived. A pclk reset alone restores the APB
 registers, whose values reach the core by the same handshake. With
 ``test_mode`` at 1 each synchronizer passes its pin, so that a tester
 controls the resets directly.
@@ -991,6 +1020,45 @@ re-driven through two inverters of the nearest module, which leaves its
 function as it was. ``make signoff`` builds and signs off the rehearsal of
 each grade after its base.
 
+Release 1.5 is the ECO ``fix_1_5`` on the base of release 1.4, with its RTL
+change in ``eco/fix_1_5.diff`` and a patch for each grade
+(``eco/fix_1_5_900.eco`` and ``eco/fix_1_5_1100.eco``). It makes two changes
+of function, each described where its rule stands: protected loads are
+logged only while ``CTRL.ALIAS_EN`` is 1 (Memory pipeline), and the core takes
+only an answer that pclk gave after its reset began (Configuration and trap
+record). Both are made with cells of three modules, the same in both grades:
+
+.. list-table:: Spare cells of release 1.5
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Module
+     - Use
+   * - ``spare_1_3``
+     - a NOR2 and an inverter give the OR of the QN outputs of
+       ``m3_protect`` and ``cfg_alias_en`` to the inverter that drove the
+       protect term of ``needs_entry``
+   * - ``spare_2_3``
+     - a scan flop holds the answer that the reset finds, and its QN is the
+       request; an AOI22 forms its data input, an XOR2 compares the answer
+       with the request, and NOR2, AOI22 or NAND2 gates and inverters feed
+       ``record_cleared`` and the configuration capture
+   * - ``spare_3_3``
+     - an AOI22 with NAND2 or NOR2 gates and inverters forms the answer
+       flop's data input (``core_reset_seen``), and an XOR2, an AOI22 and an
+       inverter load the values being sent on a launch or an answer
+
+No pclk flop is spare, so the request reaches pclk through the synchronizer
+that carried the core's old request for a configuration
+(``u_need_sync``), which the change makes free. The RTL keeps the base's
+names for the registers that the patch reuses (``u_need_sync``,
+``core_reset_seen``, ``u_reset_seen_sync``), so that equivalence pairs them.
+The flop ``cfg_need`` and the gate that formed its next state stay in the
+layout with no load outside that loop. The patch touches 36 nets in the
+900 MHz block and 39 in the grade, which are routed on M2 to M4; nets that
+had wires on M5 lose them, so V1 to M5 change and V0, M1 and V5 up stay as
+released.
+
 Verification
 ============
 
@@ -1056,6 +1124,21 @@ run figures.
      - pclk reset alone in mid-traffic, first APB transfer after it
    * - ``random``, seeds 1 and 2
      - Random traffic against the reference model, with the SET_FULL rate
+   * - ``unchecked_loads``
+     - Protected loads with ``CTRL.ALIAS_EN`` at 0, which take no way, so
+       nine to one set raise no SET_FULL and a change that waits under them
+       applies after the commit
+   * - ``reset_record``
+     - A trap held just before a second short clk_core reset, over the
+       reset's cycle and pclk phase, the record empty and ``fe_ready`` back
+       within 64 cycles, and ``CTRL`` and ``SEED`` written before and during
+       two short resets
+
+Sign-off takes at most twelve runs, so it runs ``unchecked_loads`` and
+``reset_record`` in one simulation, with the plusargs
+``+test=unchecked_loads +then=reset_record``. Each can also be run alone
+with ``+test``. Both belong to release 1.5 and stand in the bench of
+``eco/fix_1_5.diff``, since the released bench does not change.
 
 The bench takes the clk_core period from ``+period_ns`` and must hold its
 intent at every period from 0.909 to 1.111 ns. Cases that wait on pclk are

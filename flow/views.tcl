@@ -7,11 +7,13 @@ set views_part [flow_env VIEWS_PART abstract]
 set views_name [flow_env VIEWS_NAME $design]
 set spef_file $views_dir/$views_name.spef
 file mkdir $views_dir
+# The routed database: the base's, or an ECO's
+set layout_db [flow_env VIEWS_DB $results_dir/final.odb]
 
 if {$views_part eq "abstract"} {
   # Read the routed block with the sign-off functional constraints
   load_views
-  read_db $results_dir/final.odb
+  read_db $layout_db
   set ::clock_tree_built 1
   set sdc_file [flow_env VIEWS_FUNC_SDC constraints/signoff_func.sdc]
   read_constraints
@@ -138,7 +140,7 @@ if {$views_part eq "abstract"} {
   # Write the shift constraints flat in a session of their own, since the timer keeps
   # the functional mode's case analysis once read
   load_views
-  read_db $results_dir/final.odb
+  read_db $layout_db
   set ::clock_tree_built 1
   set sdc_file constraints/signoff_shift.sdc
   read_constraints
@@ -157,7 +159,7 @@ if {$views_part eq "abstract"} {
   foreach lib [corner_libs $views_part] {
     read_liberty $lib
   }
-  read_db $results_dir/final.odb
+  read_db $layout_db
 
   # Time the routed block on its extracted wires, from constraints without port drivers
   set ::clock_tree_built 1
