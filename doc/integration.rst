@@ -13,16 +13,20 @@ in the specification.
 Status
 ======
 
-Release 1.4 is the signed-off hand-off of both grades, built from commit
-d51b361: the block at 900 MHz and the 1,100 MHz grade. Both bases passed
-their sign-off with the release bars, and each grade's rehearsal metal-only
-ECO passed its own sign-off with the base layers, pins, outline, ports,
-clock tree and every untouched wire held (run 19). No port, pin box, port
-budget or function changed since release 1.3, so your routing and your side
-of every port stay as they are. The LEF abstract of both grades is
-byte for byte release 1.3's. The layouts are new, since
-they hold 40 spare modules for later metal-only fixes (see "Spare cells and
-metal-only fixes" below), so take the new views of both grades. The release
+Release 1.5 is the hand-off of both grades: the metal-only ECO ``fix_1_5``
+on the base layers of release 1.4, signed off under its own configuration
+in each grade (run 20). It mends two faults of the block's function, which
+the release notes describe: protected loads are no longer logged while
+``CTRL.ALIAS_EN`` is 0, and after a clk_core reset the trap record reads
+empty when ``CORE_READY`` reads 1 again, as the port interface states. No
+port, pin box or port budget changed, and no cell or base layer, so the
+masks below V1 are release 1.4's. Take the new views of both grades, which
+``make eco-handoff ECO=fix_1_5`` (and ``GRADE=1100``) writes from the ECO's
+layout into ``build/handoff_fix_1_5`` and ``build/handoff_1100_fix_1_5``:
+the netlist, parasitics, timing models and GDS change with the ECO's wires.
+The port interface now also states the power-up order of the two resets
+(``core_rst_n`` released no earlier than 40 ns after ``presetn`` has fallen
+with pclk running), which your reset controller must keep. The release
 notes give each release's contents, figures against the targets and open
 weaknesses.
 
@@ -45,12 +49,12 @@ gains all of the shorter period inside the block.
      - Hand-off files
    * - 900 MHz (release 1.0)
      - 1.111 ns
-     - ``make handoff``
-     - ``build/handoff/checkpoint_alias*``
+     - ``make eco-handoff ECO=fix_1_5``
+     - ``build/handoff_fix_1_5/checkpoint_alias*``
    * - 1,100 MHz (release 1.1, signed off in 1.2)
      - 0.909 ns
-     - ``make handoff GRADE=1100``
-     - ``build/handoff_1100/checkpoint_alias_1100*``
+     - ``make eco-handoff ECO=fix_1_5 GRADE=1100``
+     - ``build/handoff_1100_fix_1_5/checkpoint_alias_1100*``
 
 The file names carry the grade, while the LEF macro, the Liberty cell, the
 netlist's module and the GDS structure are all named ``checkpoint_alias``.
@@ -59,10 +63,12 @@ Read only one grade's views at a time.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed database, reads them back
-in the open timer and copies them to ``build/handoff`` with a manifest that
-lists each file's SHA-256 sum and the commit it came from. They are the same
-for all four copies.
+``make handoff`` builds the views from the routed database of the base,
+reads them back in the open timer and copies them to ``build/handoff`` with a
+manifest that lists each file's SHA-256 sum and the commit it came from.
+``make eco-handoff ECO=NAME`` does the same from an ECO's routed database,
+into ``build/handoff_NAME``, and release 1.5's views are those of the ECO
+``fix_1_5``. They are the same for all four copies.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +373,8 @@ them, and their clocks cost about 0.4 mW (run 18).
 
 A metal-only fix can join spare pins to the design's nets and take pins off
 them, with wires on the layers that the ECO settings give the router (M2
-to M4 with V1 to V3 as released; M1 and below never change). It can add a few gates of
+to M4). A net that the fix touches loses its old wires on every layer, so a
+net that ran on M5 changes M5 and V4 too; M1 and below never change. It can add a few gates of
 logic, a state bit on clk_core with scan, a gated clock, a buffer for a long
 wire, or invert or re-drive a signal, wherever the nearest module has the
 cells. It cannot add, move or resize a cell, change a macro, a pin, the
@@ -376,4 +383,7 @@ where its paths have slack (``make eco-sites`` lists such nets by module).
 Each fix is signed off as its own configuration with the base's limits and
 a ``[frozen]`` table that holds the base layers and every metal layer that
 it did not touch, and the project's wiring check holds every untouched net
-of the base as it was. Release 1.4 rehearsed such a fix in both grades.
+of the base as it was. Release 1.4 rehearsed such a fix in both grades,
+and release 1.5 is one: it uses 17 cells (18 in the grade) of the modules
+``spare_1_3``, ``spare_2_3`` and ``spare_3_3``, including the flop
+``spare_2_3_sdfh_0``, which keeps its place in its scan chain.

@@ -2,11 +2,101 @@
 Checkpoint and alias unit: releases
 =====================================================
 
-Release 1.4 signs off both grades of the block with 40 spare modules in
-their base and a metal-only ECO stage rehearsed on each: the 900 MHz block
-and the 1,100 MHz grade, in release 1.0's outline and pin boxes. Both are
-built from the same commit, and ``GRADE`` selects the grade (900 by default,
-or 1100).
+Release 1.5 mends two faults of the block's function with a metal-only ECO
+of each grade on the base layers of release 1.4: the 900 MHz block and the
+1,100 MHz grade, in release 1.0's outline and pin boxes. Both are built from
+the same commit, and ``GRADE`` selects the grade (900 by default, or 1100).
+
+Release 1.5: two faults mended in metal
+=======================================
+
+Release 1.5 is the ECO ``fix_1_5`` on the base of release 1.4, whose layout
+make rebuilds byte for byte from the frozen RTL and scripts. No cell is
+added, moved or resized, and no base layer changes. Since release 1.4:
+
+- Protected loads are logged only while ``CTRL.ALIAS_EN`` is 1. Release 1.4
+  logged them with checking off as well, so nine protected loads to one set
+  trapped SET_FULL, and their entries kept a configuration change trapping
+  QUIESCE until a rollback.
+- After a clk_core reset the core takes only an answer that pclk gave after
+  the reset began. Release 1.4 read a level that a second short reset could
+  still find set from the first, so the core became ready before pclk had
+  seen it not ready, and a trap copied just before the reset stayed in the
+  record (``STATUS`` 0x0000000A after ``CORE_READY`` read 1 again). The
+  answer now also carries ``CTRL`` and ``SEED``, in place of the core's old
+  request for a configuration, and takes a write still waiting for its
+  launch, so the write reaches the core once.
+- The change is ``eco/fix_1_5.diff`` (RTL and testbench), which make applies
+  to a copy of the sources, and a patch for each grade that joins 17 spare
+  cells (18 in the grade) of the modules ``spare_1_3``, ``spare_2_3`` and
+  ``spare_3_3`` to the design's nets. The patch touches 36 nets at 900 MHz
+  and 39 in the grade, which are routed on M2 to M4 with every other net
+  held. Nets that had wires on M5 lose them, so the masks V1 to M5 change
+  and V0, M1 and V5 up stay as released.
+- The bench has two new runs, ``unchecked_loads`` and ``reset_record``, one
+  sign-off entry, which fail on release 1.4's RTL and pass on release 1.5's
+  at both periods. The released bench and its eleven runs do not change.
+- The port interface states the power-up order of the resets, how the
+  64-cycle bound of ``fe_ready`` counts around a pclk reset, and that a
+  store is not checked against loads served with checking off. Four of its
+  timing and reset statements are corrected to what the block does, and
+  eight open points are settled, in the documents only. The design review
+  of the changed crossing is F1 to F7.
+- ``make eco-handoff ECO=fix_1_5`` writes the hand-off set from the ECO's
+  layout, and CI runs the ECO's bench for both grades.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 900 MHz, 1.4 (run 18)
+     - 900 MHz, 1.5 (run 20)
+     - 1,100 MHz, 1.4 (run 18)
+     - 1,100 MHz, 1.5 (run 20)
+   * - Sign-off
+     - SIGNOFF PASS (base)
+     - SIGNOFF PASS (ECO)
+     - SIGNOFF PASS (base)
+     - SIGNOFF PASS (ECO)
+   * - Cells added, removed, moved or resized
+     - 
+     - none
+     - 
+     - none
+   * - Spare cells joined, nets rerouted
+     - 
+     - 17, 36
+     - 
+     - 18, 39
+   * - clk_core setup (SS) / hold (FF)
+     - +89.7 / +11.9 ps
+     - +89.5 / +11.9 ps
+     - +42.9 / +9.4 ps
+     - +42.9 / +9.7 ps
+   * - Power on the workload (TT), estimate
+     - 45.79 mW
+     - 45.79 mW
+     - 55.83 mW
+     - 55.83 mW
+   * - Coverage (lines, branches), mutants caught
+     - 100%, 99.4%, 29 of 30
+     - 100%, 99.4%, 29 of 30
+     - the same
+     - 100%, 99.4%, 29 of 30
+   * - Bench runs
+     - 11
+     - 11 and ``unchecked_loads`` with ``reset_record``
+     - 11
+     - the same
+
+The ECO's configurations hold the base layers, pins, pin order, outline,
+ports, clock tree and the layers V0 and V5 to Pad, and sign-off found no
+change on any of them. Size, spare cells, SLVT share and cell area are
+release 1.4's.
 
 Release 1.4: spare cells and metal-only ECOs
 ============================================

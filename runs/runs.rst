@@ -212,6 +212,17 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,205 and 10,225
 
+   * - `20 <20_release_1_5_eco.rst>`_
+     - 4d4c1e3, both grades
+     - release 1.5's metal-only ECO of each grade on the release 1.4 base,
+       and its whole sign-off
+     - +89.5 and +42.9
+     - 0
+     - +11.9 and +9.7
+     - 0 after global route and after repair
+     - 0
+     - 10,205 and 10,225
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).

@@ -13,7 +13,7 @@ it (`GRADE=1100`).
 
 <img src="doc/img/placement.png" width="480" alt="placement of checkpoint_alias with cells coloured by unit">
 
-The picture shows the placement of run 18 at 900 MHz, with standard cells coloured by
+The picture shows the placement of run 18 at 900 MHz, the base of release 1.5, with standard cells coloured by
 unit, the twelve SRAM macros outlined with their instance names, the 40 spare
 modules as yellow boxes, and the pins coloured by interface. The register file fills the west half beside
 the execution-lane pins, the alias ways stand in two groups along the notch
@@ -28,18 +28,22 @@ their driving cell), with `placement_1100.png` and `layout_1100.png` for the
 grade, are drawn by `scripts/unit_picture.py` through
 `make layout-picture`, from the placed and the final DEF.
 
-**Status.** Release 1.4 is the signed-off hand-off of both grades, built
-from commit d51b361 (`GRADE=1100` for the grade): from a fresh clone of that
-commit, `make signoff` ended in SIGNOFF PASS for both bases and both
-rehearsal ECOs, and `--release` passed for both bases (run 19). It puts 40
-spare modules of 20 approved cells into the base of both grades and adds a
-metal-only ECO stage that joins their pins to the design's nets, so that a
-later fix of the block's function needs no new base layers. The RTL, ports,
-pin boxes and port budgets are release 1.3's. Release 1.3 is built from
-commit bfa44ce, release 1.2 from 65b0914, release 1.1 from 9ee6311 and
-release 1.0 from 9b5cb64. The released base layouts, which the ECO stage
-compares each rebuild with (`eco/base_layouts.sha256`), have these
-checksums of `final.def`:
+**Status.** Release 1.5 is the metal-only ECO `fix_1_5` of both grades on
+the base layers of release 1.4, signed off under its own configurations
+(`signoff/checkpoint_alias_fix_1_5.toml` and
+`signoff/checkpoint_alias_1100_fix_1_5.toml`, run 20). It mends two faults of
+the released RTL: protected loads were logged while `CTRL.ALIAS_EN` was 0,
+and a trap from before a second short clk_core reset could stay in the trap
+record, because the core could take an answer that pclk gave before its
+reset began. The RTL and test change is `eco/fix_1_5.diff`, which make
+applies to a copy of the sources, and the patches `eco/fix_1_5_900.eco` and
+`eco/fix_1_5_1100.eco` join 17 spare cells of three modules (18 in the grade),
+so no base layer changes. Ports, pin boxes and port budgets are those of
+release 1.0. Release 1.4, the base, is built from commit d51b361, release 1.3
+from bfa44ce, release 1.2 from 65b0914, release 1.1 from 9ee6311 and release
+1.0 from 9b5cb64. The released base layouts, which the ECO stage compares
+each rebuild with (`eco/base_layouts.sha256`), have these checksums of
+`final.def`:
 
 | Configuration | sha256 of `final.def` (release 1.4) |
 |---|---|
@@ -52,31 +56,31 @@ costs no memory cycle. The outline is fixed at a side of 164.16 um.
 
 ## Targets
 
-Figures come from run 18, the whole sign-off of both grades on the layouts
-with spare modules of commit 7fe2fc8. The release run of commit d51b361
-(run 19) rebuilt both layouts byte for byte and passed the record check
-against them. Figures that rest on the macros'
+Figures come from run 20, the whole sign-off of release 1.5's ECO in both
+grades, made on the base layouts of run 18, which make rebuilds byte for
+byte. Figures of the base that the ECO leaves as they were (size, spare
+cells, SLVT share) are run 18's. Figures that rest on the macros'
 typical-only views are estimates.
 
-| Target | Specification | 900 MHz (run 18) | 1,100 MHz grade (run 18) | Source |
+| Target | Specification | 900 MHz (run 20) | 1,100 MHz grade (run 20) | Source |
 |---|---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.111 ns (grade 0.909 ns), 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +89.7 ps (SS), hold +11.9 ps (FF) | setup +42.9 ps (SS), hold +9.4 ps (FF) | sign-off slack, func and shift; paths through the macros are estimates |
+| clk_core at SS, 0.63 V, 100 C | 1.111 ns (grade 0.909 ns), 33 ps setup and 8 ps hold uncertainty, 5% OCV | setup +89.5 ps (SS), hold +11.9 ps (FF) | setup +42.9 ps (SS), hold +9.7 ps (FF) | sign-off slack, func and shift; paths through the macros are estimates |
 | pclk and scan shift | 100 MHz, asynchronous; shift at 100 MHz | setup +5.21 ns in shift (SS) | setup +5.14 ns in shift (SS) | sign-off slack |
 | Modes | func and shift, full scan, clock gating | 16 chains shift correctly in simulation, spare flops included | the same | `make scan-sim` |
 | Port budgets | per edge in ps, from the mean clock arrival | met | met | sign-off sdc and clocks, `make check-targets` |
-| Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,134 excepted endpoints, each tabled in the specification | the same 10, 11,134 endpoints | sign-off exceptions |
+| Timing exceptions | each with a written reason | 8 path exceptions and 2 case analyses, 11,136 excepted endpoints, each tabled in the specification | the same 10, 11,136 endpoints | sign-off exceptions |
 | SLVT share | at most 28% of instances | 0.3% (140 cells, physical-only cells aside) | 1.6% (825 cells) | `make cell-report` |
 | Cell list | no instance outside the approved list | none, with tree, hold, tie, tap, filler and spare cells | none | `make cell-report` |
 | Outline and pins | L-shaped, 46% starting utilization | side 164.16 um, frozen; release 1.0's pin boxes | the same outline and pin boxes | `make check-targets DEF=...final.def` in `make own-checks` |
 | Size | about 48,000 instances | 50,176 placed cells without fill and taps, 49,376 without the spares (corrected planned size) | 50,465, 49,665 without the spares | `make cell-report` |
 | Spare cells | about 40 modules of 20 approved cells, every cell within about 20 um of one, spare flops in the chains | 40 modules, 800 cells, 106 um2; every cell within 18.0 um; 80 flops in clk_core chains | 40 modules; within 17.7 um | `make check-floorplan`, `make check-targets` |
-| Metal-only ECO | rehearsal signed off with base layers and untouched wiring held | SIGNOFF PASS: 0 cells added, moved or resized, 4 nets rerouted on V1 to M4, every untouched net and held layer equal to the base | SIGNOFF PASS, the same figures | `make eco-metal`, `make eco-wiring`, `signoff/checkpoint_alias_rehearsal.toml` |
+| Metal-only ECO | a fix of the function in metal, signed off with base layers and untouched wiring held | release 1.5: SIGNOFF PASS, 0 cells added, removed, moved or resized, 17 spare cells joined, 36 nets rerouted, V1 to M5 changed, every untouched net and held layer equal to the base; the rehearsal as in run 19 | SIGNOFF PASS, 18 spare cells, 39 nets, V1 to M5 | `make eco-metal`, `make eco-wiring`, `signoff/checkpoint_alias_fix_1_5.toml` |
 | Signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router markers, DRC clean | the same | sign-off routing and drc |
 | Static IR drop | 3% per rail | worst rail 1.08% (estimate) | worst rail 0.97% (estimate) | sign-off ir |
-| Power | at most 60 mW at 900 MHz, 73 mW for the grade, on the workload at TT | 45.8 mW (estimate), 0.09 mW of it in the spare flops | 55.8 mW (estimate) | sign-off power, `make power-breakdown` |
+| Power | at most 60 mW at 900 MHz, 73 mW for the grade, on the workload at TT | 45.8 mW (estimate) | 55.8 mW (estimate) | sign-off power |
 | Throughput | 1000 bundles, memory operations and drains per kilocycle, with a region end every 16 operations | 1000, 1000, 1000 | 1000, 1000, 1000 | bench `workload` |
 | Latency | conflict within 4 cycles, forwarded data in 5 | 4 and 5 | 4 and 5 | bench figures, sign-off goals |
-| Testbench | every run passes | 11 runs of the locked bench pass | 11 runs pass at 0.909 ns | sign-off bench and gatesim |
+| Testbench | every run passes | the 11 runs of the locked bench and the ECO's `unchecked_loads` and `reset_record` pass on the RTL and both netlists; lines 100%, branches 99.4%, mutants 96.7% (29 of 30) | the same at 0.909 ns; lines 100%, branches 99.4%, mutants 96.7% | sign-off bench, gatesim, coverage and mutants |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -87,7 +91,7 @@ flight, the design review in three rounds (R1 to R31, in `doc/`), the
 Murphi models (`make model`, six runs, nine seeded faults, and covers that
 show BUFFER_FULL and slot reuse), the RTL at 56 registers, the reference
 model and self-checking testbench (11 runs; coverage 100% of lines and
-99.4% of branches; mutants 93.3% and 100% in control logic), synthesis,
+99.4% of branches; mutants 96.7% and 100% in control logic), synthesis,
 placement with zero global-route overflow, clock trees, scan chains kept
 inside each clock gate's group, routing with a hold repair on the routed
 wires, and GDS at full size with equivalence proved, timing in both modes
@@ -116,10 +120,29 @@ checks, both grades laid out again and signed off with a renewed record, and
 the metal-only ECO stage with its checks seen failing and each grade's
 rehearsal built with every untouched wire held (run 18), and the release
 run from a fresh clone of commit d51b361 with both bases and both rehearsals
-signed off, `--release` for both bases and both hand-off sets (run 19).
+signed off, `--release` for both bases and both hand-off sets (run 19). For
+release 1.5: the two faults of the released RTL (protected loads logged with
+alias checking off, and a trap record kept over a second short clk_core
+reset) mended in the RTL patch with two bench runs that fail on release
+1.4's RTL and pass on release 1.5's at both periods, the design review of
+the changed crossing (F1 to F7), a metal-only ECO of each grade with its
+wiring and own checks, and each grade's whole sign-off with equivalence to
+the patched RTL (run 20); the port interface's twelve corrections and
+settled points.
 
 Open:
 
+- Release 1.5 has no sign-off run with `--release` and no run of
+  `make signoff` from a fresh clone yet; its figures come from run 20 in the
+  working tree of commit 4d4c1e3, and the hand-off sets of the ECO
+  (`make eco-handoff`) have not been built.
+- The power-up order of the resets is a rule of the port interface:
+  `core_rst_n` released earlier than 40 ns after `presetn` has fallen with
+  pclk running leaves the first configuration undefined (design review F1),
+  as it did in release 1.4. No check covers it.
+- A trap reported in T+5 to T+8 after a short clk_core reset, while pclk
+  still holds a copied record from before it, is lost without `OVERRUN`
+  (design review F6), which the port interface allows.
 - One mutant survives in both grades, a clock inversion at a shadow
   register's clock gate, which no zero-delay test can show.
 - The flow's own SDCs time `scan_en` into the macro clock gates' test
@@ -147,7 +170,10 @@ Open:
   margin on the flow's extraction.
 - A metal-only fix has no repair behind it: it holds only where the chosen
   nets have slack, and a fix that touches a clock net stops if any clock
-  arrival moves by more than 0.5 ps.
+  arrival moves by more than 0.5 ps. No pclk flop is spare; release 1.5
+  reuses the synchronizer that its own change frees.
+- In the layout of release 1.5 the flop `cfg_need` and the gate that forms
+  its next state stay in place with no load outside that loop.
 - At 1.111 ns no trap comes while presetn is well into a reset: the
   cases named -10 and -5 ns fall 2.8 ns before the trap pulse (design
   review G11). The cases that start the reset ahead of the load run only
@@ -173,12 +199,12 @@ its installed platform folder.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: the approved cell list; sign-off checks of the sources (lock, design, bench, mutants, coverage) at 900 MHz beside the grade's bench at 0.909 ns; then, for both grades side by side, the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off run. Each step's log is printed when its phase ends, and one summary line closes it (`make ci-grade` runs the grade's part alone) |
+| `make ci` | the test command: the approved cell list; sign-off checks of the sources (lock, design, bench, mutants, coverage) at 900 MHz beside the grade's bench at 0.909 ns; then, for both grades side by side, the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off run, beside the bench of release 1.5's ECO at both periods. Each step's log is printed when its phase ends, and one summary line closes it (`make ci-grade` runs the grade's part alone) |
 | `make bench` | the testbench runs alone |
 | `make bench-compare` | the bench's case and FIGURE lines at 1.111 ns against those of `BENCH_REF` (release 1.1's commit) |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make layout` | the whole flow to the routed GDS in `build/flow/` |
-| `make signoff` | for each grade, the flow to GDS, the whole sign-off run and the project's own checks, then each rehearsal ECO and its sign-off |
+| `make signoff` | for each grade, the flow to GDS, the whole sign-off run and the project's own checks, then each ECO (the rehearsal and release 1.5's `fix_1_5`) and its sign-off |
 | `make handoff` | the hand-off set (GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, cell-usage report) with a manifest |
 | `make cell-report` | the cell-usage report of the routed layout, by class, threshold voltage and removal rule |
 | `make exception-report` | the endpoints that each timing exception covers, mode by mode |
@@ -189,6 +215,8 @@ its installed platform folder.
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make eco-metal ECO=NAME` | the metal-only ECO `eco/NAME_GRADE.eco` on the base: database, netlist, parasitics, GDS and the wiring check into `build/eco/NAME/` |
 | `make eco-signoff ECO=NAME` | that ECO's whole sign-off (`signoff/CONFIG_NAME.toml`) and the project's checks on its layout |
+| `make eco-bench ECO=NAME` | the bench of the ECO's patched copy of the sources, with the runs that its patch adds |
+| `make eco-handoff ECO=NAME` | the hand-off set written from the ECO's layout, into `build/handoff_NAME/` (release 1.5: `ECO=fix_1_5`) |
 | `make eco-sites` | two-pin nets beside each spare module with the slack for a metal-only patch |
 | `make spare-report`, `make congestion-map` | the spare flops' clock and scan-link hold, and the routing demand by tile, at global route |
 | `make spare-cases`, `make eco-cases`, `make eco-wiring-cases` | the spare, ECO-stage and wiring checks on broken copies, each seen failing |
@@ -216,8 +244,11 @@ unless it equals the released one in `eco/base_layouts.sha256`, applies the
 patch, routes only the touched nets on M2 to M4 with every other net held,
 and runs the wiring check, which names the changed layers and fails unless
 the configuration holds all the others. `make eco-signoff ECO=NAME` then
-signs it off. The specification's section on spare cells and metal-only
-ECOs gives every rule that the stage enforces.
+signs it off. A touched net loses its old wires on every layer, so a net that
+ran above M4 changes those masks too, and the wiring check names them. An
+RTL patch keeps the base's names for the registers that the fix reuses, so
+that equivalence pairs them. The specification's section on spare cells and
+metal-only ECOs gives every rule that the stage enforces.
 
 `build/` is a scratch folder. Every result is rebuilt from committed files,
 and a stage is redone only when the content of its inputs changes.
