@@ -24,6 +24,8 @@ masks below V1 are release 1.4's. Take the new views of both grades, which
 ``make eco-handoff ECO=fix_1_5`` (and ``GRADE=1100``) writes from the ECO's
 layout into ``build/handoff_fix_1_5`` and ``build/handoff_1100_fix_1_5``:
 the netlist, parasitics, timing models and GDS change with the ECO's wires.
+The LEF abstract has release 1.4's pins and obstructions, and only the VDD
+and VSS pin entries stand elsewhere in the file.
 The port interface now also states the power-up order of the two resets
 (``core_rst_n`` released no earlier than 40 ns after ``presetn`` has fallen
 with pclk running), which your reset controller must keep. The release

@@ -45,6 +45,22 @@ added, moved or resized, and no base layer changes. Since release 1.4:
 - ``make eco-handoff ECO=fix_1_5`` writes the hand-off set from the ECO's
   layout, and CI runs the ECO's bench for both grades.
 
+In a fresh clone of commit 33aecbe, ``make eco-signoff ECO=fix_1_5`` rebuilt
+both bases and both ECOs byte for byte and ended in SIGNOFF PASS for each,
+with the record check, and ``--release`` passed for both ECO configurations
+(run 21).
+
+Hand-off sets
+-------------
+
+``make eco-handoff ECO=fix_1_5`` and ``make eco-handoff ECO=fix_1_5
+GRADE=1100`` write the two sets from the ECOs' layouts into
+``build/handoff_fix_1_5`` and ``build/handoff_1100_fix_1_5``, with the file
+names of release 1.4. Their manifests name commit 33aecbe (run 21). The LEF
+abstract has the same 868 pins, shapes and obstructions as releases 1.0 to
+1.4, and differs from their file only in where the VDD and VSS pin entries
+stand. The netlist, parasitics, timing views and GDS change with the ECO.
+
 Figures
 -------
 

@@ -223,6 +223,17 @@ hold at the fast corner. Area is the placed cell area with macros, as the placer
      - 0
      - 10,205 and 10,225
 
+   * - `21 <21_release_1_5.rst>`_
+     - 33aecbe, both grades
+     - ``make eco-signoff ECO=fix_1_5`` for each grade from a fresh clone,
+       then ``--release`` for each ECO
+     - +89.5 and +42.9
+     - 0
+     - +11.9 and +9.7
+     - 0 after global route and after repair
+     - 0
+     - 10,205 and 10,225
+
 Run 05 repeated the whole sign-off run on run 04's layout after the record
 of figures was committed, and ended in SIGNOFF PASS (29 checks passed, the
 other five not applicable).

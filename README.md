@@ -29,9 +29,10 @@ grade, are drawn by `scripts/unit_picture.py` through
 `make layout-picture`, from the placed and the final DEF.
 
 **Status.** Release 1.5 is the metal-only ECO `fix_1_5` of both grades on
-the base layers of release 1.4, signed off under its own configurations
-(`signoff/checkpoint_alias_fix_1_5.toml` and
-`signoff/checkpoint_alias_1100_fix_1_5.toml`, run 20). It mends two faults of
+the base layers of release 1.4, built from commit 33aecbe and signed off
+under its own configurations (`signoff/checkpoint_alias_fix_1_5.toml` and
+`signoff/checkpoint_alias_1100_fix_1_5.toml`), with `--release`, from a fresh
+clone (runs 20 and 21). It mends two faults of
 the released RTL: protected loads were logged while `CTRL.ALIAS_EN` was 0,
 and a trap from before a second short clk_core reset could stay in the trap
 record, because the core could take an answer that pclk gave before its
@@ -127,15 +128,16 @@ reset) mended in the RTL patch with two bench runs that fail on release
 1.4's RTL and pass on release 1.5's at both periods, the design review of
 the changed crossing (F1 to F7), a metal-only ECO of each grade with its
 wiring and own checks, and each grade's whole sign-off with equivalence to
-the patched RTL (run 20); the port interface's twelve corrections and
-settled points.
+the patched RTL (run 20); from a fresh clone of commit 33aecbe, both ECOs
+rebuilt byte for byte and signed off again with the record check, `--release`
+for both, and both hand-off sets (run 21); CI with the ECO's bench; the port
+interface's twelve corrections and settled points.
 
 Open:
 
-- Release 1.5 has no sign-off run with `--release` and no run of
-  `make signoff` from a fresh clone yet; its figures come from run 20 in the
-  working tree of commit 4d4c1e3, and the hand-off sets of the ECO
-  (`make eco-handoff`) have not been built.
+- Release 1.5 was signed off from a fresh clone with `make eco-signoff` for
+  each grade on rebuilt bases, not with one whole `make signoff`, which
+  would also sign off both bases and both rehearsals again (run 21).
 - The power-up order of the resets is a rule of the port interface:
   `core_rst_n` released earlier than 40 ns after `presetn` has fallen with
   pclk running leaves the first configuration undefined (design review F1),
@@ -181,10 +183,10 @@ Open:
 - At 1.111 ns the inverted store bit of an alias entry (mutant 13 of
   sign-off's draw) is caught only by the random draw of `test=region`; the
   late commit sweep that catches it by design runs below 1.1 ns (G13).
-- CI runs the two grades side by side and passed on a clean clone of the
-  release commit d51b361 in 16.9 minutes while a sign-off run shared the
-  machine, and on commit 5dd1888 in 13.8 minutes on an idle machine
-  (run 19). A busier machine can still push it over its 20-minute aim.
+- CI runs the two grades side by side, with the bench of release 1.5's ECO
+  at both periods beside their flows, and passed on a clean clone of commit
+  33aecbe in 9.9 minutes while a layout ran beside it (run 21). A busier
+  machine can still push it over its 20-minute aim.
 - The grade's whole sign-off took about 50 minutes at release 1.3, most of
   it in sign-off's audit of the constraints; run 18's took 37 minutes. The
   cause of the spread was not found.
