@@ -97,6 +97,11 @@ function checks 279 s beside the grade's bench (133 s), then the two
 grades' flow, equivalence and early sign-off (147 and 157 s) beside the
 ECO's bench at both periods (270 and 309 s).
 
+After this record was committed (commit 18e6299, documents only), CI passed
+on a clean clone of it in 594 s (9.9 minutes) on an otherwise idle machine,
+with ``ci: 0 of 7 steps failed``: the 900 MHz function checks 293 s, the
+flows 142 and 149 s, and the ECO's bench 293 and 295 s.
+
 Not run: one whole ``make signoff``, which would also sign off both bases
 and both rehearsals again. Their layouts are the ones that run 19 signed off,
 byte for byte.
