@@ -848,8 +848,8 @@ answer, and it stops logging protected loads while ``CTRL.ALIAS_EN`` is 0.
 A fresh review of the changed plan, given the requirements, the
 specification and the port interface but not the RTL, worked cases of
 overlapping resets of both domains, writes around a reset, power-up and the
-64-cycle bound. It found F1 to F5. The testbench's author found F6 and F7
-while writing the cases for the two faults that the release mends.
+64-cycle bound. It found F1 to F5. Writing the testbench cases for the two
+faults that the release mends found F6 and F7.
 
 .. list-table::
    :header-rows: 1
@@ -919,7 +919,7 @@ while writing the cases for the two faults that the release mends.
      - minor
      - No change. The port interface lets a trap reported before
        ``CORE_READY`` reads 1 again be held or lost.
-     - probe of the testbench's author; not a bench case
+     - a probe on a scratch copy of the bench; not a bench case
    * - F7
      - A pclk reset while the core waits with a request of 0 lets the core
        take the reset answer without pclk having seen it not ready, with the
