@@ -167,9 +167,10 @@ Open:
 - The APB logic is placed at the inner corner of the notch rather than near
   its north-edge pins, so its wires cross the north of the register file
   (pclk setup slack is above 5 ns).
-- The worst hold path is a scan link from QN straight to SI (+11.9 ps at
-  FF, +9.4 ps in the grade), where the hold repair stops at its 10 ps
-  margin on the flow's extraction.
+- Hold is thin at FF: +11.9 ps at 900 MHz on a scan link from QN straight
+  to SI, where the hold repair stops at its 10 ps margin on the flow's
+  extraction, and +9.7 ps in the grade's ECO on an input path from
+  `ex_rd_addr` (+9.4 ps on a scan link in its base).
 - A metal-only fix has no repair behind it: it holds only where the chosen
   nets have slack, and a fix that touches a clock net stops if any clock
   arrival moves by more than 0.5 ps. No pclk flop is spare; release 1.5
