@@ -923,11 +923,18 @@ faults that the release mends found F6 and F7.
    * - F7
      - A pclk reset while the core waits with a request of 0 lets the core
        take the reset answer without pclk having seen it not ready, with the
-       configuration last sent before the pclk reset.
+       configuration last sent before the pclk reset. A write still waiting
+       for its launch when the pclk reset acts is never sent, so the core
+       can start with the values of an earlier write, and a pclk reset alone
+       drops such a write too. In both cases the core keeps those values
+       until the reset values of ``CTRL`` and ``SEED`` apply.
      - minor
-     - No change. The pclk reset empties the record, and the reset values of
-       ``CTRL`` and ``SEED`` follow as an ordinary change, which the rules
-       for a reset of one domain allow.
+     - No change of the RTL. The pclk reset empties the record, and the
+       reset values follow as an ordinary change. The port interface states
+       that a pclk reset may drop a change that has not reached the core,
+       and that when ``presetn`` falls near the end of a clk_core reset the
+       core may start with the values that ``CTRL`` and ``SEED`` held in the
+       70 ns before ``presetn`` fell.
      - reading
 
 The review also worked these cases and found them sound: the 64-cycle bound
@@ -935,6 +942,7 @@ recomputed from the synchronizer latencies (at most 40 ns plus 7 clk_core
 cycles, 51 cycles at 0.909 ns); a long reset, in which the request and the
 answer take turns but only one change is ever in flight; an answer on its
 way when a second reset begins; a reset within 30 ns of ``fe_ready``
-rising; a pclk reset during a clk_core reset; the stability of the held
-configuration against the core's sampling; writes during a reset; the record
-against ``CORE_READY``; and a change of ``ALIAS_EN`` from 1 to 0.
+rising; a pclk reset during a clk_core reset, for the trap record (for a
+waiting write it is F7); the stability of the held configuration against
+the core's sampling; writes during a reset; the record against
+``CORE_READY``; and a change of ``ALIAS_EN`` from 1 to 0.

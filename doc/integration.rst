@@ -317,7 +317,10 @@ pclk domain
 The APB slave decodes a 4 KB window (12 address bits) with seven registers
 at its base, answers with no wait states, and gives ``apb_pslverr`` for any
 other offset. It holds the enables, the set-hash seed and the trap record.
-A pclk reset alone restores these registers and leaves the core running.
+A pclk reset alone restores these registers and leaves the core running. A
+write of ``CTRL`` or ``SEED`` that has not reached the core when ``presetn``
+falls may be dropped, and the reset values then apply, as the port interface
+states under Reset of one domain alone.
 
 Scan
 ====

@@ -155,7 +155,11 @@ configuration from the APB side, and then stays 1 until the next clk_core
 reset. It rises at most 64 clk_core cycles after ``core_rst_n`` is released.
 If ``presetn`` is low at any time from 50 ns before that release until
 ``fe_ready`` rises, the 64 cycles count from 50 ns after ``presetn`` last
-rises, and pclk must run. At power-up, release ``core_rst_n`` no earlier than
+rises, and pclk must run. If ``presetn`` falls less than 40 ns before
+``core_rst_n`` is released, or after that and before ``fe_ready`` rises, the
+core may start with the values that ``CTRL`` and ``SEED`` held at any time in
+the 70 ns before ``presetn`` fell, and the reset values then follow as
+described for a pclk reset. At power-up, release ``core_rst_n`` no earlier than
 40 ns after ``presetn`` has fallen with pclk running, so that the APB side's
 reset has reached the core. Otherwise the first configuration that the core
 applies is undefined.
@@ -193,7 +197,9 @@ offered drain store is withdrawn by a clk_core reset without a handshake.
      - ``fe_ready`` stays 1 and traffic goes on. The reset values of
        ``CTRL`` and ``SEED`` arrive as an ordinary configuration change
        written in the cycle in which ``apb_pready`` rises, and apply as
-       described under Configuration.
+       described under Configuration. A change that has not reached the
+       core when ``presetn`` falls may be dropped, and until the reset
+       values apply the core keeps the configuration that it has.
      - Every register returns to its reset value, and a held trap record is
        dropped. ``apb_pready`` is 0 until the reset has left its
        synchronizer, at most 3 pclk cycles after ``presetn`` rises.

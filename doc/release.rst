@@ -37,10 +37,11 @@ added, moved or resized, and no base layer changes. Since release 1.4:
   sign-off entry, which fail on release 1.4's RTL and pass on release 1.5's
   at both periods. The released bench and its eleven runs do not change.
 - The port interface states the power-up order of the resets, how the
-  64-cycle bound of ``fe_ready`` counts around a pclk reset, and that a
-  store is not checked against loads served with checking off. Four of its
-  timing and reset statements are corrected to what the block does, and
-  eight open points are settled, in the documents only. The design review
+  64-cycle bound of ``fe_ready`` counts around a pclk reset, what a pclk
+  reset does to a configuration change that has not reached the core, and
+  that a store is not checked against loads served with checking off. Four
+  of its timing and reset statements are corrected to what the block does,
+  and eight open points are settled, in the documents only. The design review
   of the changed crossing is F1 to F7.
 - ``make eco-handoff ECO=fix_1_5`` writes the hand-off set from the ECO's
   layout, and CI runs the ECO's bench for both grades.

@@ -267,11 +267,13 @@ reset begins matches a request that the core made earlier and has not been
 ready since, so it is valid. The core never resets its request to a fixed
 value. A pclk reset sets the answer to 0, which a waiting request of 0 then
 takes, and that is valid too, since the pclk reset empties the record. The
-configuration taken with it is the one last sent, and the reset values
-follow as an ordinary change. Sending the configuration with the answer
-also takes a write whose launch still waits, so the APB side clears its
-pending change there and the write reaches the core once. The round trip
-takes two synchronizers and one pclk cycle, which keeps the first
+configuration taken with it is the one last sent, which is an earlier
+write's when a write still waits for its launch, because the pclk reset
+drops the waiting write. The reset values then follow as an ordinary
+change. Sending the configuration with the answer also takes a write whose
+launch still waits, so the APB side clears its pending change there and the
+write reaches the core once. The round trip takes two synchronizers and one
+pclk cycle, which keeps the first
 ``fe_ready`` within 64 clk_core cycles of the release at 0.909 ns.
 
 A clk_core reset clears the level that says a trap is held, but not the

@@ -131,7 +131,8 @@ wiring and own checks, and each grade's whole sign-off with equivalence to
 the patched RTL (run 20); from a fresh clone of commit 33aecbe, both ECOs
 rebuilt byte for byte and signed off again with the record check, `--release`
 for both, and both hand-off sets (run 21); CI with the ECO's bench; the port
-interface's twelve corrections and settled points.
+interface's twelve corrections and settled points, and its statement of what
+a pclk reset does to a configuration change that has not reached the core.
 
 Open:
 
@@ -145,6 +146,11 @@ Open:
 - A trap reported in T+5 to T+8 after a short clk_core reset, while pclk
   still holds a copied record from before it, is lost without `OVERRUN`
   (design review F6), which the port interface allows.
+- A pclk reset drops a write of `CTRL` or `SEED` that has not reached the
+  core, which keeps its configuration until the reset values apply, and a
+  pclk reset near the end of a clk_core reset can start the core with the
+  values of an earlier write (design review F7). The port interface allows
+  both, and no bench case covers them.
 - One mutant survives in both grades, a clock inversion at a shadow
   register's clock gate, which no zero-delay test can show.
 - The flow's own SDCs time `scan_en` into the macro clock gates' test
